@@ -1,0 +1,218 @@
+Dodoma-L2S Design Review
+========================
+
+The architecture plan of the slice was reviewed against its requirements by
+working concrete cases through it and recomputing its budgets. Every finding below
+was shown with a failing case. Rows R1 to R13 and N1 come from the first review and
+rows S1 to S6 from a second one, and all of them held for the plan as it was
+written. The fixes are part of the Dodoma-L2S Specification and the Dodoma-L2S
+Interface, and the user-visible outcome of each sequence is listed in the
+Interface, section Sequences from the design reviews.
+
+A later change to the architecture is reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 15 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A lookup decides on tags, ages and in-flight state that the three lookups
+       ahead of it have not yet written. Two misses to one set pick the same way,
+       a read of sector 1 right after a miss on sector 0 fetches the line twice
+       and loses a write made in between, a write hit followed by a miss evicts the
+       line as clean, and a lookup can join an entry that has retired.
+     - high
+     - The verdict applies the pending updates of the three older lookups. A miss
+       to a line just allocated joins it, reserved ways and ways with a fill in
+       flight are never picked, and an entry retires only after every lookup that
+       saw it has passed the verdict.
+     - bench test=review, protocol model (pipeline)
+     - not yet run
+   * - R2
+     - The tag macro writes whole rows. Dirty-bit writes to two ways of one set on
+       consecutive clocks lose the first, and a fill that writes the row from the
+       copy read at miss time reverts the set. Reading the row again for every fill
+       drops fill bandwidth to about 43 bytes a clock.
+     - high
+     - Every tag write completes an access that read the same row, merged with the
+       pending updates. A miss writes its tag once at allocation, and a fill writes
+       no tag.
+     - bench test=review, bench test=workload (fill rate)
+     - not yet run
+   * - R3
+     - A line read hit and a sector read hit in another bank one clock later put
+       two beats on the response port in one cycle, and back-pressure on
+       ``xbar_rsp_ready`` drops beats.
+     - high
+     - Response buffer in the west strip. A request is accepted only with room
+       reserved for all its beats, and back-pressure stops the request port.
+     - bench test=review
+     - not yet run
+   * - R4
+     - Two partial writes to one sector on consecutive clocks. The second reads the
+       row before the first has written it, and writes the old bytes back.
+     - high
+     - The bank keeps the merged row in a register and forwards it to a read of the
+       same row, and the controller never lets a read and a write meet in one group.
+     - bench test=review
+     - not yet run
+   * - R5
+     - A partial write to a line whose fill is in flight is replayed as a read, and
+       its data, held only in the pin register, is lost.
+     - high
+     - Write-allocate. The data of a waiting write is parked in a buffer row with its
+       byte enables and merged into the fill.
+     - bench test=review
+     - not yet run
+   * - R6
+     - A dirty victim stays reachable while it is evicted. A write to it after the
+       copy is lost, a read with writeback credits at zero fetches stale data, and
+       with the buffer full a fill overwrites the victim.
+     - high
+     - The victim leaves the tag at allocation, requests to it wait until its
+       writeback is sent, the channel keeps a read behind an earlier writeback of
+       the line, and a miss sends its read only once its victim holds buffer rows.
+     - bench test=review, protocol model (messages)
+     - not yet run
+   * - R7
+     - A stored tag error is read again by every replay, so the request never ends.
+       At power-up nearly every random tag entry fails its check, and the rest give
+       false hits or dirty garbage.
+     - high
+     - Correct, write back and replay. A double error or a repeated one invalidates
+       the way, is counted and ends as a miss with an error when the line may have
+       been dirty. After reset all 64 rows are written invalid while the ports are
+       held off.
+     - bench test=review, bench test=errors
+     - not yet run
+   * - R8
+     - A dirty victim sector with a double error enters the buffer without check
+       bits and leaves as good data, and a migrated sector gets fresh check bits.
+     - high
+     - Poison bit per buffer row and ``mem_wb_poison``. Lines are flushed and never
+       migrated, so no sector gets new check bits on its way through the buffer.
+     - bench test=review, bench test=errors
+     - not yet run
+   * - R9
+     - During a repartition a miss carrying the old fill mask allocates a departing
+       way after the walker has passed the set, so a dirty line is stranded. Policy
+       writes and a second command mid-walk let another instance evict the lines or
+       skip sets.
+     - high
+     - Wait until no pipeline stage or in-flight entry holds a departing way before
+       the walk, enter each moving line in the in-flight table, refuse policy writes
+       and REPART while busy, never let a fill mask overlap another instance's
+       masks, clear departing ages, and change a set group only with no lines.
+     - bench test=review, bench test=repart, protocol model (messages)
+     - not yet run
+   * - R10
+     - ``rst_n`` alone in mid-traffic lets fills of old reads match reused IDs and
+       restarts credits too high, a registered ready completes a handshake on the
+       asserting edge, and a divider cleared by ``rst_n`` stops ``clk_axil`` with no
+       way to know its phase.
+     - high
+     - ``mem_link_up``, ready, valid and credit outputs gated by the synchronized
+       reset, AXI4-Lite readies low while either domain is in reset, and a divider
+       that is never reset and is aligned by ``clk_phase``.
+     - bench test=review, bench test=reset
+     - not yet run
+   * - R11
+     - Flops 25 ps late, SRAM pins 40 ps early and 20 ps between partitions give
+       85 ps, and 5% OCV on the unshared clock paths adds about 46 ps, for 131 ps
+       against 100 ps.
+     - high
+     - No early SRAM clock, flops within 15 ps of their partition's mean, means
+       within 10 ps, OCV as its own line, about 86 ps in all.
+     - flat skew and insertion on the first clock tree, both corners
+     - not yet run
+   * - R12
+     - With one timing corner the SRAM hold stays 50 ps at the fast corner, where an
+       early SRAM clock offset shrinks to about 15 ps. Two buffers an input would
+       take about 10% of a bank's cell area.
+     - medium
+     - One HB3xp67 or HB4xp67 delay cell on each SRAM input, about 6 to 7% of a
+       bank's cell area.
+     - hold-buffer area on the first clock tree
+     - not yet run
+   * - R13
+     - The partition sizes assumed two different cell areas, 0.087 um2 a cell in the
+       bank and 0.168 um2 in the controller, so with one figure the bank reaches 57%
+       and the controller 37%.
+     - medium
+     - Both sized from 0.12 um2 a cell, bank 250 x 140 um and controller 250 x 34 um.
+     - utilization of the trial placement, outline set at RTL freeze
+     - not yet run
+   * - N1
+     - Counted from the corner pin, the crossbar and memory port budgets leave
+       outputs up to 175 ps late.
+     - none
+     - Not taken. Port budgets count from the mean clock arrival at the registers,
+       because the chip balances the slice's clock with its neighbours. The top's
+       port registers stay within 30 ps of its mean arrival instead.
+     - sign-off clock check (port registers)
+     - not yet run
+   * - S1
+     - A dirty victim X that has no buffer row yet is found neither in the tags nor
+       in the buffer. A read of X then misses, fetches the old data from memory, and
+       the newer data is written back after it. The same happens one to three clocks
+       after the allocation, because the buffer search is too early.
+     - high
+     - The victim address is searchable from the allocation on, and the verdict's
+       corrections include the victims of the three older lookups. A request to it
+       retries until its writeback is sent.
+     - bench test=review2, protocol model (pipeline)
+     - not yet run
+   * - S2
+     - With the buffer full of victims and credits withheld, writes to 32 absent
+       lines take all 64 rows once credits return. No miss can then get a row for its
+       dirty victim, so none sends its read, no fill frees a row, and the slice hangs.
+     - high
+     - A miss takes its victim rows and its park row together at the verdict, or
+       retries.
+     - bench test=review2, protocol model (messages)
+     - not yet run
+   * - S3
+     - A full-sector write three clocks behind a miss that took way W still finds the
+       old tag valid in W and writes its data there, over a dirty victim that has not
+       been read out. The victim is lost and the write is sent to the victim's
+       address.
+     - high
+     - The bank writes crossbar data only after the controller's corrected verdict,
+       at n+6, into the way the verdict names. Read hits that the verdict cancels
+       never reach the response buffer.
+     - bench test=review2
+     - not yet run
+   * - S4
+     - Reserving two beats for every line read until its fill returns needs 65,536
+       flops in the response buffer, or limits fills to 23 bytes a clock. In
+       reservation order, a hit behind a miss waits for the miss's fill.
+     - high
+     - A read that misses returns its reservation at the verdict, its replay gets a
+       grant ahead of new requests, and beats leave in the order their reads start.
+       The buffer has 12 beats.
+     - bench test=review2, bench test=workload
+     - not yet run
+   * - S5
+     - A partial write re-encodes a codeword with a double error, so it reads as good
+       data, and a poisoned sector read back from memory is stored with good check
+       bits.
+     - high
+     - A codeword that was uncorrectable and is not wholly written is stored
+       uncorrectable, and ``mem_fill_poison`` stores a poisoned fill the same way.
+     - bench test=review2, bench test=errors
+     - not yet run
+   * - S6
+     - An asynchronous clear on the reset synchronizer drops the AXI4-Lite ready in
+       mid-cycle. The master still samples it high, the slave does not, and no write
+       response ever comes.
+     - high
+     - Reset synchronizers without an asynchronous clear, so that assertion and
+       release start at a clock edge and the gating paths are timed.
+     - bench test=review2, timing of the reset gating
+     - not yet run

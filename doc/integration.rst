@@ -1,0 +1,259 @@
+Dodoma-L2S Integration Notes
+============================
+
+Dodoma-L2S is delivered as a hardened block, ``l2s_slice``, with its two
+partitions ``l2s_bank`` (four copies) and ``l2s_ctrl`` already placed inside it.
+You place 128 copies of the slice on the chip, each beside the controller of its
+own HBM3E channel. These notes give what you need to place, clock, power and
+connect the block. The behaviour at its ports is specified in the Dodoma-L2S
+Interface, and the reasons behind the figures below are derived in the Dodoma-L2S
+Specification.
+
+No layout has been built yet, so every measured figure in these notes reads "not
+yet measured". A figure that rests on the abstract SRAM views is an estimate, even
+once it is measured, because those views have a single timing corner and no real
+array behind them.
+
+Views
+-----
+
+Every level comes with the views below, built by the Makefile from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Contents
+   * - GDS
+     - The slice with both partitions merged, and each partition alone
+   * - LEF abstract
+     - Outline, pins and obstructions of the slice and of each partition
+   * - Liberty
+     - One timing model per corner (SS 0.63 V 100 C and FF), each written in a
+       session of its own from constraints without a driving cell, so that the fast
+       model does not carry the slow clock-to-output
+   * - Netlist
+     - Verilog after routing, with scan stitched
+   * - SPEF
+     - Extracted parasitics per corner
+   * - SDC
+     - Constraints of the modes ``func`` and ``shift``
+
+Outline and pins
+----------------
+
+The slice is planned at 315 x 660 um. The outline becomes final at RTL freeze,
+from the trial synthesis, and it can grow in height to about 690 um because the
+controller holds more flops than first estimated. It stays near 2:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Edge
+     - Pins
+     - Faces
+   * - West
+     - 1,188
+     - The crossbar (``xbar_*``)
+   * - East
+     - 1,115
+     - The channel controller, which is adjacent (``mem_*``)
+   * - South-west corner
+     - 110
+     - The clock spine tap (``clk``, ``clk_phase``), the resets and the
+       configuration master (``axil_*``)
+   * - South, west half
+     - 97
+     - Scan (``scan_en``, ``scan_in[47:0]``, ``scan_out[47:0]``)
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh. The
+block thus uses every layer of the kit, so no chip-level route can cross it.
+
+Clock
+-----
+
+Connect ``clk`` at the south-west corner to the spine tap, and ``clk_phase`` to the
+spine's phase signal for the 600 MHz configuration clock. ``clk_phase`` is timed
+like a crossbar input. The block divides ``clk`` by two for its AXI4-Lite slave, so
+the configuration master must run on the chip's 600 MHz clock in the phase that
+``clk_phase`` gives.
+
+Port budgets count from the mean clock arrival at the block's registers. You
+balance that mean against the neighbouring blocks and the channel controller, and
+the insertion delay inside the block does not enter the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Insertion, corner pin to any ``clk`` sink (slow corner)
+     - 595 ps
+     - not yet measured
+   * - Insertion, corner pin to any ``clk_axil`` sink (slow corner)
+     - 714 ps
+     - not yet measured
+   * - Skew across the hierarchy
+     - 100 ps
+     - not yet measured
+   * - Port registers about the mean arrival
+     - 30 ps
+     - not yet measured
+   * - Mean insertion to the sinks (planned)
+     - 540 ps
+     - not yet measured
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Ports
+     - Clock
+     - Input and output delay outside
+     - Driver and load assumed
+   * - ``xbar_*``, ``clk_phase``
+     - ``clk``
+     - 415 ps (min 20 ps in, 0 ps out)
+     - BUFx4_ASAP7_75t_R, 4 fF
+   * - ``mem_*``
+     - ``clk``
+     - 335 ps (min 20 ps in, 0 ps out)
+     - BUFx4_ASAP7_75t_R, 4 fF
+   * - ``axil_*``
+     - ``clk_axil``
+     - 750 ps (min 20 ps in, 0 ps out)
+     - BUFx4_ASAP7_75t_R, 4 fF
+
+Every input goes straight into a flop and every output comes straight from a flop,
+so you can count on the whole budget outside.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+If you reuse a partition's views, note the budgets that it was built to. They
+count from the mean clock arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - ``l2s_bank``
+     - ``l2s_ctrl``
+   * - Insertion, clock port to sinks (slow corner)
+     - 240 ps
+     - 200 ps
+   * - Output delay (max, min)
+     - 713.3 ps, 0 ps
+     - 713.3 ps, 0 ps
+   * - Input delay (max, min)
+     - 270 ps, 20 ps
+     - 270 ps, 20 ps
+   * - Clock port
+     - west edge, mid-height
+     - west edge, mid-height
+
+The top reaches every partition clock port within 300 ps and pads the controller's
+tap by 40 ps, so that all sinks arrive together.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``rst_axil_n`` the AXI4-Lite domain. Both are
+asynchronous, active low, and synchronized inside. Hold each low for at least two
+cycles of its clock. Keep ``rst_axil_n`` low until ``clk_phase`` has been alternating
+for at least six ``clk`` cycles, so that the divided clock is aligned first. The
+block keeps running its clock divider through both resets.
+
+After ``rst_n`` is released, the block initializes its tags for about 70 clocks
+and then raises ``mem_link_up`` and ``xbar_req_ready``. The channel controller must
+drop its outstanding fills and forget all credits whenever ``mem_link_up`` is low.
+
+Channel controller
+------------------
+
+The channel controller must:
+
+- answer each ``mem_rd`` request with two fill beats of the same ID, in any order,
+- return a read credit for each read it can take and a writeback credit for each
+  beat it can take, with at most 64 of each kind outstanding,
+- keep a read behind an earlier writeback of the same line,
+- send ``mem_fill_poison`` with a beat whose data it knows to be bad,
+- use fill credits only as the block gives them (eight after the link comes up).
+
+Power
+-----
+
+Supply comes from flip-chip bumps, VDD and VSS each on a 40 um square grid, offset
+by 20 um from each other, about 120 of each over the slice. Each bump is a 16 um
+pad on the block's M9 straps. The block's own grid runs M8 and M9 down to M7 straps
+over the partitions, and each partition has its supply pins on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit or value
+     - Measured
+   * - Static drop, bumps to partition pins
+     - 1.2% (8.4 mV at 0.7 V)
+     - not yet measured
+   * - Static drop inside a partition
+     - 0.8% (5.6 mV at 0.7 V)
+     - not yet measured
+   * - Macro power assumed for the drop (estimate)
+     - 144 mW (132 mW in the banks, 12 mW in the controller)
+     - given
+   * - Total power in the workload run
+     -
+     - not yet measured
+
+The 2% limit a rail holds at the bumps. If your package feeds the bumps with a
+drop of its own, that drop adds to these.
+
+Test
+----
+
+The block has full scan with 48 chains on its south edge, shifted at 100 MHz with
+``scan_en`` = 1. The scan flop has only an inverted output, so every chain inverts
+at each flop. ``scan_en`` must be 0 in functional operation. The chain
+lengths are not yet measured.
+
+Estimates and open figures
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Planned
+     - Measured
+   * - Cells, slice in all
+     - 117,000
+     - not yet measured
+   * - Utilization, bank and controller
+     - 52%, 54%
+     - not yet measured
+   * - SLVT share of cells
+     - at most 35%
+     - not yet measured
+   * - Hold buffer area (estimate, SRAM hold from abstract views)
+     - 5.7 to 6.7% of a bank's cells, limit 10%
+     - not yet measured
+   * - Setup and hold slack, flat, both corners (estimate, SRAM timing)
+     - 0 ps or better
+     - not yet measured
+   * - Status latency, first beat of a hit
+     - 6 and 7 clocks (limits 7 and 12)
+     - not yet measured
+
+The block is not signed off.

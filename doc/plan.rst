@@ -1,0 +1,964 @@
+Dodoma-L2S Specification
+========================
+
+Dodoma-L2S is one slice of the L2 cache of a multi-instance inference GPU.
+The chip has 128 slices, 16 MB in all, and each slice serves one HBM3E
+channel. The slice is 16-way set associative with 64 sets and 128-byte lines,
+and every line is split into two 64-byte sectors. It is built in the ASAP7 kit
+and runs at 1.2 GHz (period 833.3 ps), because 64 bytes a clock at that rate
+matches the channel's 76.8 GB/s.
+
+Up to eight instances share the slice. Each instance has its own hit ways, fill
+ways and set group, as in the way partitioning of "DAWG: A Defense Against Cache
+Timing Attacks in Speculative Execution Processors" (MICRO 2018). Hits never
+cross instances, and every instance replaces lines by its own age state.
+
+What you see at the pins and registers is specified in the Dodoma-L2S Interface.
+This document describes how the slice is built and where its sizes come from.
+The limits that sign-off holds the design to are the specification's limits, and
+they are stated here where they are derived.
+
+Structure
+---------
+
+The slice is a top level with five hardened partitions. Each bank holds four of
+the 16 ways, so bank b holds ways 4b to 4b+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``l2s_slice``
+     - top
+     - West strip (crossbar pin registers, request queue for write data, status
+       registers, response buffer and return path, AXI4-Lite slave, clock divider,
+       reset synchronizers) and east strip (memory-side pin registers)
+   * - ``l2s_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - One tag macro, ten data macros, age flops, tag check and compare, data
+       SEC-DED, write merge
+   * - ``l2s_ctrl``
+     - ``u_ctrl``
+     - Policy table and registers, request queue of headers, in-flight table,
+       verdict logic, repartition walker (unit ``ctrl_lookup``), eviction buffer
+       of eight register-file macros, fill buffer, writeback and memory read
+       ports, data command scheduler (unit ``ctrl_mover``)
+
+Every bank is the same design with no parameter override and no bank number
+input. The controller sends each bank its own masks and commands.
+
+Lookup pipeline
+---------------
+
+A request is accepted at the west pins at edge n. Its lookup then passes the
+stages below, one clock each. Cycle c is the time between edges c and c+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Edge
+     - Where
+     - What is registered
+   * - n
+     - top
+     - Header, write data and byte enables at the pins (P0)
+   * - n+1
+     - controller
+     - Request queue entry and issue register Q: the header, the instance's hit
+       mask, fill mask and set group, and the remapped set
+   * - n+2
+     - banks
+     - The tag macro captures the set, and the bank registers the lookup (B2)
+   * - n+2
+     - controller
+     - Search of the in-flight table and of the victim addresses still waiting
+       for their writeback (C2)
+   * - n+3
+     - banks
+     - Corrected tag row, hit per way, check-bit flags per way and the ages of the
+       set, at the bank boundary (B3)
+   * - n+4
+     - controller
+     - Verdict (C4): hit merge, corrections for the three older lookups, victim
+       pick, retry decision
+   * - n+4
+     - banks
+     - Speculative read of the hit way's data (the macros capture the address)
+   * - n+5
+     - banks
+     - Corrected read data (D5), the verdict (V5) and the write data (W5)
+   * - n+5
+     - top
+     - Status record in the pin registers
+   * - n+6
+     - banks
+     - Tag row write, age update and the data write of a crossbar write
+   * - n+6
+     - top
+     - First response beat, or the write acknowledge, in the pin registers
+
+The crossbar therefore captures the status record at edge n+6, one clock inside
+the limit of 7, and the first beat of a read hit at edge n+7, against a limit of
+12.
+
+Corrections at the verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup reads the tags at n+2 and the ages during cycle n+2, but the three
+lookups ahead of it write their tag rows and ages at n+3, n+4 and n+5. The
+verdict stage therefore keeps the decided but unwritten updates of those three
+lookups and applies them before it decides. They are the tag rows, the ages, the
+ways reserved for misses, the in-flight allocations and retirements, the victim
+addresses and the grants of buffer rows. Note that the C2 search at n+2 is also
+too early to see an allocation made at C4 by one of the three older lookups, so
+the same corrections cover it.
+
+With the corrections applied, the verdict obeys these rules:
+
+- A miss to a line that an older lookup has just allocated joins that entry.
+- A way reserved by an older miss, or with its fill in flight, is never picked.
+- A request to a line that an older miss chose as its victim waits until the
+  victim's writeback has been sent.
+- An in-flight entry retires only after every lookup that saw it has passed C4.
+
+Retries
+~~~~~~~
+
+When the verdict cannot complete a lookup, the controller rewinds. The lookup and
+every younger lookup in the pipeline are discarded and issued again from the
+request queue, in acceptance order. A discarded lookup gives no status record and
+changes no state. The causes are:
+
+- no free way in the requester's fill mask,
+- too few free rows in the eviction buffer for the victim and a parked write,
+- a full in-flight table,
+- no free read waiter slot on the entry that the request would join,
+- a line that is still in the eviction buffer before its writeback was sent,
+- a line whose in-flight entry is closing,
+- a tag check-bit error (the scrub write is made before the rewind).
+
+The request queue holds eight headers, so a rewind never needs the crossbar to
+send a request again.
+
+Tag write slots
+~~~~~~~~~~~~~~~
+
+The tag macro has one port and no write mask. A tag write at edge t uses the
+macro, so no lookup is captured at t, and the controller holds Q for that cycle.
+Every tag write completes an access that read the same row at B3, merged with the
+corrections above, so a row is never written from a stale copy. The writes are:
+
+- the allocation of a miss, which writes the new tag with both sectors valid and
+  removes the victim at the same time,
+- the dirty bit set by a write hit to a clean sector, or by a write parked on a
+  new allocation,
+- the scrub of a corrected check-bit error,
+- the invalidation of a way after an uncorrectable error,
+- the walker's invalidation of a flushed line.
+
+A fill needs no tag write, because the in-flight entry holds off hits on the line
+until its data is in the bank.
+
+Data array
+----------
+
+Each bank has two sector groups of five data macros. A row of a group is
+{way, set} and holds one 64-byte sector as eight 72-bit SEC-DED codewords (64
+data bits and 8 check bits each), in 576 of its 640 bits.
+
+When the bank finds a hit at B3 and the lookup asks for a read, the bank reads
+row {hit way, set} of the requested group or groups at n+4. D5 holds the
+corrected data and a flag per codeword for an uncorrectable error. A line read
+reads both groups at once and sends sector 1 one clock after sector 0. The beats
+leave the bank only when the verdict at V5 says that the read is valid. A hit that
+the verdict corrects away is dropped there and never reaches the response buffer.
+
+A crossbar write is never written on the bank's own hit. The bank keeps the write
+data in W5 and writes it at n+6, into the way that the verdict names. A full
+write (all 64 byte enables set) is encoded and written. A partial write merges
+W5 into the D5 data of its own speculative read by byte enables, then encodes and
+writes. A codeword whose read was uncorrectable and that the write does not cover
+completely is written with the poison code (two check bits inverted, which the
+decoder always reads as a double error), so the error stays visible.
+
+The bank keeps the last merged row in a register. A data read of a row that is
+written at the next edge returns that row, not the array's. With the rule below,
+a read or a partial write that follows a write to the same row one or more clocks
+later therefore sees the data of that write.
+
+At each edge a group serves one access. A crossbar write has priority over a
+controller data command, and the controller never issues both to one group at
+one edge. The controller also never lets a speculative read of group g meet a
+crossbar write of group g at the same edge. It holds Q for a cycle when that
+would happen.
+
+Misses, fills and writebacks
+----------------------------
+
+A miss that can allocate takes an in-flight entry, a victim way and, when its
+victim is dirty, one eviction buffer row for each dirty sector. A write that misses
+also takes a row for its parked data. The controller grants these rows together
+at C4 from the free count, or the lookup retries. This keeps rows for victims and
+parked writes in one pool without a deadlock, because no entry can hold a parked
+row while its victim waits for one.
+
+Each entry then moves through these steps in order:
+
+#. The victim's dirty sectors are read from the bank into buffer rows, corrected,
+   with a poison bit per row for a sector that held an uncorrectable codeword.
+#. The line read is sent on ``mem_rd`` with one read credit.
+#. Both fill beats arrive on ``mem_fill`` (in either order) and enter the fill
+   buffer of eight beats. A parked row of the same sector is merged into the beat
+   by its byte enables, and the beat is written into the bank. A poisoned fill
+   beat is written with the poison code in every codeword that parked bytes do
+   not cover completely.
+#. When both sectors are written, the read requests that joined the entry are
+   replayed as data reads of the known way, each with a response beat granted by
+   the top.
+#. The entry retires when its waiters are replayed, its victim is sent and every
+   lookup that saw it has passed C4.
+
+The victim's rows leave on ``mem_wb`` as soon as writeback credits allow, one
+credit a beat and sector 0 first, independently of the fill. A clean victim needs
+no rows and counts as sent at once. Until the victim is sent, its address blocks
+every request to that line.
+
+A read that meets an in-flight line joins the entry. An entry has at least two
+read waiter slots, and a read that finds them full retries. A write that meets an
+in-flight line is parked in the entry's row for its sector, merged with any write
+parked there before. Fill data is written into the bank and served by replays from
+there, so no path runs from the east edge to the west edge.
+
+Response path
+-------------
+
+Read beats and acknowledges leave through a response buffer of ``RSP_BEATS`` = 12
+beats in the west strip. The top accepts a request only when it can reserve one
+beat (two for a line read) and free a request queue slot. A read that misses
+returns its reservation at C4 (``west_rsp_release``), because it would otherwise
+hold a beat for a whole memory round trip. When its fill is written, the mover
+asks for a beat again and the top grants it (``west_rsp_grant``, up to four
+outstanding) ahead of new requests. The top counts::
+
+   free = RSP_BEATS - held - reserved - granted
+
+Every beat that enters the buffer uses a reservation, or a grant when it is a
+replay. The top ORs the four banks' beats and the acknowledges of the controller,
+which are one-hot by construction, so beats of different requests never meet.
+When ``xbar_rsp_ready`` is held low, the buffer fills, ``xbar_req_ready`` falls,
+and no beat is lost.
+
+Errors
+------
+
+The bank checks the tag check bits of all four way entries of the row at B3,
+corrects a single-bit error and flags an uncorrectable one per way. On a corrected
+error the controller writes the corrected row back (scrub), counts it and rewinds.
+An uncorrectable error, or a second error in the same way on the replay, makes the
+controller invalidate that way, count it, and let the lookup go on as a miss. The
+response of that lookup carries an error when the lost line may have been a dirty
+copy of the requested line.
+
+Data check bits are decoded on every read of the array. Corrected data goes on,
+and the bank pulses a count for the controller. An uncorrectable codeword flags the
+beat with an error on a read, sets the poison bit of the row on an eviction, and is
+kept poisoned by partial writes and fills as described above. A poisoned row is
+written back with ``mem_wb_poison``, and the channel returns such data with
+``mem_fill_poison``.
+
+Single and double errors can be injected through the INJECT register. The
+controller passes the flips to the bank with the next tag row write or the next
+fill write into the data array.
+
+Repartition
+-----------
+
+A repartition of instance i with departing ways D runs in the controller:
+
+#. FILL_MASK_i loses D at once, so no new miss of i can allocate in D.
+#. The walker waits until no pipeline stage and no in-flight entry holds a way of
+   D for instance i.
+#. It walks sets 0 to 63 with tag-only lookups, which take lookup slots between
+   requests. Each line of i in D is entered in the in-flight table while it moves,
+   its dirty sectors are read into the buffer and written back, and its way is
+   invalidated.
+#. It clears the ages of D in every set.
+#. HIT_MASK_i loses D, and the busy bit clears.
+
+Lines are flushed, never migrated. A flushed line is fetched again from memory by
+the next miss of its instance, into a way that the instance still fills.
+
+Memories
+--------
+
+Every macro sits behind a wrapper with a project simulation model, because the kit
+ships no model for the tag macro and a register-file model with the wrong ports.
+The views are abstract and have a single timing corner, so every SRAM timing
+figure in this document is an estimate. The macros have 218 ps access, 50 ps setup
+and 50 ps hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 8 36
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Organization
+   * - Tag
+     - ``sram_tag_64x256``
+     - ``fakeram7_64x256``
+     - 1 a bank
+     - Row = set, four 64-bit way entries
+   * - Data
+     - ``sram_data_256x128``
+     - ``fakeram_256x128``
+     - 10 a bank
+     - Two groups of five, row = {way, set}, one sector a row
+   * - Eviction buffer
+     - ``rf_2p_64x64``
+     - ``fakeregfile_64x64``
+     - 8
+     - Side by side, 64 rows of 512 bits, one sector a row
+
+A tag way entry is 64 bits. Bits [35:0] are the data {tag[28:0], inst[2:0],
+valid[1:0], dirty[1:0]}, bits [42:36] are seven SEC-DED check bits over them,
+and bits [63:43] are zero. Valid and dirty bit s belong to sector s. The tag is
+PA[39:11], which includes the two set bits that a set group can remap, so lines
+stay distinct after a remap.
+
+The eviction buffer holds dirty victims, flushed lines and parked write data. The
+byte enables of a parked row (64 a row) and the poison bit of every row are flops
+beside it.
+
+Partition ports
+---------------
+
+Every partition output comes from a flop of that partition, and the receiver
+registers it, or a macro captures it, at the next edge. Buses that carry one
+field for each bank are concatenated at the controller, bank b at bits
+[b*W +: W]. At the top a bank's port ``ctrl_x`` connects to the controller's
+``bank_x``, and a bank's ``west_x`` to the top. Both partitions also have ``clk``,
+``rst_n`` (synchronous, from the top's synchronizer), ``scan_en`` and eight scan
+chains (``scan_in[7:0]``, ``scan_out[7:0]``).
+
+Bank ports
+~~~~~~~~~~
+
+.. csv-table::
+   :header: "Port", "Dir", "Width", "Meaning"
+   :widths: 24 6 7 63
+
+   "ctrl_lk_valid", "in", "1", "Lookup in cycle c. The tag macro captures ctrl_lk_set at edge c+1"
+   "ctrl_lk_set", "in", "6", "Remapped set"
+   "ctrl_lk_tag", "in", "29", "PA[39:11]"
+   "ctrl_lk_inst", "in", "3", "Instance"
+   "ctrl_lk_hit_mask", "in", "4", "This bank's bits of the hit mask"
+   "ctrl_lk_fill_mask", "in", "4", "This bank's bits of the fill mask (selects the ages sent back)"
+   "ctrl_lk_sectors", "in", "2", "Sectors that must be valid for a hit. 00 is a tag-only lookup"
+   "ctrl_lk_rd_groups", "in", "2", "Groups read speculatively at edge c+3 on a hit"
+   "ctrl_lk_partial", "in", "1", "Partial write, whose read feeds the merge"
+   "ctrl_lk_id", "in", "12", "Request ID"
+   "ctrl_lk_line", "in", "1", "Line read, two beats"
+   "ctrl_tr_valid", "out", "1", "B3 result of the lookup of cycle c, driven in cycle c+2"
+   "ctrl_tr_hit", "out", "4", "Hit per way. Its valid sectors cover ctrl_lk_sectors, tag and instance are equal, its hit mask bit is set and it has no uncorrectable error"
+   "ctrl_tr_row", "out", "144", "Corrected row, way w at [36w+35:36w]"
+   "ctrl_tr_ce", "out", "4", "Corrected error per way"
+   "ctrl_tr_ue", "out", "4", "Uncorrectable error per way"
+   "ctrl_tr_age", "out", "16", "Ages of the set, way w at [4w+3:4w]"
+   "ctrl_vb_valid", "in", "1", "Verdict in cycle c for the result driven in cycle c-1, registered as V5"
+   "ctrl_vb_read_ok", "in", "1", "The speculative beats may go to the top"
+   "ctrl_vb_error", "in", "1", "Force an error on those beats"
+   "ctrl_vb_write", "in", "1", "Write W5 at edge c+2 into way ctrl_vb_way"
+   "ctrl_vb_way", "in", "2", "Way in the bank"
+   "ctrl_vb_partial", "in", "1", "Merge W5 into D5 by byte enables"
+   "ctrl_tw_valid", "in", "1", "Tag row write. The bank registers it in cycle c+1 and the macro writes at edge c+2"
+   "ctrl_tw_set", "in", "6", "Row"
+   "ctrl_tw_row", "in", "144", "New row, layout of ctrl_tr_row. The bank adds the check bits"
+   "ctrl_tw_flip", "in", "2", "Invert stored bit A, bit B"
+   "ctrl_tw_flip_way", "in", "2", "Way entry that takes the flips"
+   "ctrl_tw_flip_a, ctrl_tw_flip_b", "in", "6 each", "Bit positions in the 64-bit entry"
+   "ctrl_age_valid", "in", "1", "Age update, flops written at edge c+2"
+   "ctrl_age_set", "in", "6", "Set"
+   "ctrl_age_mask", "in", "4", "Ways updated"
+   "ctrl_age_value", "in", "16", "New ages"
+   "ctrl_dc_valid", "in", "1", "Data command. The bank registers it in cycle c+1 and the macros act at edge c+2"
+   "ctrl_dc_write", "in", "1", "1 writes ctrl_fd_data, 0 reads"
+   "ctrl_dc_groups", "in", "2", "Groups. A read of both gives two beats, sector 0 first"
+   "ctrl_dc_way, ctrl_dc_set", "in", "2, 6", "Row"
+   "ctrl_dc_to_west", "in", "1", "Read beats go to the top (replay), else to the controller"
+   "ctrl_dc_id", "in", "12", "Request ID of a replay"
+   "ctrl_dc_line", "in", "1", "Replay of a line read"
+   "ctrl_dc_error", "in", "1", "Force an error on replayed beats"
+   "ctrl_dc_flip", "in", "2", "Invert bit A, bit B of codeword 0 of this write"
+   "ctrl_dc_flip_a, ctrl_dc_flip_b", "in", "7 each", "Bit positions in the 72-bit codeword"
+   "ctrl_fd_data", "in", "512", "Write data, in the cycle of the command"
+   "ctrl_fd_poison", "in", "8", "Per codeword, store the poison code"
+   "ctrl_vd_valid", "out", "1", "Victim or flush beat to the controller, all zero when not valid"
+   "ctrl_vd_beat", "out", "1", "Sector"
+   "ctrl_vd_data", "out", "512", "Corrected data"
+   "ctrl_vd_ue", "out", "8", "Uncorrectable flag per codeword"
+   "ctrl_init_done", "out", "1", "All 64 tag rows written invalid after reset"
+   "ctrl_err_ce, ctrl_err_ue", "out", "1 each", "Pulse for a data read with a corrected or an uncorrectable codeword"
+   "west_wd_data, west_wd_strb", "in", "512, 64", "W bus, the write data of the lookup whose verdict is in cycle n+4"
+   "west_rd_valid", "out", "1", "Response beat, all zero when not valid"
+   "west_rd_id", "out", "12", "Request ID"
+   "west_rd_last, west_rd_error, west_rd_replay", "out", "1 each", "Last beat, error, beat of a replay"
+   "west_rd_data", "out", "512", "Data"
+
+Controller ports
+~~~~~~~~~~~~~~~~
+
+The controller's ``bank_*`` ports are the banks' ``ctrl_*`` ports above, with
+inputs and outputs swapped. Broadcast fields (``bank_lk_*`` except the masks,
+``bank_tw_set``, ``bank_tw_flip_way``, ``bank_tw_flip_a``, ``bank_tw_flip_b``,
+``bank_age_set``, ``bank_dc_flip_a``, ``bank_dc_flip_b``, ``bank_fd_*``) are one
+net to all four banks. ``bank_vd_*`` is the OR of the four banks, made in the top,
+because the controller reads at most one bank a cycle. The other ports are below.
+
+.. csv-table::
+   :header: "Port", "Dir", "Width", "Meaning"
+   :widths: 24 6 7 63
+
+   "west_req_valid, west_req_header", "in", "1, 64", "Accepted request from the pin register, cycle n"
+   "west_req_retire", "out", "1", "The oldest queue slot is free"
+   "west_wq_valid, west_wq_index", "out", "1, 3", "The lookup of queue slot west_wq_index issued, cycle n+1"
+   "west_wd_data, west_wd_strb", "in", "512, 64", "W bus copy, for parking"
+   "west_sts_valid, west_sts_id, west_sts_hit, west_sts_way", "out", "1, 12, 1, 4", "Status record, cycle n+4"
+   "west_ack_valid, west_ack_id, west_ack_error, west_ack_line", "out", "1, 12, 1, 1", "The top registers a beat of zero data at n+6 (two beats when west_ack_line)"
+   "west_rsp_release", "out", "2", "Reserved beats returned by a read that waits for a fill"
+   "west_rsp_grant", "in", "1", "One beat granted for a replay"
+   "west_cfg_valid, west_cfg_write, west_cfg_addr, west_cfg_wdata", "in", "1, 1, 12, 32", "Register access, one clk cycle"
+   "west_cfg_done, west_cfg_rdata, west_cfg_error", "out", "1, 32, 1", "Answer, two cycles after west_cfg_valid"
+   "west_link_up", "out", "1", "Banks initialized and the controller out of reset"
+   "east_rd_valid, east_rd_addr, east_rd_id", "out", "1, 33, 7", "To the mem_rd pin registers"
+   "east_rd_credit", "in", "1", "From the pin register"
+   "east_fill_valid, east_fill_id, east_fill_beat, east_fill_data, east_fill_poison", "in", "1, 7, 1, 512, 1", "From the mem_fill pin registers"
+   "east_fill_credit", "out", "1", "One fill credit"
+   "east_wb_valid, east_wb_addr, east_wb_beat, east_wb_data, east_wb_poison", "out", "1, 33, 1, 512, 1", "To the mem_wb pin registers"
+   "east_wb_credit", "in", "1", "From the pin register"
+   "bank_init_done, bank_err_ce, bank_err_ue", "in", "4 each", "One bit a bank"
+
+Inside the controller, ``ctrl_lookup`` owns the request queue, policy table,
+registers, in-flight table, verdict and walker, and ``ctrl_mover`` owns the
+eviction buffer, the fill buffer, the memory-side ports and the data commands. The
+signals between them are driven from flops of the sender and are listed in the
+controller's source.
+
+Sizes and throughput
+--------------------
+
+Throughput
+~~~~~~~~~~
+
+The slice takes one lookup a clock, less one for each tag write. A read hit or a
+write hit to a dirty sector writes no tag, so a stream of them reaches one lookup a
+clock and 64 bytes a clock. The workload goal is 990 lookups per 1,000 clocks,
+which allows one slot in a hundred for other tag writes.
+
+A missed line costs one lookup slot and one tag write slot, so misses run at one
+line every two clocks. A line is 128 bytes, so this gives 64 bytes a clock of fill,
+and the same of writeback when every victim is dirty in both sectors. Each of the
+four byte rates has a goal of 63.0 bytes a clock.
+
+A line read uses two beat slots of the response path, so line reads run at one
+every two clocks, which is again 64 bytes a clock.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+At full fill rate a line is allocated every two clocks, so every entry covers two
+clocks of the time from allocation to retirement. ``IFT_ENTRIES`` entries keep
+the full rate as long as that time stays under 2 x ``IFT_ENTRIES`` clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Round trip covered
+   * - 48
+     - 96 clocks (80.0 ns)
+   * - 64 (default)
+     - 128 clocks (106.7 ns)
+   * - 96
+     - 192 clocks (160.0 ns)
+
+The range 48 to 96 is allowed. The default of 64 stands until the trial synthesis
+gives the controller's area. ``mem_rd_id`` and ``mem_fill_id`` carry the entry
+number in 7 bits.
+
+Buffers
+~~~~~~~
+
+The eviction buffer has 64 rows of 512 bits (4 KB, 32 lines). At full writeback
+rate a dirty line arrives every two clocks and takes two rows, so the buffer covers
+64 clocks from a victim read to its writeback. Parked writes take rows from the
+same pool.
+
+The fill buffer holds ``FILL_CREDITS`` = 8 beats. A credit returns when a beat
+leaves the buffer, so 8 beats cover a credit loop of 8 clocks at one beat a clock.
+The loop is the credit pin register, the channel, the fill pin register and the
+buffer, which leaves about four clocks for a beat to wait for its bank.
+
+The response buffer holds 12 beats. A read hit holds its reservation from
+acceptance at n until its beat is captured at n+7, seven clocks. Because
+``xbar_req_ready`` comes from a flop and needs room for two beats, about nine
+beats are held at one beat a clock. The other three take the replay grants.
+
+The request queue has eight slots in the top (write data and byte enables) and in
+the controller (headers). A slot is used from acceptance at n until the verdict at
+n+4 retires it, about six clocks at one request a clock, and ready again needs two
+free slots, so eight slots keep one request a clock.
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Sign-off ceiling
+   * - ``l2s_bank``
+     - 21,000 cells
+     - 42,000
+   * - ``l2s_ctrl``
+     - 21,000 cells (64 in-flight entries)
+     - 42,000
+   * - ``l2s_slice`` own logic
+     - 12,000 cells
+     - 24,000
+   * - whole slice
+     - 117,000 cells, 52 macros
+     -
+
+Note that the storage fixed above already holds more flops than these estimates
+allow for in the top and the controller. The top's response buffer (12 x 526 bits),
+write-data queue (8 x 576), W bus stages (3 x 576) and pin registers hold about
+14,500 flops. The controller's in-flight table (about 120 bits an entry), the byte
+enables of the parked rows (64 x 64) and the fill buffer (8 x 530) hold about
+17,000. A scan flop (SDFHx1) takes 0.36 um2, three times the 0.12 um2 average
+used below. The trial synthesis sets these figures, and the floorplan follows
+them as described under Floorplan.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The slice is about 315 um wide and 660 um tall, which is near the required 2:1.
+The five partitions form one column between a west strip of 40 um and an east
+strip of 25 um, so 40 + 250 + 25 = 315 um. Every bank touches both strips. All
+traffic between partitions runs north and south, because a top-level route over a
+partition can use only M7, which is vertical. No top-level bus crosses the die
+from west to east.
+
+.. code-block:: text
+
+    y=660 +------+--------------------------+-----+
+          |      |  u_bank3                 |     |
+          |      +--------------------------+     |
+          | West |  u_bank2                 | East|
+          | strip+--------------------------+strip|
+   xbar_  |      |  u_ctrl                  |     |  mem_
+          |      +--------------------------+     |
+          |      |  u_bank1                 |     |
+          |      +--------------------------+     |
+          |      |  u_bank0                 |     |
+    y=0   +------+--------------------------+-----+
+          x=0   40                         290   315
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Utilization is standard cells plus macros over the partition's core. The limits
+are 52% in a bank and 54% in the controller. Both are sized from 0.12 um2 a cell
+until the trial synthesis gives the real area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``l2s_bank``
+     - ``l2s_ctrl``
+   * - Macros
+     - 10 x 16.72 x 84 + 33.25 x 46.8 = 15,601 um2
+     - 8 x 8.36 x 28 = 1,873 um2
+   * - Cells (21,000 x 0.12)
+     - 2,520 um2
+     - 2,520 um2
+   * - Height at the target, 250 um wide
+     - 18,121 / (0.52 x 250) = 139.4 um
+     - 4,393 / (0.54 x 250) = 32.5 um
+   * - Chosen size
+     - 250 x 140 um
+     - 250 x 34 um
+   * - Utilization at that size
+     - 51.8%
+     - 51.7%
+
+The stack is 4 x 140 + 34 + 4 x 12 = 642 um, which leaves 18 um of the 660 um
+outline as a 9 um margin at the south and north ends. From the south, the
+partitions then lie at y = 9 (``u_bank0``), 161 (``u_bank1``), 313 (``u_ctrl``),
+359 (``u_bank2``) and 511 um (``u_bank3``).
+
+The controller is 34 um tall rather than 32.5 um because its 28 um macros need a
+3 um halo above and below. Its 54% is reached once the synthesized area is known.
+With the flop count given under Sizes and throughput, the controller would need
+about 65 um, the stack would grow to about 673 um and the outline to about
+690 um. The outline is therefore set
+from the trial synthesis before RTL freeze, keeping the utilization limits and the
+12 um channels.
+
+Banks
+~~~~~
+
+The ten data macros stand in one row along the bank's south edge, with the logic
+along the north edge, next to the pins to the controller. Their pins are on M4
+along one vertical edge, so a macro is placed R0 (pins west) or MY (pins east) and
+never rotated. They are paired
+MY and R0 so that each pair faces across one pin channel. The tag macro is at the
+west end of the row, nearest the request entry. The row takes 10 x 16.72 + 33.25 =
+200.5 um of the 250 um edge, which leaves about 8 um for each of the five pin
+channels and the tag macro's channel. The macros obstruct M1 to M4, so M5 and M6
+cross them.
+
+Controller
+~~~~~~~~~~
+
+The eight register-file macros stand in one row (8 x 8.36 = 67 um wide), with the
+logic beside them. The request path enters at the west edge and the memory ports
+leave at the east edge, so the request queue and in-flight table belong toward the
+west and the fill buffer toward the east.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Region
+     - Width
+     - Contents
+   * - West strip
+     - 40 um
+     - Crossbar pin registers, status registers, request queue, response buffer,
+       return path (banks 0 and 1 merge below the controller, banks 2 and 3
+       above), AXI4-Lite slave, and at the south end the clock divider and reset
+       synchronizers
+   * - East strip
+     - 25 um
+     - Memory-side pin registers, fill distribution, writeback from the
+       controller
+   * - Channels
+     - 12 um
+     - Repeaters, and the OR gates that merge the banks' victim beats on their way
+       to the controller
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Level
+     - Edge
+     - Pins
+   * - ``l2s_slice``
+     - West
+     - ``xbar_*``, 1,188 pins
+   * - ``l2s_slice``
+     - East
+     - ``mem_*``, 1,115 pins
+   * - ``l2s_slice``
+     - South-west corner
+     - ``clk``, ``clk_phase``, ``rst_n``, ``rst_axil_n``, ``axil_*`` (106 pins)
+   * - ``l2s_slice``
+     - South, west half
+     - ``scan_en``, ``scan_in``, ``scan_out`` (97 pins)
+   * - partitions
+     - West
+     - ``west_*`` and ``clk`` (at mid-height)
+   * - ``l2s_ctrl``
+     - East
+     - ``east_*``
+   * - partitions
+     - Toward each other
+     - Ports between banks and controller, on the edge that faces the other
+       partition
+
+The bank is one design, so its controller-side pins are on its north edge and
+banks 2 and 3 are placed mirrored about the x axis (MX). Mirroring keeps every
+macro's pins on a vertical edge, and the tag macro stays at the west end. The
+controller has the per-bank ports of banks 0 and 1 on its south edge and those of
+banks 2 and 3 on its north edge.
+
+Layers
+~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Clocking
+--------
+
+Trunk
+~~~~~
+
+The clock enters at the south-west corner, where the chip's spine taps every
+slice. A top-level trunk runs north through the west strip on M7, with double width
+and double spacing, and taps each partition's clock port on its west edge at
+mid-height (y = 79, 231, 330, 429 and 581 um). The trunk pads the nearer taps so
+that every partition sees the same arrival at its port. Most flops and 44 of the 52
+macros lie in the banks, while the controller is mostly logic, so the two kinds of
+partition reach different insertion delays inside. The top therefore pads the
+controller's tap by a further 40 ps, and the sinks of all five partitions arrive
+together.
+
+Budgets
+~~~~~~~
+
+All budgets are at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Segment
+     - Budget
+   * - Corner pin to any partition clock port
+     - 300 ps
+   * - Bank clock port to its flops and macros (mean)
+     - 240 ps
+   * - Controller clock port to its flops and macros (mean)
+     - 200 ps, padded by 40 ps in the top
+   * - Flops and SRAM clock pins about their partition's mean
+     - within 15 ps
+   * - Partition means
+     - within 10 ps of each other
+   * - Top port registers about the top's mean
+     - within 30 ps
+   * - Corner pin to any sink
+     - 560 ps planned, 595 ps limit
+   * - Corner pin to any ``clk_axil`` sink
+     - within 15 ps of the main clock's mean, 714 ps limit
+   * - Skew across the hierarchy
+     - 86 ps planned, 100 ps limit
+
+The latest sink is at 300 + 240 + 15 = 555 ps, planned as 560 ps. The 5% late
+derate makes that 588 ps, which leaves 7 ps to the limit of 595 ps.
+
+The skew plan counts two sinks in different partitions. Their flops can be 15 ps
+either side of their means, and the means 10 ps apart, which gives 15 + 10 + 15 =
+40 ps. The two clock paths share only the first stretch of the trunk, about 80 ps,
+so about 460 ps of each is unshared. The 5% early and late derates on those
+stretches add 0.10 x 460 = 46 ps, for 86 ps in all and 14 ps of margin. The SRAM
+clock pins get no early offset, because that would add to this figure.
+
+The paths that carry this skew at the fast corner are the one-cycle paths between
+the partitions, from the banks' B3 results into the verdict and from the verdict
+back to the banks.
+
+Divided clock
+~~~~~~~~~~~~~
+
+``clk_axil`` is ``clk`` divided by two in a ``clock_gate`` wrapper, whose enable is
+a toggle flop that runs from power-up and is never reset. Its test enable is
+``scan_en``, so the AXI domain shifts at the scan clock rate. The clock is defined
+on the gate's output with ``-edges {1 2 5}``. ``clk_phase`` aligns the toggle to the
+chip's 600 MHz clock, as the Dodoma-L2S Interface describes under Clocks. The
+crossings between ``clk`` and ``clk_axil`` are synchronous and timed, with no
+synchronizers. Every signal that crosses is held for a whole ``clk_axil`` cycle.
+
+SRAM hold
+~~~~~~~~~
+
+The SRAM views have one corner, so their 50 ps hold stays 50 ps at the fast
+corner. An early SRAM clock would not provide it and would break the skew plan, so
+each SRAM input gets one delay cell (HB3xp67 or HB4xp67), which the project frees
+from the platform's don't-use list. A bank has 1,644 SRAM inputs (138 on each data
+macro and 264 on the tag macro), so the cells take 1,644 x 0.087 = 144 um2 with
+HB3xp67 and 168 um2 with HB4xp67. That is 5.7 to 6.7% of the bank's 2,520 um2 of
+cells, inside the 10% limit for hold buffers. The controller's 1,136 register-file
+inputs take about 100 um2, or 4%. These figures are estimates, because they rest on
+the abstract SRAM views.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, since the chip
+balances the slice's clock with its neighbours. Every ``xbar_``, ``mem_`` and
+``axil_`` input goes straight into a flop, and every output comes straight from a
+flop (gated only by the reset, as the Interface describes under Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Left for the slice
+   * - ``xbar_*``
+     - ``clk``
+     - 415 ps
+     - 833.3 - 415 - 25 = 393 ps
+   * - ``mem_*``
+     - ``clk``
+     - 335 ps
+     - 833.3 - 335 - 25 = 473 ps
+   * - ``axil_*``
+     - ``clk_axil``
+     - 750 ps
+     - 1,666.7 - 750 - 25 = 892 ps
+   * - ``clk_phase``
+     - ``clk``
+     - 415 ps, because it travels with the crossbar signals from the spine
+     - 393 ps
+
+The minimum delays are 20 ps on inputs and 0 ps on outputs. Every port is driven
+by BUFx4_ASAP7_75t_R and loaded with 4 fF. ``rst_n`` and ``rst_axil_n`` are
+asynchronous inputs into their synchronizers, bounded by a ``set_max_delay`` with
+the hold check removed.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every path between partitions is one cycle from flop or macro to flop or macro.
+Of the 833.3 ps, the setup uncertainty takes 25 ps and the 5% derate about 40 ps,
+which leaves about 770 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - Sending partition, clock to output and buffering to its pin
+     - 120 ps
+   * - Top-level wire with repeaters
+     - 150 ps
+   * - Receiving partition, pin to capture with setup
+     - about 500 ps
+
+Each partition's constraints count from the mean clock arrival at its registers.
+Every output has ``set_output_delay -max`` 713.3 ps (833.3 - 120) and ``-min`` 0.
+Every input, ``rst_n`` included, has ``set_input_delay -max`` 270 ps (120 + 150)
+and ``-min`` 20 ps. The scan ports are constrained in the shift mode only. Inputs
+are driven by BUFx4_ASAP7_75t_R and outputs loaded with 4 fF. The insertion-delay
+budgets at the clock ports are those under Clocking.
+
+Modes
+~~~~~
+
+There are two modes. In ``func``, ``clk`` runs at 833.3 ps and ``clk_axil`` at
+1,666.7 ps with ``scan_en`` at 0. In ``shift``, ``scan_en`` is 1 and every clock
+runs at 10 ns (100 MHz). The setup uncertainty is 25 ps and the hold uncertainty
+8 ps. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as
+well. The SRAMs, which have only one view, get a 10% derate.
+
+Power
+-----
+
+A partition has M1 rails with M2 followpins, M5 and M6 straps, and its supply pins
+on M6. M5 straps also cross the macros. The top has M7 straps to reach the
+partition pins and an M8 and M9 mesh. Supply comes from flip-chip bumps, VDD and
+VSS each on a 40 um square grid offset by 20 um from each other, so the slice has
+about 120 of each. A bump is a 16 um pad on the M9 straps.
+
+The static drop limit of 2% a rail is shared between the levels, because their
+drops add. A partition may drop 0.8% from its supply pins, and the top 1.2% from
+the bumps to the partition pins. At the typical corner's 0.7 V these are 5.6 mV and
+8.4 mV.
+
+The macro power used for the drop is 3 mW for each 256x128 and 64x256 macro and
+1.5 mW for each two-port macro. That gives 33 mW a bank, 12 mW in the controller
+and 144 mW in all. Cell power comes from the workload run of the testbench and is
+not yet measured.
+
+Test
+----
+
+The design has full scan. Flops use synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. The reset synchronizers (``sync_2ff``) have no
+asynchronous clear either, because both clocks run during reset. Clock gates sit in
+the ``clock_gate`` wrapper around ICGx1_ASAP7_75t_R, with the test enable on
+``scan_en``.
+
+Each partition has eight chains on its own ports, and the top joins them with its
+own flops into ``SCAN_CHAINS`` = 48 top chains. The chains are balanced from the
+synthesized flop count. The RTL ties ``scan_out`` to 0, and the layout flow swaps
+the flops and stitches the chains by location after the first global placement.
+SDFHx1 has only an inverted output, so a chain inverts at every flop. Shift runs at
+100 MHz in mode ``shift``.
+
+Protocol models
+---------------
+
+Miss handling, same-line ordering, the replay on check-bit errors and the
+repartition walk are the main risks of the design, so they are model-checked in
+Murphi before and alongside the RTL. One model covers the messages (requests,
+in-flight entries, fills, writebacks, buffer rows, parked writes and the walker),
+and one covers the lookup pipeline cycle by cycle with the corrections, rewinds and
+row grants above. ``make model`` runs both. Their sizes, what they leave out, and
+the sequences they found are described in the Dodoma-L2S Protocol Models, and each
+of those sequences is a case of the testbench.
+
+Targets
+-------
+
+The sign-off command measures timing, power, drop, routing and the checks of the
+netlist. The project's own scripts measure the targets below, and each stays listed
+as pending with its figure until it is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Utilization, bank and controller
+     - 52%, 54%
+     - placement check
+   * - Channels between partitions
+     - at most 12 um
+     - placement check
+   * - SLVT share of cells
+     - at most 35%
+     - cell count of each netlist
+   * - Hold buffer area
+     - under 10% of cell area
+     - cell count after routing
+   * - Insertion from the corner pin, ``clk`` and ``clk_axil``
+     - 595 ps, 714 ps
+     - flat timing
+   * - Skew across the hierarchy
+     - 100 ps
+     - flat timing
+   * - Status and first beat of a hit
+     - 7 and 12 clocks
+     - testbench assertions
+   * - Throughput
+     - see Throughput
+     - testbench workload run
+   * - Scan shift through every chain
+     -
+     - scan simulation
+   * - No unknown control output after reset
+     -
+     - four-state simulation
+   * - Setup and hold across the hierarchy
+     - at both corners
+     - flat timing with extracted parasitics
+
+Nothing in this table has been measured yet.
