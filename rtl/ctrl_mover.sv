@@ -1,0 +1,660 @@
+// Controller data mover
+
+module ctrl_mover #(
+  parameter int IFT_ENTRIES = 64,
+  parameter int FILL_CREDITS = 8
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // lookup issue
+  input  logic          iss_valid,
+  input  logic [1:0]    iss_rd_groups,
+  input  logic          iss_write_group_valid,
+  input  logic          iss_write_group,
+  input  logic [1:0]    iss_beats,
+  output logic          hold_issue,
+
+  // allocation
+  input  logic          alloc_valid,
+  input  logic [6:0]    alloc_entry,
+  input  logic [1:0]    alloc_bank,
+  input  logic [1:0]    alloc_way,
+  input  logic [5:0]    alloc_set,
+  input  logic [32:0]   alloc_addr,
+  input  logic [1:0]    alloc_victim_dirty,
+  input  logic [32:0]   alloc_victim_addr,
+  input  logic          alloc_victim_poison,
+
+  // parked write
+  input  logic          park_valid,
+  input  logic [6:0]    park_entry,
+  input  logic          park_sector,
+
+  // walker flush
+  input  logic          flush_valid,
+  input  logic [6:0]    flush_entry,
+  input  logic [1:0]    flush_bank,
+  input  logic [1:0]    flush_way,
+  input  logic [5:0]    flush_set,
+  input  logic [1:0]    flush_dirty,
+  input  logic [32:0]   flush_addr,
+
+  // replay
+  input  logic          replay_valid,
+  input  logic [1:0]    replay_bank,
+  input  logic [1:0]    replay_way,
+  input  logic [5:0]    replay_set,
+  input  logic [1:0]    replay_groups,
+  input  logic [11:0]   replay_id,
+  input  logic          replay_line,
+  input  logic          replay_error,
+  output logic          replay_ready,
+
+  // status to the lookup side
+  output logic [6:0]    rows_free,
+  output logic          filled_valid,
+  output logic [6:0]    filled_entry,
+  output logic          victim_sent_valid,
+  output logic [6:0]    victim_sent_entry,
+  output logic          link_up,
+  input  logic          west_link_up,
+
+  // data error injection
+  input  logic          inject_data_valid,
+  input  logic [6:0]    inject_a,
+  input  logic [6:0]    inject_b,
+  input  logic          inject_two,
+  output logic          inject_data_used,
+
+  // memory read
+  output logic          east_rd_valid,
+  output logic [32:0]   east_rd_addr,
+  output logic [6:0]    east_rd_id,
+  input  logic          east_rd_credit,
+
+  // fill
+  input  logic          east_fill_valid,
+  input  logic [6:0]    east_fill_id,
+  input  logic          east_fill_beat,
+  input  logic [511:0]  east_fill_data,
+  input  logic          east_fill_poison,
+  output logic          east_fill_credit,
+
+  // writeback
+  output logic          east_wb_valid,
+  output logic [32:0]   east_wb_addr,
+  output logic          east_wb_beat,
+  output logic [511:0]  east_wb_data,
+  output logic          east_wb_poison,
+  input  logic          east_wb_credit,
+
+  // bank data commands
+  output logic [3:0]    bank_dc_valid,
+  output logic [3:0]    bank_dc_write,
+  output logic [3:0]    bank_dc_to_west,
+  output logic [3:0]    bank_dc_line,
+  output logic [3:0]    bank_dc_error,
+  output logic [7:0]    bank_dc_groups,
+  output logic [7:0]    bank_dc_way,
+  output logic [7:0]    bank_dc_flip,
+  output logic [23:0]   bank_dc_set,
+  output logic [47:0]   bank_dc_id,
+  output logic [6:0]    bank_dc_flip_a,
+  output logic [6:0]    bank_dc_flip_b,
+  output logic [511:0]  bank_fd_data,
+  output logic [7:0]    bank_fd_poison,
+
+  // victim read data
+  input  logic          bank_vd_valid,
+  input  logic          bank_vd_beat,
+  input  logic [511:0]  bank_vd_data,
+  input  logic [7:0]    bank_vd_ue,
+
+  // west side
+  input  logic          west_rsp_grant,
+  input  logic [511:0]  west_wd_data,
+  input  logic [63:0]   west_wd_strb
+);
+
+  localparam int JOB_DEPTH = 20;
+  localparam int READ_DEPTH = 24;
+  localparam int WINDOW = 4;
+
+  logic reset_n;
+  logic link_open;
+
+  // Lookup issue history
+  logic       history1_valid;
+  logic [1:0] history1_rd_groups;
+  logic       history1_write;
+  logic       history1_write_group;
+  logic       history1_second_beat;
+  logic       history2_valid;
+  logic       history2_write;
+  logic       history2_write_group;
+
+  // Data-port availability
+  logic [1:0] group_free;
+  logic       buffer_write_free;
+  logic       data_stage_free;
+  logic       first_slot_free;
+  logic       second_slot_free;
+
+  // Own line replay of the previous cycle
+  logic       line_replay_last;
+  logic [1:0] line_replay_bank;
+
+  // Replay register
+  logic        replay_full;
+  logic [1:0]  replay_held_bank;
+  logic [1:0]  replay_held_way;
+  logic [5:0]  replay_held_set;
+  logic [1:0]  replay_held_groups;
+  logic [11:0] replay_held_id;
+  logic        replay_held_line;
+  logic        replay_held_error;
+  logic        replay_take;
+  logic        replay_go;
+  logic [2:0]  replay_beats;
+  logic [2:0]  grant_count;
+  logic        replay_full_next;
+  logic [2:0]  grant_count_next;
+
+  // Starvation counts
+  logic [1:0] fill_blocked;
+  logic [1:0] victim_blocked;
+  logic       replay_blocked;
+
+  // Unit connections
+  logic          job_valid;
+  logic [1:0]    job_dirty;
+  logic [1:0]    job_pops;
+  logic [1:0][5:0] job_row;
+  logic [4:0]    job_count;
+  logic [4:0]    read_count;
+  logic [2:0][5:0] pop_row;
+  logic [1:0]    pop_count;
+  logic [2:0]    push_valid;
+  logic [2:0][5:0] push_row;
+  logic          park_needs_row;
+  logic [5:0]    park_new_row;
+  logic          park_write_valid;
+  logic [5:0]    park_write_row;
+  logic [511:0]  park_write_data;
+  logic [63:0]   park_write_strb;
+  logic          merge_request;
+  logic [5:0]    merge_row;
+  logic          merge_grant;
+  logic          write_waiting;
+  logic          write_pick;
+  logic [1:0]    write_bank;
+  logic [1:0]    write_way;
+  logic [5:0]    write_set;
+  logic          write_beat;
+  logic [511:0]  write_data;
+  logic [7:0]    write_poison;
+  logic          filled_block;
+  logic [1:0]    fill_free_valid;
+  logic [1:0][5:0] fill_free_row;
+  logic [WINDOW-1:0] candidate_valid;
+  logic [WINDOW-1:0][1:0] candidate_bank;
+  logic [WINDOW-1:0][1:0] candidate_way;
+  logic [WINDOW-1:0][5:0] candidate_set;
+  logic [WINDOW-1:0] candidate_sector;
+  logic [WINDOW-1:0] candidate_ok;
+  logic [WINDOW-1:0] candidate_first;
+  logic [WINDOW-1:0] candidate_choice;
+  logic [WINDOW-1:0] victim_pick;
+  logic          avoid_valid;
+  logic [1:0]    avoid_bank;
+  logic          victim_go;
+  logic [1:0]    victim_bank;
+  logic [1:0]    victim_way;
+  logic [5:0]    victim_set;
+  logic          victim_sector;
+  logic          victim_write_valid;
+  logic [5:0]    victim_write_row;
+  logic          wb_request;
+  logic [5:0]    wb_row;
+  logic          wb_grant;
+  logic          victim_free_valid;
+  logic [5:0]    victim_free_row;
+  logic          inject_use;
+
+  // Buffer ports
+  logic          buffer_write_enable;
+  logic [5:0]    buffer_write_row;
+  logic [511:0]  buffer_write_data;
+  logic [63:0]   buffer_write_strb;
+  logic          buffer_read_enable;
+  logic [5:0]    buffer_read_row;
+  logic [511:0]  buffer_read_data;
+  logic          read_turn;
+
+  // Register reset and link
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= 1'b1;
+    end
+  end
+
+  assign link_open = west_link_up && reset_n;
+
+  // Keep two cycles of lookup issue
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      history1_valid <= 1'b0;
+      history2_valid <= 1'b0;
+    end else begin
+      history1_valid <= iss_valid;
+      history2_valid <= history1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history1_rd_groups <= iss_rd_groups;
+    history1_write <= iss_write_group_valid;
+    history1_second_beat <= iss_beats[1];
+    history2_write <= history1_write;
+    history1_write_group <= iss_write_group;
+    history2_write_group <= history1_write_group;
+  end
+
+  // Find what a command decided now may use; it acts at the macros three edges later
+  always_comb begin
+    group_free = 2'b11;
+    if (iss_valid) begin
+      group_free = group_free & ~iss_rd_groups;
+    end
+    if (history2_valid && history2_write) begin
+      group_free[history2_write_group] = 1'b0;
+    end
+    buffer_write_free = !(iss_valid && iss_write_group_valid);
+    data_stage_free = !(history1_valid && history1_rd_groups == 2'b11);
+    first_slot_free = !(iss_valid && iss_beats[0])
+                      && !(history1_valid && history1_second_beat)
+                      && !line_replay_last;
+    second_slot_free = !(iss_valid && iss_beats[1])
+                       && (hold_issue || alloc_valid);
+  end
+
+  // Hold completion while a write lookup could still park to the entry
+  assign filled_block = (history1_valid && history1_write) || (history2_valid && history2_write);
+
+  // Choose the replay first; it is rare and its response slot cannot wait
+  always_comb begin
+    replay_beats = replay_held_line ? 3'd2 : 3'd1;
+    replay_go = replay_full
+                && (replay_held_groups & ~group_free) == 2'b00
+                && data_stage_free
+                && !(line_replay_last && line_replay_bank == replay_held_bank)
+                && first_slot_free
+                && (!replay_held_line || second_slot_free)
+                && grant_count >= replay_beats;
+    replay_take = replay_valid && replay_ready;
+  end
+
+  // Steer the fill write away from the bank of the oldest victim job
+  assign avoid_valid = candidate_valid[0];
+  assign avoid_bank = candidate_bank[0];
+
+  // Choose the victim read, oldest job first, in a bank that the fill write leaves free; while
+  // both groups are free, sector 0 reads go first so that sector 1 reads are left for cycles in
+  // which a lookup holds group 0
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      candidate_ok[position] = candidate_valid[position]
+                               && group_free[candidate_sector[position]]
+                               && buffer_write_free
+                               && data_stage_free
+                               && !(line_replay_last && line_replay_bank == candidate_bank[position])
+                               && !(replay_go && replay_held_bank == candidate_bank[position])
+                               && !(write_pick && write_bank == candidate_bank[position]);
+    end
+    candidate_first = candidate_ok & ~candidate_sector;
+    candidate_choice = (group_free == 2'b11 && |candidate_first) ? candidate_first : candidate_ok;
+    victim_pick = candidate_choice & ~(candidate_choice - 1'b1);
+    victim_go = |victim_pick;
+    victim_bank = candidate_bank[0];
+    victim_way = candidate_way[0];
+    victim_set = candidate_set[0];
+    victim_sector = candidate_sector[0];
+    for (int position = WINDOW - 1; position >= 0; position--) begin
+      if (victim_pick[position]) begin
+        victim_bank = candidate_bank[position];
+        victim_way = candidate_way[position];
+        victim_set = candidate_set[position];
+        victim_sector = candidate_sector[position];
+      end
+    end
+  end
+
+  // Take one replay at a time, and only with grants for a line in hand. It then waits only
+  // for lookups already issued, which the lookup side covers by closing the entry for three
+  // cycles, so no younger write to the line reaches the bank before the replay reads it.
+  always_comb begin
+    replay_full_next = (replay_full && !replay_go) || replay_take;
+    grant_count_next = grant_count + 3'(west_rsp_grant) - (replay_go ? replay_beats : 3'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replay_full <= 1'b0;
+      replay_ready <= 1'b0;
+    end else begin
+      replay_full <= replay_full_next;
+      replay_ready <= !replay_full_next && grant_count_next >= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_take) begin
+      replay_held_bank <= replay_bank;
+      replay_held_way <= replay_way;
+      replay_held_set <= replay_set;
+      replay_held_groups <= replay_groups;
+      replay_held_id <= replay_id;
+      replay_held_line <= replay_line;
+      replay_held_error <= replay_error;
+    end
+  end
+
+  // Count response grants from the top
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_count <= '0;
+    end else begin
+      grant_count <= grant_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_replay_last <= 1'b0;
+    end else begin
+      line_replay_last <= replay_go && replay_held_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_replay_bank <= replay_held_bank;
+  end
+
+  // Ask for lookup slots when a queue has starved for three cycles, a line replay needs the
+  // slot after its own, or a job queue nears full
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_blocked <= '0;
+      victim_blocked <= '0;
+      replay_blocked <= 1'b0;
+      hold_issue <= 1'b0;
+    end else begin
+      if (write_waiting && !write_pick) begin
+        fill_blocked <= fill_blocked + 2'(fill_blocked != 2'd3);
+      end else begin
+        fill_blocked <= '0;
+      end
+      if (candidate_valid[0] && !victim_go) begin
+        victim_blocked <= victim_blocked + 2'(victim_blocked != 2'd3);
+      end else begin
+        victim_blocked <= '0;
+      end
+      replay_blocked <= replay_full && !replay_go && grant_count >= replay_beats;
+      hold_issue <= (write_waiting && !write_pick && fill_blocked == 2'd3)
+                    || (candidate_valid[0] && !victim_go && victim_blocked == 2'd3)
+                    || (replay_full && !replay_go && grant_count >= replay_beats
+                        && (replay_held_line || replay_blocked))
+                    || job_count >= 5'(JOB_DEPTH - 6)
+                    || read_count >= 5'(READ_DEPTH - 6);
+    end
+  end
+
+  // Take rows for victims and new parked sectors
+  always_comb begin
+    job_valid = alloc_valid || flush_valid;
+    job_dirty = alloc_valid ? alloc_victim_dirty : (flush_valid ? flush_dirty : 2'b00);
+    job_pops = 2'(job_dirty[0]) + 2'(job_dirty[1]);
+    job_row[0] = pop_row[0];
+    job_row[1] = job_dirty[0] ? pop_row[1] : pop_row[0];
+    park_new_row = pop_row[job_pops];
+    pop_count = job_pops + 2'(park_valid && park_needs_row);
+    push_valid = {victim_free_valid, fill_free_valid};
+    push_row = {victim_free_row, fill_free_row};
+  end
+
+  ctrl_buf_rows u_rows (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .pop_count  (pop_count),
+    .pop_row    (pop_row),
+    .push_valid (push_valid),
+    .push_row   (push_row),
+    .free_count (rows_free)
+  );
+
+  // Share the buffer ports
+  always_comb begin
+    buffer_write_enable = park_write_valid || victim_write_valid;
+    buffer_write_row = park_write_valid ? park_write_row : victim_write_row;
+    buffer_write_data = park_write_valid ? park_write_data : bank_vd_data;
+    buffer_write_strb = park_write_valid ? park_write_strb : {64{1'b1}};
+    merge_grant = merge_request && (!wb_request || read_turn);
+    wb_grant = wb_request && !merge_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_turn <= 1'b0;
+      buffer_read_enable <= 1'b0;
+    end else begin
+      if (merge_request && wb_request) begin
+        read_turn <= !read_turn;
+      end
+      buffer_read_enable <= merge_grant || wb_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_read_row <= merge_grant ? merge_row : wb_row;
+  end
+
+  ctrl_buf_array u_buffer (
+    .clk               (clk),
+    .write_enable      (buffer_write_enable),
+    .write_row         (buffer_write_row),
+    .write_data        (buffer_write_data),
+    .write_byte_enable (buffer_write_strb),
+    .read_enable       (buffer_read_enable),
+    .read_row          (buffer_read_row),
+    .read_data         (buffer_read_data)
+  );
+
+  ctrl_mover_fill #(
+    .IFT_ENTRIES  (IFT_ENTRIES),
+    .FILL_CREDITS (FILL_CREDITS)
+  ) u_fill (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .link_open        (link_open),
+    .alloc_valid      (alloc_valid),
+    .alloc_entry      (alloc_entry),
+    .alloc_bank       (alloc_bank),
+    .alloc_way        (alloc_way),
+    .alloc_set        (alloc_set),
+    .park_valid       (park_valid),
+    .park_entry       (park_entry),
+    .park_sector      (park_sector),
+    .park_needs_row   (park_needs_row),
+    .park_new_row     (park_new_row),
+    .west_wd_data     (west_wd_data),
+    .west_wd_strb     (west_wd_strb),
+    .park_write_valid (park_write_valid),
+    .park_write_row   (park_write_row),
+    .park_write_data  (park_write_data),
+    .park_write_strb  (park_write_strb),
+    .east_fill_valid  (east_fill_valid),
+    .east_fill_id     (east_fill_id),
+    .east_fill_beat   (east_fill_beat),
+    .east_fill_data   (east_fill_data),
+    .east_fill_poison (east_fill_poison),
+    .east_fill_credit (east_fill_credit),
+    .merge_request    (merge_request),
+    .merge_row        (merge_row),
+    .merge_grant      (merge_grant),
+    .buffer_read_data (buffer_read_data),
+    .group_free       (group_free),
+    .avoid_valid      (avoid_valid),
+    .avoid_bank       (avoid_bank),
+    .replay_go        (replay_go),
+    .replay_bank      (replay_held_bank),
+    .write_waiting    (write_waiting),
+    .write_pick       (write_pick),
+    .write_bank       (write_bank),
+    .write_way        (write_way),
+    .write_set        (write_set),
+    .write_beat       (write_beat),
+    .write_data       (write_data),
+    .write_poison     (write_poison),
+    .filled_block     (filled_block),
+    .filled_valid     (filled_valid),
+    .filled_entry     (filled_entry),
+    .free_valid       (fill_free_valid),
+    .free_row         (fill_free_row)
+  );
+
+  ctrl_mover_victim #(
+    .IFT_ENTRIES (IFT_ENTRIES),
+    .JOB_DEPTH   (JOB_DEPTH),
+    .READ_DEPTH  (READ_DEPTH),
+    .WINDOW      (WINDOW)
+  ) u_victim (
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .link_open          (link_open),
+    .job_valid          (job_valid),
+    .job_entry          (alloc_valid ? alloc_entry : flush_entry),
+    .job_bank           (alloc_valid ? alloc_bank : flush_bank),
+    .job_way            (alloc_valid ? alloc_way : flush_way),
+    .job_set            (alloc_valid ? alloc_set : flush_set),
+    .job_dirty          (job_dirty),
+    .job_poison         (alloc_valid && alloc_victim_poison),
+    .job_row            (job_row),
+    .job_victim_addr    (alloc_valid ? alloc_victim_addr : flush_addr),
+    .job_read           (alloc_valid),
+    .job_read_addr      (alloc_addr),
+    .job_count          (job_count),
+    .read_count         (read_count),
+    .candidate_valid    (candidate_valid),
+    .candidate_bank     (candidate_bank),
+    .candidate_way      (candidate_way),
+    .candidate_set      (candidate_set),
+    .candidate_sector   (candidate_sector),
+    .victim_pick        (victim_pick),
+    .bank_vd_valid      (bank_vd_valid),
+    .bank_vd_beat       (bank_vd_beat),
+    .bank_vd_ue         (bank_vd_ue),
+    .victim_write_valid (victim_write_valid),
+    .victim_write_row   (victim_write_row),
+    .wb_request         (wb_request),
+    .wb_row             (wb_row),
+    .wb_grant           (wb_grant),
+    .buffer_read_data   (buffer_read_data),
+    .free_valid         (victim_free_valid),
+    .free_row           (victim_free_row),
+    .east_rd_valid      (east_rd_valid),
+    .east_rd_addr       (east_rd_addr),
+    .east_rd_id         (east_rd_id),
+    .east_rd_credit     (east_rd_credit),
+    .east_wb_valid      (east_wb_valid),
+    .east_wb_addr       (east_wb_addr),
+    .east_wb_beat       (east_wb_beat),
+    .east_wb_data       (east_wb_data),
+    .east_wb_poison     (east_wb_poison),
+    .east_wb_credit     (east_wb_credit),
+    .victim_sent_valid  (victim_sent_valid),
+    .victim_sent_entry  (victim_sent_entry)
+  );
+
+  // Flip the next data write when injection is armed; skip the cycle of the last use
+  assign inject_use = write_pick && inject_data_valid && !inject_data_used;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inject_data_used <= 1'b0;
+    end else begin
+      inject_data_used <= inject_use;
+    end
+  end
+
+  // Register the bank commands
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bank_dc_valid <= '0;
+      bank_dc_write <= '0;
+      bank_dc_to_west <= '0;
+      bank_dc_line <= '0;
+      bank_dc_error <= '0;
+      bank_dc_flip <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_dc_valid[bank] <= (write_pick && write_bank == 2'(bank))
+                               || (victim_go && victim_bank == 2'(bank))
+                               || (replay_go && replay_held_bank == 2'(bank));
+        bank_dc_write[bank] <= write_pick && write_bank == 2'(bank);
+        bank_dc_to_west[bank] <= replay_go && replay_held_bank == 2'(bank);
+        bank_dc_line[bank] <= replay_go && replay_held_bank == 2'(bank) && replay_held_line;
+        bank_dc_error[bank] <= replay_go && replay_held_bank == 2'(bank) && replay_held_error;
+        bank_dc_flip[2*bank +: 2] <= (inject_use && write_bank == 2'(bank))
+                                     ? {inject_two, 1'b1}
+                                     : 2'b00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (write_pick && write_bank == 2'(bank)) begin
+        bank_dc_groups[2*bank +: 2] <= write_beat ? 2'b10 : 2'b01;
+        bank_dc_way[2*bank +: 2] <= write_way;
+        bank_dc_set[6*bank +: 6] <= write_set;
+      end else if (victim_go && victim_bank == 2'(bank)) begin
+        bank_dc_groups[2*bank +: 2] <= victim_sector ? 2'b10 : 2'b01;
+        bank_dc_way[2*bank +: 2] <= victim_way;
+        bank_dc_set[6*bank +: 6] <= victim_set;
+      end else if (replay_go && replay_held_bank == 2'(bank)) begin
+        bank_dc_groups[2*bank +: 2] <= replay_held_groups;
+        bank_dc_way[2*bank +: 2] <= replay_held_way;
+        bank_dc_set[6*bank +: 6] <= replay_held_set;
+        bank_dc_id[12*bank +: 12] <= replay_held_id;
+      end
+    end
+    if (write_pick) begin
+      bank_fd_data <= write_data;
+      bank_fd_poison <= write_poison;
+    end
+    if (inject_use) begin
+      bank_dc_flip_a <= inject_a;
+      bank_dc_flip_b <= inject_b;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the lookup side against the rules the scheduler relies on
+  one_job_source: assert property (@(posedge clk) disable iff (!reset_n)
+    !(alloc_valid && flush_valid));
+  tag_write_gap: assert property (@(posedge clk) disable iff (!reset_n)
+    alloc_valid |=> !iss_valid);
+  buffer_write_single: assert property (@(posedge clk) disable iff (!reset_n)
+    !(park_write_valid && victim_write_valid));
+  grant_limit: assert property (@(posedge clk) disable iff (!reset_n)
+    !(west_rsp_grant && grant_count == 3'd7));
+`endif
+
+endmodule
