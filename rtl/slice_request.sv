@@ -1,0 +1,184 @@
+// Request pin registers and write-data queue
+
+module slice_request #(
+  parameter int SLOTS = 8
+) (
+  input  logic         clk,
+  input  logic         main_reset_n,
+  input  logic         scan_en,
+  input  logic         link_up,
+  input  logic         room_two,
+  input  logic         room_three,
+  input  logic         room_four,
+
+  input  logic         xbar_req_valid,
+  output logic         xbar_req_ready,
+  input  logic [63:0]  xbar_req_header,
+  input  logic [511:0] xbar_req_wdata,
+  input  logic [63:0]  xbar_req_wstrb,
+
+  output logic         west_req_valid,
+  output logic [63:0]  west_req_header,
+  input  logic         west_req_retire,
+  input  logic         west_wq_valid,
+  input  logic [$clog2(SLOTS)-1:0] west_wq_index,
+  output logic [511:0] west_wd_data,
+  output logic [63:0]  west_wd_strb,
+
+  output logic [1:0]   request_beats,
+  output logic         request_open
+);
+
+  localparam int INDEX_WIDTH = $clog2(SLOTS);
+  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+  localparam logic [1:0] OP_READ_LINE = 2'd1;
+
+  logic                   ready_q;
+
+  logic                   accept;
+  logic                   p0_valid;
+  logic                   p0_line;
+  logic [63:0]            p0_header;
+
+  logic [SLOTS-1:0][511:0] slot_data;
+  logic [SLOTS-1:0][63:0]  slot_strb;
+  logic [INDEX_WIDTH-1:0] slot_write_index;
+  logic                   retire_q;
+  logic [COUNT_WIDTH-1:0] slots_used;
+  logic [COUNT_WIDTH-1:0] slots_used_next;
+  logic [COUNT_WIDTH-1:0] slots_free_next;
+  logic                   slots_ok;
+  logic                   beats_ok;
+
+  logic                   wq_valid_1;
+  logic                   wq_valid_2;
+  logic [INDEX_WIDTH-1:0] wq_index_1;
+  logic [INDEX_WIDTH-1:0] wq_index_2;
+  logic                   wd_clock;
+
+  assign xbar_req_ready = ready_q & main_reset_n;
+  assign request_open = ready_q;
+  assign accept = xbar_req_valid & xbar_req_ready;
+
+  // Capture the header at the pins
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      p0_valid <= 1'b0;
+    else
+      p0_valid <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    p0_line <= xbar_req_header[1:0] == OP_READ_LINE;
+    p0_header <= xbar_req_header;
+  end
+
+  assign west_req_valid = p0_valid;
+  assign west_req_header = p0_header;
+
+  // Reserve one response beat, or two for a line read
+  assign request_beats = {p0_valid & p0_line, p0_valid & ~p0_line};
+
+  // Capture the write data at the pins into the next slot
+  // The slots are the pin registers of xbar_req_wdata and xbar_req_wstrb,
+  // which saves a 576-bit register stage. Each slot and the W register have
+  // their own clock gate, which saves a hold multiplexer on every bit.
+  for (genvar i = 0; i < SLOTS; i++) begin : slot
+    logic         slot_clock;
+    logic [511:0] data;
+    logic [63:0]  strb;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (accept && slot_write_index == INDEX_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= xbar_req_wdata;
+      strb <= xbar_req_wstrb;
+    end
+
+    assign slot_data[i] = data;
+    assign slot_strb[i] = strb;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      slot_write_index <= '0;
+    else if (accept)
+      slot_write_index <= slot_write_index + 1'b1;
+  end
+
+  // Count slots until the controller retires them
+  // The retire pulse is registered first and frees its slot one cycle late.
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      retire_q <= 1'b0;
+    else
+      retire_q <= west_req_retire;
+  end
+
+  assign slots_used_next = slots_used + COUNT_WIDTH'(p0_valid) - COUNT_WIDTH'(retire_q);
+  assign slots_free_next = COUNT_WIDTH'(SLOTS) - slots_used_next;
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      slots_used <= '0;
+    else
+      slots_used <= slots_used_next;
+  end
+
+  // Decide ready for the next edge
+  // The counts do not hold yet the request that the pins hand over at this
+  // edge, so its slot and beats are added here from the pins. They only
+  // select between precomputed results, which keeps the input paths short.
+  assign slots_ok = accept ? (slots_free_next >= COUNT_WIDTH'(2)) : (slots_free_next >= COUNT_WIDTH'(1));
+
+  always_comb begin
+    if (!accept)
+      beats_ok = room_two;
+    else if (xbar_req_header[1:0] == OP_READ_LINE)
+      beats_ok = room_four;
+    else
+      beats_ok = room_three;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= link_up & slots_ok & beats_ok;
+  end
+
+  // Carry the slot index to cycle n+4
+  always_ff @(posedge clk) begin
+    if (!main_reset_n) begin
+      wq_valid_1 <= 1'b0;
+      wq_valid_2 <= 1'b0;
+    end else begin
+      wq_valid_1 <= west_wq_valid;
+      wq_valid_2 <= wq_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wq_index_1 <= west_wq_index;
+    wq_index_2 <= wq_index_1;
+  end
+
+  // Drive the slot onto the W bus
+  clock_gate u_wd_gate (
+    .clk         (clk),
+    .enable      (wq_valid_2),
+    .test_enable (scan_en),
+    .gclk        (wd_clock)
+  );
+
+  always_ff @(posedge wd_clock) begin
+    west_wd_data <= slot_data[wq_index_2];
+    west_wd_strb <= slot_strb[wq_index_2];
+  end
+
+endmodule
