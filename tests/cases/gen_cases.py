@@ -1,0 +1,1294 @@
+#!/usr/bin/env python3
+"""Slice testbench case generator"""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import l2s_model as m  # noqa: E402
+
+FULL = (1 << 64) - 1
+
+CMD_REQ = 0x01
+CMD_WAIT_IDLE = 0x02
+CMD_WAIT = 0x03
+CMD_AXI_WRITE = 0x04
+CMD_AXI_READ = 0x05
+CMD_POLL = 0x06
+CMD_SET_MASKS = 0x07
+CMD_RSP_READY = 0x08
+CMD_CHANNEL = 0x09
+CMD_POISON = 0x0A
+CMD_RESET_MAIN = 0x0B
+CMD_RESET_AXIL = 0x0C
+CMD_PHASE_SHIFT = 0x0D
+CMD_REC_COMPARE = 0x0E
+CMD_WINDOW_BEGIN = 0x10
+CMD_WINDOW_END = 0x11
+CMD_LABEL = 0x12
+CMD_TRACK = 0x13
+CMD_WAIT_AXI = 0x14
+CMD_END = 0xFF
+
+CHANNEL_RD_CREDITS = 0
+CHANNEL_WB_CREDITS = 1
+CHANNEL_LATENCY = 2
+CHANNEL_SHUFFLE = 3
+CHANNEL_FILL_PERCENT = 4
+CHANNEL_JITTER = 5
+
+COMPARE_EQ = 0
+COMPARE_NONZERO = 1
+COMPARE_ANY = 2
+COMPARE_GE = 3
+
+RESP_EITHER = 0xF
+
+SRC_WORDS = 0
+SRC_SEED = 1
+SRC_NONE = 2
+SRC_ZERO = 3
+
+WINDOW_READ = 0
+WINDOW_WRITE = 1
+WINDOW_FILL = 2
+
+INJECT_TAG = 1
+INJECT_DATA = 2
+INJECT_STICKY = 4
+INJECT_TWO = 1 << 24
+
+
+def address(inst, set_index, tag, sector=0):
+    return (inst << 37) | (tag << 13) | (set_index << 7) | (sector << 6)
+
+
+def strobe(first, last):
+    """Byte enables first..last inclusive."""
+    return ((1 << (last + 1)) - 1) & ~((1 << first) - 1)
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = m.SliceModel()
+        self.words = []
+        self.next_id = 0
+        self.next_seed = 1 << 40
+        self.requests = 0
+        self.rsp_percent = 100
+
+    # Emit helpers
+    def command(self, code, fields=0, *extra):
+        self.words.append((code << 56) | fields)
+        self.words.extend(extra)
+
+    def label(self, text):
+        count = (len(text) + 7) // 8
+        raw = text.encode("ascii").ljust(8 * count, b" ")
+        self.command(CMD_LABEL, count, *[int.from_bytes(raw[8 * k:8 * k + 8], "big") for k in range(count)])
+
+    def new_seed(self):
+        self.next_seed += 1
+        return self.next_seed
+
+    # Requests
+    def req(self, op, inst, pa, wstrb=FULL, delay=0, strict=False, record=0, status=0,
+            errors=None, reserved=0, way=None):
+        if strict:
+            assert self.rsp_percent == 100, "strict latency needs xbar_rsp_ready held high"
+        rid = self.next_id
+        self.next_id = (self.next_id + 1) & 0xFFF
+        self.requests += 1
+        seed = None
+        wdata = None
+        if op == m.OP_WRITE_SECTOR:
+            seed = self.new_seed()
+            wdata = m.pattern(seed)
+        expect = self.model.request(op, inst, pa, wdata, wstrb, seed)
+        beats = expect.beats
+        if errors is not None:
+            for beat, mode in zip(beats, errors):
+                beat.error_mode = mode
+
+        # Send write data as a seed, and expect zero data on acknowledges
+        payload = []
+        sources = [SRC_NONE, SRC_NONE]
+        if op == m.OP_WRITE_SECTOR:
+            payload += [wstrb, seed]
+        else:
+            for index, beat in enumerate(beats):
+                if beat.error_mode in (m.ERR_SET, m.ERR_ANY):
+                    sources[index] = SRC_NONE
+                elif beat.error_mode == m.ERR_SET_ZERO:
+                    sources[index] = SRC_ZERO
+                elif beat.seed is not None:
+                    sources[index] = SRC_SEED
+                    payload.append(beat.seed)
+                else:
+                    sources[index] = SRC_WORDS
+                    payload += [int.from_bytes(beat.data[8 * k:8 * k + 8], "little") for k in range(8)]
+        errs = [b.error_mode for b in beats] + [0]
+
+        fields = ((delay & 0xFF) << 48) | ((1 if strict else 0) << 40) | (len(beats) << 36)
+        fields |= ((expect.status | status) & 0xF) << 32
+        fields |= (errs[0] << 28) | (errs[1] << 24) | (sources[0] << 20) | (sources[1] << 16)
+        fields |= (record & 0xFF) << 8
+        if way is not None:
+            fields |= 0x80 | way
+        head = m.header(op, inst, rid, pa) | ((reserved & 0x1FFF) << 51)
+        self.command(CMD_REQ, fields, head, *payload)
+        return rid
+
+    def read(self, inst, pa, line=False, **kw):
+        return self.req(m.OP_READ_LINE if line else m.OP_READ_SECTOR, inst, pa, **kw)
+
+    def write(self, inst, pa, wstrb=FULL, **kw):
+        return self.req(m.OP_WRITE_SECTOR, inst, pa, wstrb=wstrb, **kw)
+
+    # Flow control
+    def wait_idle(self, extra=0):
+        self.command(CMD_WAIT_IDLE, extra)
+
+    def wait(self, cycles):
+        self.command(CMD_WAIT, cycles)
+
+    def quiesce(self, buffer_empty=True):
+        self.wait_idle(20)
+        self.poll(m.REG_IFT_USED, 0x7F, 0)
+        if buffer_empty:
+            self.poll(m.REG_BUF_USED, 0x7F, 0)
+        self.wait(20)
+
+    # Registers
+    def axi_write(self, addr, value, nowait=False, resp=None):
+        expected = self.model.axi_write(addr, value) if resp is None else resp
+        self.command(CMD_AXI_WRITE, ((1 if nowait else 0) << 52) | (expected << 44) | (addr << 32), value)
+        return expected
+
+    def axi_read(self, addr, compare=None, value=None, mask=0xFFFFFFFF, nowait=False, resp=None):
+        model_resp, model_value = self.model.axi_read(addr)
+        if resp is None:
+            resp = model_resp
+        if compare is None:
+            if value is None and model_value is None:
+                compare = COMPARE_NONZERO if self.model_lines_nonzero(addr) else COMPARE_ANY
+            else:
+                compare = COMPARE_EQ
+        if value is None:
+            value = model_value or 0
+        fields = ((1 if nowait else 0) << 52) | (compare << 48) | (resp << 44) | (addr << 32)
+        self.command(CMD_AXI_READ, fields, (mask << 32) | (value & 0xFFFFFFFF))
+
+    def model_lines_nonzero(self, addr):
+        for inst in range(m.INSTANCES):
+            if addr == m.reg_lines(inst):
+                return any(self.model.resident[inst].values())
+        return False
+
+    def poll(self, addr, mask, value, timeout=6000):
+        self.command(CMD_POLL, (addr << 32) | timeout, (mask << 32) | value)
+
+    def wait_axi(self):
+        self.command(CMD_WAIT_AXI)
+
+    def masks(self, inst, hit=None, fill=None):
+        hit = self.model.hit_mask[inst] if hit is None else hit
+        fill = self.model.fill_mask[inst] if fill is None else fill
+        group = self.model.set_group[inst]
+        self.command(CMD_SET_MASKS, (inst << 48) | (group << 40) | (hit << 16) | fill)
+
+    def take_ways(self, inst, departing):
+        """Take ways from an instance that holds lines, with a walk."""
+        self.masks(inst, hit=self.model.hit_mask[inst], fill=self.model.fill_mask[inst])
+        assert self.axi_write(m.REG_REPART, inst | (departing << 16)) == m.RESP_OKAY
+        self.masks(inst, hit=self.model.hit_mask[inst] | departing, fill=self.model.fill_mask[inst])
+        self.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+        self.model.walk_done()
+        self.masks(inst)
+
+    def setup(self, ways, groups=None):
+        """Give each instance its own ways (hit and fill) from the reset policy."""
+        groups = groups or {}
+        first = ways.get(0, 0)
+        assert self.axi_write(m.reg_fill_mask(0), first) == m.RESP_OKAY
+        assert self.axi_write(m.reg_hit_mask(0), first) == m.RESP_OKAY
+        self.masks(0)
+        for inst, mask in sorted(ways.items()):
+            if inst == 0:
+                continue
+            if inst in groups:
+                assert self.axi_write(m.reg_set_group(inst), groups[inst]) == m.RESP_OKAY
+            assert self.axi_write(m.reg_hit_mask(inst), mask) == m.RESP_OKAY
+            assert self.axi_write(m.reg_fill_mask(inst), mask) == m.RESP_OKAY
+            self.masks(inst)
+        if 0 in groups:
+            assert self.axi_write(m.reg_set_group(0), groups[0]) == m.RESP_OKAY
+            self.masks(0)
+
+    # Bench controls
+    def rsp_ready(self, percent, cycles=0):
+        """Drive xbar_rsp_ready; a hold with cycles runs in the background and then returns to 100."""
+        if not cycles:
+            self.rsp_percent = percent
+        self.command(CMD_RSP_READY, (cycles << 8) | percent)
+
+    def channel(self, item, value, cycles=0):
+        """Set a channel control; with cycles it reverts to its default in the background."""
+        self.command(CMD_CHANNEL, (item << 40) | (cycles << 16) | value)
+
+    def poison(self, line, sector):
+        self.model.poison_memory(line, sector)
+        self.command(CMD_POISON, sector, line)
+
+    def reset_main(self, cycles=30, offset_tenths=0):
+        self.model.reset_main()
+        self.command(CMD_RESET_MAIN, (offset_tenths << 40) | cycles)
+
+    def reset_axil(self, cycles=20, offset_tenths=0):
+        self.command(CMD_RESET_AXIL, (offset_tenths << 40) | cycles)
+
+    def phase_shift(self):
+        self.command(CMD_PHASE_SHIFT)
+
+    def track(self, on):
+        self.command(CMD_TRACK, 1 if on else 0)
+
+    def window(self, kind):
+        self.command(CMD_WINDOW_BEGIN, kind)
+
+    def window_end(self):
+        self.command(CMD_WINDOW_END)
+
+    def rec_compare(self, first, second, count):
+        self.command(CMD_REC_COMPARE, (count << 16) | (first << 8) | second)
+
+    def save(self, folder):
+        self.command(CMD_END)
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// Generated by tests/cases/gen_cases.py from model/l2s_model.py, do not edit\n")
+            for word in self.words:
+                handle.write("%016x\n" % word)
+        return path, len(self.words)
+
+
+# Traffic helpers
+
+def random_traffic(case, pools, count, partial=0.15, reserved_op=0.02, delays=(0, 0, 0, 1, 2),
+                   strict=False, record=None):
+    """Random mix over per-instance address pools."""
+    rng = case.rng
+    instances = sorted(pools)
+    for _ in range(count):
+        inst = rng.choice(instances)
+        pa = rng.choice(pools[inst])
+        roll = rng.random()
+        delay = rng.choice(delays)
+        extra = dict(delay=delay, strict=strict, reserved=rng.getrandbits(13) if rng.random() < 0.1 else 0)
+        if record and inst in record:
+            extra["record"] = record[inst]
+        if roll < reserved_op:
+            case.req(m.OP_RESERVED, inst, pa, **extra)
+        elif roll < 0.35:
+            case.read(inst, pa | (rng.getrandbits(1) << 6), **extra)
+        elif roll < 0.50:
+            case.read(inst, pa, line=True, **extra)
+        elif roll < 1.0 - partial:
+            case.write(inst, pa | (rng.getrandbits(1) << 6), **extra)
+        else:
+            first = rng.randrange(64)
+            last = rng.randrange(first, 64)
+            wstrb = strobe(first, last) if rng.random() < 0.6 else rng.getrandbits(64)
+            case.write(inst, pa | (rng.getrandbits(1) << 6), wstrb=wstrb, **extra)
+
+
+def pool(inst, sets, tags, base=0):
+    return [address(inst, s, base + t) for s in sets for t in range(tags)]
+
+
+def warm_dirty(case, inst, lines):
+    """Write both sectors of each line, so later writes find them dirty."""
+    for pa in lines:
+        case.write(inst, pa)
+        case.write(inst, pa | 64)
+
+
+def strict_hits(case, lines_by_inst, count):
+    """Hits on resident dirty lines at full rate, every latency asserted."""
+    rng = case.rng
+    instances = sorted(lines_by_inst)
+    for _ in range(count):
+        inst = rng.choice(instances)
+        pa = rng.choice(lines_by_inst[inst]) | (rng.getrandbits(1) << 6)
+        assert case.model.present(inst, pa) is True
+        roll = rng.random()
+        hit = dict(strict=True, status=m.STS_HIT)
+        if roll < 0.4:
+            case.read(inst, pa, **hit)
+        elif roll < 0.6:
+            case.read(inst, pa & ~64, line=True, **hit)
+        elif roll < 0.85:
+            case.write(inst, pa, **hit)
+        else:
+            first = rng.randrange(64)
+            case.write(inst, pa, wstrb=strobe(first, rng.randrange(first, 64)), **hit)
+
+
+def exact(predictor, case, inst, pa):
+    """Expected hit and way of a request in a set where the ages alone decide."""
+    hit, way = predictor.access(inst, pa, case.model.hit_mask[inst], case.model.fill_mask[inst])
+    return dict(way=way, status=m.STS_HIT if hit else m.STS_MISS)
+
+
+def read_back(case, inst, lines):
+    for pa in lines:
+        case.read(inst, pa, line=True)
+
+
+# Runs
+
+def case_random(seed):
+    case = Case("random_%d" % seed, 1000 + seed)
+    rng = case.rng
+    if seed == 1:
+        ways = {0: 0x000F, 1: 0x00F0, 2: 0x0F00, 3: 0xF000}
+        groups = {}
+    else:
+        ways = {0: 0x0003, 1: 0x003C, 2: 0x03C0, 5: 0xFC00}
+        groups = {2: 0x13, 5: 0x01}
+        case.channel(CHANNEL_SHUFFLE, 1)
+        case.channel(CHANNEL_JITTER, 24)
+    case.label("setup of the instances")
+    case.setup(ways, groups)
+    case.axi_read(m.REG_ID)
+    case.axi_read(m.REG_ID + 3)
+    for inst in ways:
+        case.axi_read(m.reg_hit_mask(inst))
+        case.axi_read(m.reg_fill_mask(inst))
+        case.axi_read(m.reg_set_group(inst))
+    case.track(True)
+
+    # Mix traffic with evictions
+    pools = {}
+    for inst, mask in ways.items():
+        sets = rng.sample(range(48), 6)
+        pools[inst] = pool(inst, sets, m.popcount(mask) + 3)
+    case.label("random mixed traffic")
+    random_traffic(case, pools, 700)
+
+    case.label("empty masks and opcode 3")
+    idle = 6 if seed == 1 else 7
+    for k in range(6):
+        pa = address(idle, k, 1)
+        case.read(idle, pa, line=bool(k & 1))
+        case.write(idle, pa, wstrb=strobe(0, 7 * k))
+        case.req(m.OP_RESERVED, idle, pa)
+
+    case.label("back-pressure in mixed traffic")
+    case.rsp_ready(60)
+    random_traffic(case, pools, 200)
+    case.rsp_ready(0, cycles=250)
+    random_traffic(case, pools, 100)
+    case.rsp_ready(100)
+
+    # Send hits only, with every latency asserted
+    case.label("resident lines, strict latency")
+    case.quiesce()
+    resident = {}
+    for inst, mask in ways.items():
+        group = case.model.set_group[inst]
+        taken = {m.remap_set(pa, group) for pa in pools[inst]}
+        chosen = []
+        for s in range(48, 64):
+            target = m.remap_set(address(inst, s, 0), group)
+            if target not in taken:
+                taken.add(target)
+                chosen.append(s)
+        resident[inst] = pool(inst, chosen[:4], min(m.popcount(mask), 4), base=0x400)
+        warm_dirty(case, inst, resident[inst])
+    case.quiesce()
+    strict_hits(case, resident, 400)
+    case.quiesce()
+
+    case.label("read back")
+    for inst in ways:
+        read_back(case, inst, pools[inst])
+        read_back(case, inst, resident[inst])
+    case.quiesce()
+    for inst in ways:
+        case.axi_read(m.reg_lines(inst))
+    return case
+
+
+def case_workload():
+    case = Case("workload", 7)
+    rng = case.rng
+    case.channel(CHANNEL_LATENCY, 60)
+    case.track(True)
+    dirty = [address(0, s, t) for t in range(16) for s in range(64)]
+
+    case.label("make 1024 lines dirty")
+    warm_dirty(case, 0, dirty)
+    case.quiesce()
+
+    case.label("read hit window")
+    case.window(WINDOW_READ)
+    for _ in range(1024):
+        case.read(0, rng.choice(dirty) | (rng.getrandbits(1) << 6), strict=True, status=m.STS_HIT)
+    case.wait_idle()
+    case.window_end()
+    case.quiesce()
+
+    case.label("dirty rewrite window")
+    case.window(WINDOW_WRITE)
+    for _ in range(1024):
+        case.write(0, rng.choice(dirty) | (rng.getrandbits(1) << 6), strict=True, status=m.STS_HIT)
+    case.wait_idle()
+    case.window_end()
+    case.quiesce()
+
+    case.label("fill and writeback window")
+    case.window(WINDOW_FILL)
+    for t in range(16):
+        for s in range(64):
+            case.read(0, address(0, s, 16 + t), line=True)
+    case.wait_idle()
+    case.quiesce()
+    case.window_end()
+
+    case.label("read back of the victims")
+    for pa in dirty[::7]:
+        case.read(0, pa, line=True)
+    case.quiesce()
+    return case
+
+
+def case_reset():
+    case = Case("reset", 11)
+    rng = case.rng
+    ways = {0: 0x00FF, 1: 0xFF00}
+    case.label("setup")
+    case.setup(ways)
+    pools = {0: pool(0, range(8), 10), 1: pool(1, range(8, 16), 10)}
+    random_traffic(case, pools, 150)
+
+    case.label("rst_n alone in mid-traffic")
+    case.axi_read(m.REG_ID, nowait=True, resp=RESP_EITHER)
+    case.reset_main(40)
+    for inst in (0, 1):
+        case.masks(inst)
+    fresh = pool(0, range(16, 24), 4, base=0x200)
+    case.read(0, fresh[0])
+    case.read(0, fresh[1], line=True)
+    case.write(0, fresh[2])
+    case.read(0, fresh[2])
+    case.axi_read(m.reg_hit_mask(1))
+    case.axi_read(m.reg_fill_mask(0))
+    case.axi_read(m.REG_TAG_CE)
+    case.poll(m.REG_STATUS, 0x3, 0x3)
+
+    case.label("setup after rst_n")
+    case.quiesce()
+    case.take_ways(0, 0xFFFF & ~ways[0])
+    case.setup(ways)
+    pools = {0: pool(0, range(24, 32), 10, base=0x300), 1: pool(1, range(32, 40), 10, base=0x300)}
+    random_traffic(case, pools, 150)
+
+    case.label("rst_axil_n alone in mid-traffic")
+    case.axi_write(m.reg_hit_mask(2), 0x0, nowait=True, resp=RESP_EITHER)
+    case.reset_axil(40)
+    case.axi_read(m.reg_hit_mask(1), nowait=True)
+    random_traffic(case, pools, 100)
+    case.wait_axi()
+    case.axi_read(m.reg_fill_mask(1))
+    case.axi_write(m.REG_TAG_CE, 0)
+    case.quiesce()
+    read_back(case, 0, pools[0])
+    read_back(case, 1, pools[1])
+
+    case.label("clk_phase shifted in mid-run")
+    case.quiesce()
+    case.phase_shift()
+    case.wait(4)
+    case.axi_read(m.REG_ID)
+    case.axi_read(m.reg_hit_mask(0))
+    case.axi_write(m.reg_set_group(3), 0x11)
+    case.axi_read(m.reg_set_group(3))
+    random_traffic(case, pools, 60)
+
+    case.label("rst_n between clock edges")
+    case.axi_write(m.reg_hit_mask(3), 0x0, nowait=True, resp=RESP_EITHER)
+    case.reset_main(24, offset_tenths=3)
+    case.masks(0)
+    case.masks(1)
+    case.wait_axi()
+    case.read(0, address(0, 40, 0x500))
+    case.axi_read(m.reg_hit_mask(0))
+    case.quiesce()
+
+    case.label("rst_axil_n between clock edges")
+    case.axi_read(m.REG_ID, nowait=True, resp=RESP_EITHER)
+    case.reset_axil(10, offset_tenths=4)
+    case.axi_read(m.REG_ID, nowait=True)
+    random_traffic(case, pools, 40)
+    case.wait_axi()
+    case.quiesce()
+    return case
+
+
+def case_stress():
+    case = Case("stress", 13)
+    rng = case.rng
+    ways = {0: 0x00FF, 1: 0xFF00}
+    case.setup(ways)
+    case.track(True)
+    pools = {0: pool(0, range(0, 16), 10), 1: pool(1, range(16, 32), 10)}
+
+    case.label("xbar_rsp_ready low 400 cycles")
+    random_traffic(case, pools, 100)
+    case.rsp_ready(0, cycles=400)
+    random_traffic(case, pools, 60)
+    case.quiesce()
+
+    case.label("read credits held at zero")
+    case.channel(CHANNEL_RD_CREDITS, 0, cycles=400)
+    case.wait(100)
+    random_traffic(case, pools, 80)
+    case.quiesce()
+
+    case.label("full in-flight table")
+    case.channel(CHANNEL_LATENCY, 400)
+    for k in range(100):
+        case.read(k & 1, address(k & 1, 32 + (k % 32), 0x100 + k // 32), line=bool(k & 2))
+    case.axi_read(m.REG_IFT_USED, compare=COMPARE_NONZERO)
+    case.wait_idle()
+    case.channel(CHANNEL_LATENCY, 40)
+    case.quiesce()
+
+    case.label("full eviction buffer")
+    dirty = [address(0, s, 0x200 + t) for s in range(8) for t in range(8)]
+    warm_dirty(case, 0, dirty)
+    case.quiesce()
+    case.channel(CHANNEL_WB_CREDITS, 0, cycles=700)
+    case.wait(60)
+    for t in range(8):
+        for s in range(8):
+            case.read(0, address(0, s, 0x300 + t))
+    case.axi_read(m.REG_BUF_USED, compare=COMPARE_NONZERO)
+    case.quiesce()
+    read_back(case, 0, dirty)
+
+    case.label("both credits held, fill shuffle")
+    case.channel(CHANNEL_SHUFFLE, 1)
+    case.channel(CHANNEL_FILL_PERCENT, 40)
+    case.channel(CHANNEL_RD_CREDITS, 0, cycles=300)
+    case.channel(CHANNEL_WB_CREDITS, 0, cycles=300)
+    random_traffic(case, pools, 120)
+    case.rsp_ready(50)
+    random_traffic(case, pools, 150)
+    case.rsp_ready(100)
+    case.quiesce()
+    for inst in pools:
+        read_back(case, inst, pools[inst])
+    case.quiesce()
+    return case
+
+
+def case_errors():
+    case = Case("errors", 17)
+    ways = {0: 0x000F, 1: 0x00F0}
+    case.setup(ways)
+    case.quiesce()
+    model = case.model
+
+    def inject(value):
+        case.axi_write(m.REG_INJECT, value)
+
+    case.label("single tag error")
+    line = address(1, 3, 0x10)
+    inject(INJECT_TAG | (5 << 8))
+    case.read(1, line)
+    model.inject_used(INJECT_TAG)
+    case.quiesce()
+    case.axi_read(m.REG_INJECT)
+    case.read(1, line, line=True)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_CE, value=1)
+    case.axi_read(m.REG_TAG_UE, value=0)
+    case.axi_write(m.REG_TAG_CE, 0)
+    model.counters[m.REG_TAG_CE] = 0
+
+    case.label("double tag error, clean line")
+    line = address(1, 4, 0x10)
+    inject(INJECT_TAG | INJECT_TWO | (7 << 8) | (20 << 16))
+    case.read(1, line)
+    case.quiesce()
+    case.read(1, line, line=True, errors=[m.ERR_SET, m.ERR_SET], status=m.STS_MISS)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_UE, value=1)
+    case.read(1, line, line=True)
+    case.quiesce()
+
+    case.label("double tag error, dirty line")
+    line = address(1, 5, 0x10)
+    case.write(1, line)
+    case.quiesce()
+    inject(INJECT_TAG | INJECT_TWO | (2 << 8) | (33 << 16))
+    case.write(1, line | 64)
+    case.quiesce()
+    case.read(1, line, errors=[m.ERR_SET], status=m.STS_MISS)
+    model.lose_data(1, m.line_of(line), 0)
+    model.lose_data(1, m.line_of(line), 1)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_UE, value=2)
+    case.write(1, line)
+    case.write(1, line | 64)
+    case.read(1, line, line=True)
+    case.quiesce()
+
+    # The sticky arm also flips the scrub write, so the retry finds a second error.
+    case.label("repeated tag error")
+    line = address(1, 6, 0x10)
+    inject(INJECT_TAG | INJECT_STICKY | (11 << 8))
+    case.read(1, line)
+    case.quiesce()
+    case.read(1, line, errors=[m.ERR_SET], status=m.STS_MISS)
+    case.wait_idle(40)
+    inject(0)
+    case.quiesce()
+    case.read(1, line, line=True)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_UE, compare=COMPARE_GE, value=3)
+    case.axi_write(m.REG_TAG_UE, 0)
+    model.counters[m.REG_TAG_UE] = 0
+    case.axi_read(m.REG_TAG_UE, value=0)
+
+    # The channel sends beat 0 first, so sector 0 is the first sector that a fill writes.
+    case.label("single data error in a fill")
+    line = address(0, 7, 0x20)
+    inject(INJECT_DATA | (9 << 8))
+    case.read(0, line, line=True)
+    model.inject_used(INJECT_DATA)
+    case.quiesce()
+    case.axi_read(m.REG_INJECT)
+    case.read(0, line)
+    case.quiesce()
+    case.axi_read(m.REG_DATA_CE, compare=COMPARE_GE, value=1)
+    case.axi_read(m.REG_DATA_UE, value=0)
+
+    case.label("repeated single data errors")
+    inject(INJECT_DATA | INJECT_STICKY | (17 << 8))
+    for k in range(3):
+        case.read(0, address(0, 10 + k, 0x20), line=True)
+        case.quiesce()
+    inject(0)
+    case.axi_read(m.REG_DATA_CE, compare=COMPARE_GE, value=4)
+    case.axi_read(m.REG_DATA_UE, value=0)
+
+    case.label("double data error, partial writes")
+    line = address(0, 8, 0x20)
+    inject(INJECT_DATA | INJECT_TWO | (3 << 8) | (40 << 16))
+    model.poison_codeword(0, m.line_of(line), 0, 0)
+    case.read(0, line)
+    model.inject_used(INJECT_DATA)
+    case.quiesce()
+    case.axi_read(m.REG_DATA_UE, compare=COMPARE_GE, value=1)
+    case.write(0, line, wstrb=strobe(9, 9))
+    case.read(0, line)
+    case.write(0, line, wstrb=strobe(0, 7))
+    case.read(0, line)
+    case.quiesce()
+
+    case.label("poisoned dirty victim")
+    line = address(0, 9, 0x20)
+    inject(INJECT_DATA | INJECT_TWO | (1 << 8) | (70 << 16))
+    model.poison_codeword(0, m.line_of(line), 0, 0)
+    case.read(0, line, line=True)
+    model.inject_used(INJECT_DATA)
+    case.write(0, line, wstrb=strobe(8, 63))
+    case.quiesce()
+    for tag in range(4):
+        case.read(0, address(0, 9, 0x30 + tag))
+    case.quiesce()
+    for word in range(8):
+        model.poison_codeword(0, m.line_of(line), 0, word)
+    case.read(0, line, line=True)
+    case.write(0, line, wstrb=strobe(0, 7))
+    case.read(0, line)
+    case.write(0, line)
+    case.read(0, line, line=True)
+    case.quiesce()
+
+    case.label("poisoned fills")
+    for k in range(4):
+        line = address(1, 10 + k, 0x40)
+        case.poison(m.line_of(line), k & 1)
+        case.read(1, line, line=True)
+    case.quiesce()
+    line = address(1, 10, 0x40)
+    case.write(1, line, wstrb=strobe(16, 31))
+    case.read(1, line)
+    case.write(1, line)
+    case.read(1, line, line=True)
+    line = address(1, 11, 0x40)
+    case.write(1, line | 64)
+    case.read(1, line, line=True)
+    case.quiesce()
+
+    case.label("poisoned fill under a parked write")
+    line = address(1, 14, 0x40)
+    case.poison(m.line_of(line), 0)
+    case.write(1, line, wstrb=strobe(0, 15))
+    case.read(1, line)
+    case.quiesce()
+    return case
+
+
+def case_repart():
+    case = Case("repart", 19)
+    ways = {0: 0xF000, 1: 0x00FF, 2: 0x0F00}
+    case.setup(ways)
+    case.channel(CHANNEL_LATENCY, 150)
+    pools = {1: pool(1, range(16), 10), 2: pool(2, range(16), 6)}
+    case.label("traffic before the walk")
+    random_traffic(case, pools, 250, reserved_op=0)
+    for k in range(12):
+        case.read(1, address(1, k, 0x80 + k), line=True)
+
+    case.label("REPART of instance 1 ways 4..7")
+    case.masks(1, hit=0x00FF, fill=0x00FF)
+    case.axi_write(m.REG_REPART, 1 | (0x00F0 << 16))
+    case.masks(1, hit=0x00FF, fill=0x000F)
+    random_traffic(case, pools, 120, reserved_op=0)
+    case.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+    case.model.walk_done()
+    case.masks(1)
+    case.axi_read(m.reg_hit_mask(1))
+    case.axi_read(m.reg_fill_mask(1))
+    case.axi_read(m.REG_STATUS, value=0, mask=0x4)
+    random_traffic(case, pools, 150, reserved_op=0)
+    case.quiesce()
+    read_back(case, 1, pools[1])
+    case.quiesce()
+
+    # Read credits held keep the walk waiting on instance 2's misses, so it is busy throughout.
+    case.label("refusals during a walk")
+    case.channel(CHANNEL_RD_CREDITS, 0, cycles=1500)
+    for k in range(8):
+        case.read(2, address(2, 20 + k, 0x100))
+    case.masks(2, hit=0x0F00, fill=0x0F00)
+    case.axi_write(m.REG_REPART, 2 | (0x0F00 << 16))
+    case.masks(2, hit=0x0F00, fill=0)
+    case.axi_write(m.REG_REPART, 1 | (0x0003 << 16))
+    case.axi_read(m.REG_REPART_STATUS, value=0x10001, mask=0x10001)
+    case.axi_read(m.REG_STATUS, value=0x4, mask=0x4)
+    case.axi_write(m.reg_hit_mask(0), 0xF000)
+    case.axi_write(m.reg_fill_mask(1), 0x000F)
+    case.axi_write(m.reg_set_group(4), 0x11)
+    case.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+    case.model.walk_done()
+    case.masks(2)
+    case.axi_read(m.REG_REPART_STATUS, value=0, mask=0x1)
+    case.axi_read(m.reg_lines(2), value=0)
+    for k in range(4):
+        case.read(2, address(2, 20 + k, 0x100), line=bool(k & 1))
+        case.write(2, address(2, 20 + k, 0x100))
+
+    case.label("set group after a full flush")
+    case.quiesce()
+    case.axi_write(m.reg_set_group(2), 0x12)
+    case.axi_write(m.reg_hit_mask(2), 0x0F00)
+    case.axi_write(m.reg_fill_mask(2), 0x0F00)
+    case.masks(2)
+    pools[2] = pool(2, range(16), 6, base=0x40)
+    random_traffic(case, pools, 120, reserved_op=0)
+    case.quiesce()
+
+    case.label("mask refusals")
+    case.axi_write(m.reg_hit_mask(2), 0x0F0F)
+    case.axi_write(m.reg_hit_mask(2), 0x0E00)
+    case.axi_write(m.reg_hit_mask(2), 0x0FF0)
+    case.axi_write(m.reg_fill_mask(2), 0x1F00)
+    case.axi_write(m.reg_hit_mask(0), 0xF0F0)
+    case.axi_write(m.reg_fill_mask(0), 0xF0F0)
+    case.axi_write(m.reg_hit_mask(0), 0xF000)
+    case.axi_write(m.reg_fill_mask(2), 0x0FF0)
+    case.axi_write(m.reg_fill_mask(1), 0x00F0)
+    case.masks(0)
+    case.masks(2)
+    case.axi_read(m.reg_fill_mask(2))
+    pools[2] += pool(2, range(16, 24), 8, base=0x40)
+    random_traffic(case, pools, 100, reserved_op=0)
+
+    case.label("set group refusals")
+    case.quiesce()
+    case.axi_write(m.reg_set_group(2), 0x33)
+    case.axi_write(m.reg_set_group(4), 0x23)
+    case.axi_read(m.reg_set_group(4))
+    case.axi_read(m.reg_lines(4), value=0)
+    read_back(case, 1, pools[1])
+    read_back(case, 2, pools[2])
+    case.quiesce()
+    return case
+
+
+def case_isolation():
+    case = Case("isolation", 23)
+    rng = case.rng
+    ways = {1: 0x000F, 2: 0x00F0}
+    case.setup(ways)
+    case.channel(CHANNEL_LATENCY, 20)
+    sequence = []
+    for _ in range(120):
+        s = rng.randrange(4)
+        sequence.append((s, rng.randrange(7), rng.random() < 0.3))
+
+    # Instance 1 meets no fill of its own in flight, so its ways follow from its ages alone
+    def play(base, hammer):
+        predictor = m.WayPredictor()
+        for s, tag, is_write in sequence:
+            pa = address(1, s, base + tag)
+            expect = dict(record=2 if hammer else 1, **exact(predictor, case, 1, pa))
+            if is_write:
+                case.write(1, pa, **expect)
+            else:
+                case.read(1, pa, **expect)
+            if hammer:
+                for k in range(4):
+                    other = address(2, s, 0x20 + rng.randrange(9))
+                    if k & 1:
+                        case.write(2, other)
+                    else:
+                        case.read(2, other, line=True)
+            case.wait_idle(80 if is_write else 0)
+
+    case.label("instance 1 alone")
+    play(0x10, False)
+    case.quiesce()
+    case.label("rst_n between the two passes")
+    case.reset_main(20)
+    case.masks(0)
+    case.masks(1)
+    case.masks(2)
+    case.wait(200)
+    case.setup(ways)
+    case.quiesce()
+    case.label("instance 1 with 2 hammering")
+    play(0x100, True)
+    case.quiesce()
+    case.rec_compare(1, 2, len(sequence))
+    return case
+
+
+def case_review():
+    case = Case("review", 29)
+    ways = {0: 0x00FF, 1: 0x0F00, 2: 0xF000}
+    case.setup(ways)
+    case.channel(CHANNEL_LATENCY, 50)
+    case.track(True)
+    model = case.model
+
+    case.label("R1 two misses in one set")
+    for s in range(4):
+        for tag in range(6):
+            case.read(1, address(1, s, 0x10 + tag), line=True)
+    case.quiesce()
+    read_back(case, 1, [address(1, s, 0x10 + t) for s in range(4) for t in range(6)])
+    case.quiesce()
+
+    case.label("R1 sector join, write between")
+    for k in range(6):
+        pa = address(0, 8 + k, 0x20)
+        case.read(0, pa)
+        case.read(0, pa | 64)
+        case.write(0, pa)
+        case.write(0, pa | 64, wstrb=strobe(3, 40))
+        case.read(0, pa, line=True)
+    case.quiesce()
+
+    # The misses must see the ages that the write hit left, so their ways are known exactly
+    case.label("R1 write hit on oldest, then miss")
+    ages = m.WayPredictor()
+    lines = [address(1, 20, 0x30 + t) for t in range(4)]
+    for pa in lines:
+        case.read(1, pa, **exact(ages, case, 1, pa))
+    case.quiesce()
+    case.write(1, lines[0], **exact(ages, case, 1, lines[0]))
+    for t in (0x40, 0x41):
+        pa = address(1, 20, t)
+        case.read(1, pa, **exact(ages, case, 1, pa))
+    case.quiesce()
+    read_back(case, 1, lines)
+    case.quiesce()
+
+    case.label("R1 lookup across retirement")
+    for k in range(24):
+        pa = address(2, 24 + (k % 8), 0x50 + k)
+        case.read(2, pa)
+        case.read(2, pa, delay=40 + 2 * k)
+    case.quiesce()
+
+    case.label("R2 dirty bits of two ways")
+    ages = m.WayPredictor()
+    lines = [address(1, 30, 0x60 + t) for t in range(4)]
+    for pa in lines:
+        case.read(1, pa, **exact(ages, case, 1, pa))
+    case.quiesce()
+    case.write(1, lines[0], **exact(ages, case, 1, lines[0]))
+    case.write(1, lines[1] | 64, **exact(ages, case, 1, lines[1]))
+    case.quiesce()
+    for t in range(4):
+        pa = address(1, 30, 0x70 + t)
+        case.read(1, pa, **exact(ages, case, 1, pa))
+    case.quiesce()
+    read_back(case, 1, lines)
+    case.quiesce()
+
+    case.label("R3 line hit then sector hit")
+    a = address(1, 40, 0x80)
+    b = address(2, 40, 0x80)
+    case.read(1, a)
+    case.read(2, b)
+    case.quiesce()
+    for k in range(8):
+        case.read(1, a, line=True, strict=True, status=m.STS_HIT)
+        case.read(2, b | ((k & 1) << 6), strict=True, status=m.STS_HIT)
+    case.quiesce()
+    case.rsp_ready(0, cycles=300)
+    for k in range(10):
+        case.read(1, a, line=True)
+        case.read(2, b)
+    case.quiesce()
+
+    case.label("R4 partial writes back to back")
+    pa = address(0, 41, 0x90)
+    case.read(0, pa)
+    case.quiesce()
+    case.write(0, pa, wstrb=strobe(0, 31))
+    case.write(0, pa, wstrb=strobe(32, 63))
+    case.read(0, pa)
+    case.write(0, pa, wstrb=strobe(0, 35))
+    case.write(0, pa, wstrb=strobe(28, 63))
+    case.write(0, pa, wstrb=strobe(5, 6))
+    case.read(0, pa)
+    case.quiesce()
+
+    case.label("R5 partial write miss, write in flight")
+    for k in range(4):
+        pa = address(0, 42 + k, 0xA0)
+        case.write(0, pa, wstrb=strobe(4, 20 + k))
+        case.read(0, pa)
+        pb = address(0, 46 + k, 0xA0)
+        case.read(0, pb)
+        case.write(0, pb, wstrb=strobe(30, 50))
+        case.write(0, pb | 64, wstrb=strobe(0, 1))
+        case.read(0, pb, line=True)
+    case.quiesce()
+
+    case.label("R6 write to a leaving victim")
+    lines = [address(1, 50, 0xB0 + t) for t in range(4)]
+    for pa in lines:
+        case.write(1, pa)
+    case.quiesce()
+    case.read(1, address(1, 50, 0xC0))
+    case.write(1, lines[0], wstrb=strobe(0, 15))
+    case.write(1, lines[1], wstrb=strobe(16, 31))
+    case.read(1, address(1, 50, 0xC1))
+    case.write(1, lines[2], wstrb=strobe(8, 9))
+    case.quiesce()
+    read_back(case, 1, lines)
+    case.quiesce()
+
+    case.label("R6 evicted line, no wb credits")
+    lines = [address(1, 51, 0xB0 + t) for t in range(4)]
+    warm_dirty(case, 1, lines)
+    case.quiesce()
+    case.channel(CHANNEL_WB_CREDITS, 0, cycles=400)
+    case.wait(40)
+    for t in range(4):
+        case.read(1, address(1, 51, 0xD0 + t))
+    case.wait(50)
+    read_back(case, 1, lines)
+    case.quiesce()
+
+    case.label("R6 full buffer, one more miss")
+    dirty = [address(0, s, 0xE0 + t) for s in range(8) for t in range(8)]
+    warm_dirty(case, 0, dirty)
+    case.quiesce()
+    case.channel(CHANNEL_WB_CREDITS, 0, cycles=500)
+    case.wait(40)
+    for t in range(5):
+        for s in range(8):
+            case.read(0, address(0, s, 0xF0 + t))
+    case.quiesce()
+    read_back(case, 0, dirty)
+    case.quiesce()
+
+    case.label("R7 tag errors")
+    case.track(False)
+    pa = address(2, 52, 0x10)
+    case.axi_write(m.REG_INJECT, INJECT_TAG | (4 << 8))
+    case.read(2, pa)
+    case.quiesce()
+    case.read(2, pa)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_CE, value=1)
+    pa = address(2, 53, 0x10)
+    case.write(2, pa)
+    case.quiesce()
+    case.axi_write(m.REG_INJECT, INJECT_TAG | INJECT_TWO | (4 << 8) | (30 << 16))
+    case.write(2, pa | 64)
+    case.quiesce()
+    case.read(2, pa, errors=[m.ERR_SET])
+    model.lose_data(2, m.line_of(pa), 0)
+    model.lose_data(2, m.line_of(pa), 1)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_UE, value=1)
+
+    case.label("R8 poisoned line flushed by a walk")
+    pa = address(2, 54, 0x10)
+    case.axi_write(m.REG_INJECT, INJECT_DATA | INJECT_TWO | (0 << 8) | (64 << 16))
+    model.poison_codeword(2, m.line_of(pa), 0, 0)
+    case.read(2, pa)
+    model.inject_used(INJECT_DATA)
+    case.write(2, pa, wstrb=strobe(8, 15))
+    case.quiesce()
+    case.read(2, pa)
+    case.quiesce()
+    case.masks(2, hit=0xF000, fill=0xF000)
+    case.axi_write(m.REG_REPART, 2 | (0xF000 << 16))
+    case.masks(2, hit=0xF000, fill=0)
+    case.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+    model.walk_done()
+    case.masks(2)
+    for word in range(8):
+        model.poison_codeword(2, m.line_of(pa), 0, word)
+    case.axi_write(m.reg_hit_mask(2), 0xF000)
+    case.axi_write(m.reg_fill_mask(2), 0xF000)
+    case.masks(2)
+    case.read(2, pa, line=True)
+    case.write(2, pa, wstrb=strobe(0, 7))
+    case.read(2, pa)
+    case.quiesce()
+
+    case.label("R9 repartition in mid-traffic")
+    pools = {0: pool(0, range(56, 64), 10), 1: pool(1, range(56, 64), 5)}
+    random_traffic(case, pools, 100, reserved_op=0)
+    for k in range(8):
+        case.read(0, address(0, 56 + k, 0x300 + k))
+    case.masks(0, hit=0x00FF, fill=0x00FF)
+    case.axi_write(m.REG_REPART, 0 | (0x00C0 << 16))
+    case.masks(0, hit=0x00FF, fill=0x003F)
+    random_traffic(case, pools, 60, reserved_op=0)
+    case.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+    model.walk_done()
+    case.masks(0)
+    random_traffic(case, pools, 60, reserved_op=0)
+    case.quiesce()
+    read_back(case, 0, pools[0])
+    read_back(case, 1, pools[1])
+    case.quiesce()
+
+    # Instance 1 leaves all its ways with its misses held at the channel, so the walk stays busy.
+    case.label("R9 refusals during a walk")
+    case.channel(CHANNEL_RD_CREDITS, 0, cycles=1200)
+    for k in range(6):
+        case.read(1, address(1, 56 + k, 0x400))
+    case.masks(1, hit=0x0F00, fill=0x0F00)
+    case.axi_write(m.REG_REPART, 1 | (0x0F00 << 16))
+    case.masks(1, hit=0x0F00, fill=0)
+    case.axi_write(m.REG_REPART, 0 | (0x0001 << 16))
+    case.axi_read(m.REG_REPART_STATUS, value=0x10001, mask=0x10001)
+    case.axi_write(m.reg_fill_mask(0), 0x00C0 | 0x003F)
+    case.axi_write(m.reg_hit_mask(2), 0xF000)
+    case.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+    model.walk_done()
+    case.masks(1)
+    case.axi_write(m.reg_fill_mask(0), 0x00FF)
+    case.axi_write(m.reg_hit_mask(1), 0x0F00)
+    case.axi_write(m.reg_fill_mask(1), 0x0F00)
+    case.masks(0)
+    case.masks(1)
+    random_traffic(case, pools, 60, reserved_op=0)
+    case.quiesce()
+    read_back(case, 0, pools[0])
+    read_back(case, 1, pools[1])
+    case.quiesce()
+
+    case.label("R10 rst_n in mid-traffic")
+    random_traffic(case, pools, 60, reserved_op=0)
+    case.reset_main(16)
+    for inst in range(3):
+        case.masks(inst)
+    case.read(0, address(0, 5, 0x700))
+    case.read(0, address(0, 5, 0x701), line=True)
+    case.quiesce()
+    return case
+
+
+def case_review2():
+    case = Case("review2", 31)
+    ways = {0: 0x00FF, 1: 0x0F00, 2: 0xF000}
+    case.setup(ways)
+    case.channel(CHANNEL_LATENCY, 50)
+    case.track(True)
+
+    case.label("case 1 victim read back, full buffer")
+    dirty = [address(0, s, 0x10 + t) for s in range(8) for t in range(8)]
+    warm_dirty(case, 0, dirty)
+    case.quiesce()
+    case.channel(CHANNEL_WB_CREDITS, 0, cycles=600)
+    case.wait(40)
+    for t in range(5):
+        for s in range(8):
+            case.read(0, address(0, s, 0x20 + t))
+    for s in range(8):
+        case.read(0, address(0, s, 0x28))
+        case.read(0, address(0, s, 0x10), line=True)
+    case.quiesce()
+
+    case.label("case 1 victim read 1 to 3 clocks on")
+    lines = [address(1, s, 0x30 + t) for s in range(8, 12) for t in range(4)]
+    warm_dirty(case, 1, lines)
+    case.quiesce()
+    for k, s in enumerate(range(8, 12)):
+        case.read(1, address(1, s, 0x40))
+        for t in range(4):
+            case.read(1, address(1, s, 0x30 + t), delay=k)
+    case.quiesce()
+
+    case.label("case 2 parked writes, full buffer")
+    dirty = [address(0, s, 0x50 + t) for s in range(16, 24) for t in range(8)]
+    warm_dirty(case, 0, dirty)
+    case.quiesce()
+    case.channel(CHANNEL_WB_CREDITS, 0, cycles=500)
+    case.wait(40)
+    for t in range(4):
+        for s in range(16, 24):
+            case.read(0, address(0, s, 0x60 + t))
+    for t in range(4):
+        for s in range(16, 24):
+            pa = address(0, s, 0x70 + t)
+            case.write(0, pa, wstrb=strobe(0, 31))
+            case.write(0, pa | 64, wstrb=strobe(8, 63))
+    case.quiesce()
+    read_back(case, 0, [address(0, s, 0x70 + t) for s in range(16, 24) for t in range(4)])
+    case.quiesce()
+
+    case.label("case 3 full write behind a miss")
+    for k in range(6):
+        s = 24 + k
+        lines = [address(1, s, 0x80 + t) for t in range(4)]
+        warm_dirty(case, 1, lines)
+        case.quiesce()
+        y = address(1, s, 0x90)
+        case.read(1, y)
+        case.write(1, y, delay=k % 4, status=m.STS_MISS)
+        case.write(1, y | 64)
+        case.quiesce()
+        read_back(case, 1, lines + [y])
+        case.quiesce()
+
+    case.label("case 4 hits behind misses")
+    hot = [address(2, 40, 0xA0 + t) for t in range(2)]
+    for pa in hot:
+        case.read(2, pa)
+    case.quiesce()
+    for k in range(40):
+        case.read(0, address(0, 32 + (k % 16), 0xB0 + k // 16), line=True)
+        case.read(2, hot[k & 1] | ((k >> 1 & 1) << 6), strict=True, status=m.STS_HIT)
+    case.quiesce()
+    case.channel(CHANNEL_LATENCY, 120)
+    for k in range(60):
+        case.read(0, address(0, 32 + (k % 16), 0xC0 + k // 16), line=True)
+    case.wait(20)
+    for k in range(8):
+        case.read(2, hot[k & 1], strict=True, status=m.STS_HIT)
+        case.wait(6)
+    case.wait_idle()
+    case.channel(CHANNEL_LATENCY, 50)
+    case.quiesce()
+
+    case.label("case 5 bad data stays visible")
+    case.track(False)
+    pa = address(2, 44, 0x10)
+    case.axi_write(m.REG_INJECT, INJECT_DATA | INJECT_TWO | (6 << 8) | (50 << 16))
+    case.model.poison_codeword(2, m.line_of(pa), 0, 0)
+    case.read(2, pa)
+    case.model.inject_used(INJECT_DATA)
+    case.quiesce()
+    case.write(2, pa, wstrb=strobe(24, 24))
+    case.read(2, pa)
+    case.write(2, pa, wstrb=strobe(0, 7))
+    case.read(2, pa)
+    pb = address(2, 45, 0x10)
+    case.poison(m.line_of(pb), 0)
+    case.read(2, pb)
+    case.write(2, pb, wstrb=strobe(0, 9))
+    case.read(2, pb, line=True)
+    case.quiesce()
+    for t in range(4):
+        case.read(2, address(2, 45, 0x20 + t))
+    case.quiesce()
+    case.read(2, pb)
+    case.write(2, pb)
+    case.read(2, pb)
+    case.quiesce()
+
+    case.label("case 6 rst_n off the clock edge")
+    for k in range(4):
+        case.axi_write(m.reg_hit_mask(3), 0, nowait=True, resp=RESP_EITHER)
+        case.wait(k)
+        case.reset_main(12, offset_tenths=2 + 2 * k)
+        case.wait_axi()
+        case.axi_read(m.reg_hit_mask(3), nowait=True, resp=RESP_EITHER, compare=COMPARE_ANY)
+        case.wait(k)
+        case.reset_main(12, offset_tenths=7 - k)
+        case.wait_axi()
+        case.axi_read(m.REG_ID)
+        case.read(0, address(0, 1, 0x900 + k))
+    case.label("case 6 rst_axil_n off the clock edge")
+    for k in range(4):
+        case.axi_write(m.reg_hit_mask(3), 0, nowait=True, resp=RESP_EITHER)
+        case.wait(k)
+        case.reset_axil(6, offset_tenths=1 + 2 * k)
+        case.axi_read(m.REG_ID, nowait=True)
+        case.read(0, address(0, 2, 0x900 + k))
+        case.wait_axi()
+    case.quiesce()
+    return case
+
+
+BUILDERS = {
+    "random_1": lambda: case_random(1),
+    "random_2": lambda: case_random(2),
+    "workload": case_workload,
+    "reset": case_reset,
+    "stress": case_stress,
+    "errors": case_errors,
+    "repart": case_repart,
+    "isolation": case_isolation,
+    "review": case_review,
+    "review2": case_review2,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", default=sorted(BUILDERS))
+    parser.add_argument("--out", default=HERE)
+    args = parser.parse_args()
+    for name in args.names:
+        case = BUILDERS[name]()
+        path, count = case.save(args.out)
+        print("wrote %s: %d words, %d requests" % (os.path.relpath(path), count, case.requests))
+
+
+if __name__ == "__main__":
+    main()
