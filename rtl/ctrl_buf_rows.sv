@@ -1,4 +1,4 @@
-// Eviction buffer free-row list
+// Eviction buffer free rows
 
 module ctrl_buf_rows (
   input  logic           clk,
@@ -7,57 +7,69 @@ module ctrl_buf_rows (
   output logic [2:0][5:0] pop_row,
   input  logic [2:0]     push_valid,
   input  logic [2:0][5:0] push_row,
-  output logic [6:0]     free_count
+  output logic [6:0]     free_count,
+  output logic [6:0]     free_next
 );
 
-  logic [5:0] row_list [64];
-  logic [5:0] head;
-  logic [5:0] tail;
-  logic [2:0][1:0] push_offset;
-  logic [1:0] push_total;
+  logic [63:0]      row_free;
+  logic [2:0][63:0] offer_mask;
+  logic [63:0]      second_left;
+  logic [63:0]      third_left;
 
-  // Offer the next three free rows
+  // Offer the three lowest free rows
   always_comb begin
+    offer_mask[0] = row_free & ~(row_free - 64'd1);
+    second_left = row_free & ~offer_mask[0];
+    offer_mask[1] = second_left & ~(second_left - 64'd1);
+    third_left = second_left & ~offer_mask[1];
+    offer_mask[2] = third_left & ~(third_left - 64'd1);
     for (int position = 0; position < 3; position++) begin
-      pop_row[position] = row_list[6'(head + 6'(position))];
+      pop_row[position] = encode(offer_mask[position]);
     end
   end
 
-  // Pack the pushes of this cycle behind the tail
-  always_comb begin
-    push_offset[0] = 2'd0;
-    push_offset[1] = {1'b0, push_valid[0]};
-    push_offset[2] = 2'(push_valid[0]) + 2'(push_valid[1]);
-    push_total = push_offset[2] + 2'(push_valid[2]);
-  end
+  assign free_next = free_count + 7'(push_valid[0]) + 7'(push_valid[1]) + 7'(push_valid[2]) - 7'(pop_count);
 
-  // Update the list; after reset it holds every row in order
+  // Update the free set; after reset every row is free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int row = 0; row < 64; row++) begin
-        row_list[row] <= 6'(row);
-      end
-      head <= '0;
-      tail <= '0;
+      row_free <= '1;
       free_count <= 7'd64;
     end else begin
-      for (int position = 0; position < 3; position++) begin
-        if (push_valid[position]) begin
-          row_list[6'(tail + 6'(push_offset[position]))] <= push_row[position];
+      for (int row = 0; row < 64; row++) begin
+        if ((pop_count > 2'd0 && offer_mask[0][row])
+            || (pop_count > 2'd1 && offer_mask[1][row])
+            || (pop_count > 2'd2 && offer_mask[2][row])) begin
+          row_free[row] <= 1'b0;
+        end
+        for (int position = 0; position < 3; position++) begin
+          if (push_valid[position] && push_row[position] == 6'(row)) begin
+            row_free[row] <= 1'b1;
+          end
         end
       end
-      head <= head + 6'(pop_count);
-      tail <= tail + 6'(push_total);
-      free_count <= free_count + 7'(push_total) - 7'(pop_count);
+      free_count <= free_next;
     end
   end
+
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    encode = '0;
+    for (int row = 0; row < 64; row++) begin
+      if (onehot[row]) begin
+        encode = encode | 6'(row);
+      end
+    end
+  endfunction
 
 `ifndef SYNTHESIS
   // Check that the lookup side never takes more rows than are free
   row_underflow: assert property (@(posedge clk) disable iff (!rst_n)
     free_count >= 7'(pop_count));
   row_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    free_count + 7'(push_total) - 7'(pop_count) <= 7'd64);
+    free_next <= 7'd64);
+  row_double_free: assert property (@(posedge clk) disable iff (!rst_n)
+    (push_valid[0] -> !row_free[push_row[0]]) && (push_valid[1] -> !row_free[push_row[1]])
+    && (push_valid[2] -> !row_free[push_row[2]]));
 `endif
 
 endmodule

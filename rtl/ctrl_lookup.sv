@@ -7,7 +7,7 @@ module ctrl_lookup #(
   input  logic         rst_n,
 
   input  logic         west_req_valid,
-  input  logic [50:0]  west_req_header,
+  input  logic [63:0]  west_req_header,
   output logic         west_req_retire,
   output logic         west_wq_valid,
   output logic [2:0]   west_wq_index,
@@ -114,6 +114,7 @@ module ctrl_lookup #(
   output logic         replay_line,
   output logic         replay_error,
   input  logic         replay_ready,
+  input  logic         replay_issued,
 
   input  logic [6:0]   rows_free,
   input  logic         filled_valid,
@@ -129,6 +130,9 @@ module ctrl_lookup #(
   input  logic         inject_data_used
 );
 
+  // Tag bits that the in-flight table compares, above the two that the set group can remap
+  localparam int IFT_TAG_BITS = 6;
+
   localparam logic [1:0] OP_READ = 2'd0;
   localparam logic [1:0] OP_LINE = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
@@ -139,6 +143,7 @@ module ctrl_lookup #(
     logic        sent;
     logic        walker;
     logic [1:0]  op;
+    logic        full;
     logic [2:0]  inst;
     logic [11:0] id;
     logic [32:0] line;
@@ -200,6 +205,9 @@ module ctrl_lookup #(
   logic [2:0]  q_slot;
   logic [15:0] c3_newer_mask;
   logic        c3_same_set;
+  logic        c3_same_line;
+  logic        c3_exact;
+  logic        c3_many;
   logic        c3_closing;
   logic [35:0] c3_newer_entry;
 
@@ -228,19 +236,14 @@ module ctrl_lookup #(
   logic [6:0]   v_new_index;
   logic [2:0]   v_new_inst;
   logic [32:0]  v_new_line;
-  logic [15:0]  v_new_ways;
   logic [3:0]   v_new_way;
   logic         v_new_flush;
   logic         v_new_victim_dirty;
   logic         v_new_reader;
   logic [14:0]  v_new_waiter;
-  logic [1:0]   v_new_parked;
   logic         v_join;
   logic [6:0]   v_join_index;
-  logic [14:0]  v_join_waiter;
-  logic         v_park;
-  logic [6:0]   v_park_index;
-  logic         v_park_sector;
+  logic         v_join_first;
   logic [1:0]   v_rows;
   logic [1:0]   v_rows_previous;
   logic         v_error_update;
@@ -266,11 +269,13 @@ module ctrl_lookup #(
   logic         queue_pending;
   logic         queue_unretired;
   logic [2:0]   queue_slot;
-  logic [50:0]  queue_header;
+  logic [51:0]  queue_header;
   logic [1:0]   queue_error_pass;
   logic         queue_error_flag;
-  logic [50:0]  candidate_header;
+  logic [51:0]  candidate_header;
   logic [1:0]   candidate_op;
+  logic         candidate_full;
+  logic [1:0]   candidate_rd_groups;
   logic [2:0]   candidate_inst;
   logic [32:0]  candidate_line;
   logic         candidate_sector;
@@ -300,6 +305,7 @@ module ctrl_lookup #(
 
   // In-flight search and probe
   logic         search_match;
+  logic         search_many;
   logic [6:0]   search_index;
   logic [3:0]   search_way;
   logic         search_closing;
@@ -307,11 +313,10 @@ module ctrl_lookup #(
   logic [15:0]  search_reserved;
   logic         probe_filled;
   logic         probe_closing;
-  logic         probe_flush;
   logic [1:0]   probe_readers;
-  logic [1:0]   probe_parked;
   logic         free_any;
   logic [6:0]   free_index;
+  logic         join_room;
   logic         drain_busy;
   logic [7:0]   ift_used;
 
@@ -335,11 +340,13 @@ module ctrl_lookup #(
   logic         final_error;
 
   logic         match;
+  logic         match_found;
+  logic         match_confirmed;
+  logic         match_unsure;
   logic [6:0]   match_index;
   logic [3:0]   match_way;
   logic         match_closed;
   logic [1:0]   match_readers;
-  logic [1:0]   match_parked;
   logic         victim_block;
 
   logic [15:0]  candidates;
@@ -348,24 +355,18 @@ module ctrl_lookup #(
   logic         victim_any;
   logic [63:0]  new_ages;
   logic [3:0]   victim_way;
-  logic [35:0]  victim_row;
   logic [1:0]   victim_dirty;
   logic         victim_valid;
   logic [3:0]   hit_way;
-  logic [35:0]  hit_row;
   logic [15:0]  departing;
   logic [15:0]  depart_pick;
   logic [3:0]   depart_way;
-  logic [35:0]  depart_row;
-  logic [1:0]   depart_dirty;
   logic [15:0]  match_onehot;
-  logic [35:0]  match_row;
 
   logic signed [8:0] rows_left;
   logic         rows_one;
   logic         rows_two;
   logic         rows_three;
-  logic         park_row;
 
   logic         is_read;
   logic         is_write;
@@ -483,7 +484,7 @@ module ctrl_lookup #(
     .entries_busy  (drain_busy)
   );
 
-  assign v_new_way = encode(v_new_ways);
+  assign v_new_way = encode(v_taken_ways);
 
   // Request queue
   assign rewind = v_live && v_kill;
@@ -492,7 +493,7 @@ module ctrl_lookup #(
     .clk             (clk),
     .rst_n           (reset_n),
     .push            (west_req_valid),
-    .push_header     (west_req_header),
+    .push_header     ({west_req_header[63], west_req_header[50:0]}),
     .issue           (request_go),
     .rewind          (rewind),
     .retire          (v_retire),
@@ -512,8 +513,9 @@ module ctrl_lookup #(
   assign choose_walker = walk_request && !(rewind && queue_unretired);
   assign issue_blocked = v_tag_write || hold_issue;
 
-  assign candidate_header = queue_pending ? queue_header : west_req_header;
+  assign candidate_header = queue_pending ? queue_header : {west_req_header[63], west_req_header[50:0]};
   assign candidate_op = candidate_header[1:0];
+  assign candidate_full = candidate_header[51] && candidate_op == OP_WRITE;
   assign candidate_inst = candidate_header[4:2];
   assign candidate_sector = candidate_header[17];
   assign candidate_line = candidate_header[50:18];
@@ -529,8 +531,11 @@ module ctrl_lookup #(
     endcase
   end
 
+  // Read nothing ahead for a write that covers its whole sector
+  assign candidate_rd_groups = candidate_full ? 2'b00 : candidate_groups;
+
   // Keep a speculative read off the edge where an older xbar write lands
-  assign group_conflict = c2.sent && !c2.walker && c2.op == OP_WRITE && candidate_groups[c2.sector];
+  assign group_conflict = c2.sent && !c2.walker && c2.op == OP_WRITE && candidate_rd_groups[c2.sector];
 
   // Keep the first beat off the second beat of the line read just issued
   assign beat_conflict = q.sent && !q.walker && q.op == OP_LINE;
@@ -547,6 +552,7 @@ module ctrl_lookup #(
       q.sent <= 1'b0;
       q.walker <= 1'b0;
       q.op <= OP_NONE;
+      q.full <= 1'b0;
       bank_lk_sectors <= '0;
       bank_lk_rd_groups <= '0;
       bank_lk_partial <= 1'b0;
@@ -560,6 +566,7 @@ module ctrl_lookup #(
       west_wq_valid <= request_go;
       if (walker_go) begin
         q.op <= OP_NONE;
+        q.full <= 1'b0;
         bank_lk_sectors <= 2'b00;
         bank_lk_rd_groups <= 2'b00;
         bank_lk_partial <= 1'b0;
@@ -567,9 +574,10 @@ module ctrl_lookup #(
         iss_write_group_valid <= 1'b0;
       end else begin
         q.op <= candidate_op;
+        q.full <= candidate_full;
         bank_lk_sectors <= candidate_groups;
-        bank_lk_rd_groups <= candidate_groups;
-        bank_lk_partial <= candidate_op == OP_WRITE;
+        bank_lk_rd_groups <= candidate_rd_groups;
+        bank_lk_partial <= candidate_op == OP_WRITE && !candidate_full;
         bank_lk_line <= candidate_op == OP_LINE;
         iss_write_group_valid <= request_go && candidate_op == OP_WRITE;
       end
@@ -631,7 +639,7 @@ module ctrl_lookup #(
       bank_lk_id <= candidate_header[16:5];
       bank_lk_hit_mask <= hit_masks[16*candidate_inst +: 16];
       bank_lk_fill_mask <= fill_masks[16*candidate_inst +: 16];
-      iss_rd_groups <= candidate_groups;
+      iss_rd_groups <= candidate_rd_groups;
       iss_beats <= (candidate_op == OP_LINE) ? 2'b11 : 2'b01;
       iss_write_group <= candidate_sector;
     end
@@ -641,14 +649,15 @@ module ctrl_lookup #(
 
   // In-flight table
   ctrl_inflight #(
-    .ENTRIES (IFT_ENTRIES)
+    .ENTRIES  (IFT_ENTRIES),
+    .TAG_BITS (IFT_TAG_BITS)
   ) u_inflight (
     .clk                (clk),
     .rst_n              (reset_n),
-    .search_inst        (q.inst),
-    .search_tag         (q.line[32:4]),
+    .search_tag         (q.line[IFT_TAG_BITS+5:6]),
     .search_set         (q.set),
     .search_match       (search_match),
+    .search_many        (search_many),
     .search_index       (search_index),
     .search_way         (search_way),
     .search_closing     (search_closing),
@@ -657,28 +666,23 @@ module ctrl_lookup #(
     .probe_index        (c3x.index),
     .probe_filled       (probe_filled),
     .probe_closing      (probe_closing),
-    .probe_flush        (probe_flush),
     .probe_readers      (probe_readers),
-    .probe_parked       (probe_parked),
     .free_any           (free_any),
     .free_index         (free_index),
+    .join_room          (join_room),
     .alloc_valid        (v_new),
     .alloc_index        (v_new_index),
-    .alloc_inst         (v_new_inst),
-    .alloc_tag          (v_new_line[32:4]),
+    .alloc_tag          (v_new_line[IFT_TAG_BITS+5:6]),
     .alloc_way          (v_new_way),
     .alloc_set          (v_set),
     .alloc_flush        (v_new_flush),
     .alloc_victim_dirty (v_new_victim_dirty),
     .alloc_reader       (v_new_reader),
     .alloc_waiter       (v_new_waiter),
-    .alloc_parked       (v_new_parked),
     .join_valid         (v_join),
     .join_index         (v_join_index),
-    .join_waiter        (v_join_waiter),
-    .park_valid         (v_park),
-    .park_index         (v_park_index),
-    .park_sector        (v_park_sector),
+    .join_first         (v_join_first),
+    .join_waiter        (v_new_waiter),
     .filled_valid       (filled_valid),
     .filled_entry       (filled_entry),
     .victim_sent_valid  (victim_sent_valid),
@@ -692,7 +696,8 @@ module ctrl_lookup #(
     .replay_line        (replay_line),
     .replay_error       (replay_error),
     .replay_ready       (replay_ready),
-    .drain_inst         (walk_inst),
+    .replay_issued      (replay_issued),
+    .drain_start        (walk_start),
     .drain_ways         (walk_ways),
     .drain_busy         (drain_busy),
     .used               (ift_used)
@@ -717,6 +722,7 @@ module ctrl_lookup #(
 
     c2.walker <= q.walker;
     c2.op <= q.op;
+    c2.full <= q.full;
     c2.inst <= q.inst;
     c2.id <= q.id;
     c2.line <= q.line;
@@ -758,6 +764,7 @@ module ctrl_lookup #(
 
     c3.walker <= c2.walker;
     c3.op <= c2.op;
+    c3.full <= c2.full;
     c3.inst <= c2.inst;
     c3.id <= c2.id;
     c3.line <= c2.line;
@@ -773,17 +780,24 @@ module ctrl_lookup #(
       c3x.index <= v_new_index;
       c3x.way <= v_new_way;
       c3_closing <= 1'b0;
+      c3_exact <= 1'b1;
+      c3_many <= 1'b0;
     end else if (c2x.match) begin
       c3x.match <= 1'b1;
       c3x.index <= c2x.index;
       c3x.way <= c2x.way;
       c3_closing <= 1'b0;
+      c3_exact <= 1'b1;
+      c3_many <= 1'b0;
     end else begin
       c3x.match <= search_match;
       c3x.index <= search_index;
       c3x.way <= search_way;
       c3_closing <= search_closing;
+      c3_exact <= 1'b0;
+      c3_many <= search_many;
     end
+    c3_same_line <= c2.inst == c3.inst && c2.line == c3.line;
     c3x.victim <= c2x.victim || search_victim || (v_new && v_new_victim_dirty && v_set == c2.set);
     c3x.reserved <= c2x.reserved | search_reserved | ((pending_set && v_taken) ? v_taken_ways : 16'(0));
     c3x.gone <= c2x.gone | ((pending_set && v_taken) ? v_taken_ways : 16'(0));
@@ -805,8 +819,9 @@ module ctrl_lookup #(
 
   // Verdict stage (C4): apply the decision of the lookup just ahead
   assign same_set = v_live && !v_kill && c3_same_set;
-  assign fresh_alloc = v_new && !c3.walker && v_new_inst == c3.inst && v_new_line == c3.line;
-  assign fresh_victim = v_new && v_new_victim_dirty && v_set == c3.set;
+  // The lookup ahead was this one's predecessor in C3, so its line was compared a cycle early
+  assign fresh_alloc = v_new && !v_new_flush && !c3.walker && c3_same_line;
+  assign fresh_victim = v_new && (v_new_victim_dirty || v_new_flush) && v_set == c3.set;
 
   always_comb begin
     for (int way = 0; way < 16; way++) begin
@@ -851,13 +866,17 @@ module ctrl_lookup #(
     end
   end
 
-  // Line in flight
-  assign match = fresh_alloc || c3x.match;
+  // Line in flight. The table compares only part of the tag, so its single candidate counts
+  // only when the bank hits the candidate's way, whose tag row holds the entry's line from
+  // allocation on. Two candidates leave the entry unknown, and the lookup retries.
+  assign match_found = c3x.match && !fresh_alloc;
+  assign match_confirmed = c3_exact || (!c3_many && hits[c3x.way]);
+  assign match_unsure = match_found && !c3_exact && c3_many;
+  assign match = fresh_alloc || (match_found && match_confirmed);
   assign match_index = fresh_alloc ? v_new_index : c3x.index;
   assign match_way = fresh_alloc ? v_new_way : c3x.way;
-  assign match_closed = fresh_alloc ? v_new_flush : (c3_closing || probe_closing || probe_flush || probe_filled);
+  assign match_closed = fresh_alloc ? v_new_flush : (c3_closing || probe_closing || probe_filled);
   assign match_readers = fresh_alloc ? {1'b0, v_new_reader} : probe_readers + 2'((v_join && v_join_index == c3x.index) ? 1 : 0);
-  assign match_parked = fresh_alloc ? v_new_parked : (probe_parked | ((v_park && v_park_index == c3x.index) ? (v_park_sector ? 2'b10 : 2'b01) : 2'b00));
   assign victim_block = c3x.victim || fresh_victim;
 
   // Choose the victim and the new ages
@@ -895,33 +914,41 @@ module ctrl_lookup #(
 
   assign depart_pick = lowest(departing);
 
-  // Select the entries of the chosen ways
+  // Choose the way that the verdict changes
   always_comb begin
-    victim_row = '0;
-    hit_row = '0;
-    depart_row = '0;
-    match_row = '0;
+    if (c3.walker) begin
+      fix_onehot = depart_pick;
+    end else if (match) begin
+      fix_onehot = match_onehot;
+    end else if (hit_any) begin
+      fix_onehot = hits;
+    end else begin
+      fix_onehot = victim;
+    end
+  end
+
+  // Read its entry once. It serves as the victim on an allocation, the departing line of a
+  // walk, and the hit or joined line otherwise.
+  always_comb begin
+    fix_row = '0;
     for (int way = 0; way < 16; way++) begin
-      victim_row = victim_row | (victim[way] ? row_view[way] : 36'd0);
-      hit_row = hit_row | (hits[way] ? row_view[way] : 36'd0);
-      depart_row = depart_row | (depart_pick[way] ? row_view[way] : 36'd0);
-      match_row = match_row | (match_onehot[way] ? row_view[way] : 36'd0);
+      fix_row = fix_row | (fix_onehot[way] ? row_view[way] : 36'd0);
     end
   end
 
   assign victim_way = encode(victim);
-  assign victim_valid = victim_row[3:2] != 2'b00 && (victim & ue_seen) == '0;
-  assign victim_dirty = victim_valid ? victim_row[1:0] : 2'b00;
+  assign victim_valid = fix_row[3:2] != 2'b00 && (fix_onehot & ue_seen) == '0;
+  assign victim_dirty = victim_valid ? fix_row[1:0] : 2'b00;
   assign hit_way = encode(hits);
   assign depart_way = encode(depart_pick);
-  assign depart_dirty = depart_row[1:0];
 
-  // Count the buffer rows still free, less the most that the last two decisions can have taken
+  // Count the buffer rows still free, less the most that the last two decisions can have taken.
+  // A park counts one row even when the mover merges it into a row of the same sector, because
+  // the table keeps no record of parked sectors.
   assign rows_left = $signed({2'b00, rows_free}) - $signed({7'b0, v_rows}) - $signed({7'b0, v_rows_previous});
   assign rows_one = rows_left >= 9'sd1;
   assign rows_two = rows_left >= 9'sd2;
   assign rows_three = rows_left >= 9'sd3;
-  assign park_row = !match_parked[c3.sector];
 
   assign is_read = c3.op == OP_READ || c3.op == OP_LINE;
   assign is_write = c3.op == OP_WRITE;
@@ -945,12 +972,14 @@ module ctrl_lookup #(
       verdict = V_EMPTY;
     end else if (error_found) begin
       verdict = V_SCRUB;
+    end else if (match_unsure) begin
+      verdict = V_RETRY;
     end else if (match) begin
       if (match_closed) begin
         verdict = V_RETRY;
       end else if (is_read) begin
-        verdict = (match_readers == 2'd2) ? V_RETRY : V_JOIN;
-      end else if (match_readers != 2'd0 || (park_row && !rows_one)) begin
+        verdict = (match_readers == 2'd2 || (match_readers != 2'd0 && !join_room)) ? V_RETRY : V_JOIN;
+      end else if (match_readers != 2'd0 || !rows_one) begin
         verdict = V_RETRY;
       end else begin
         verdict = V_PARK;
@@ -969,22 +998,6 @@ module ctrl_lookup #(
   end
 
   // Build the tag change before the verdict is known; the verdict only enables it
-  always_comb begin
-    if (c3.walker) begin
-      fix_onehot = depart_pick;
-      fix_row = depart_row;
-    end else if (match) begin
-      fix_onehot = match_onehot;
-      fix_row = match_row;
-    end else if (hit_any) begin
-      fix_onehot = hits;
-      fix_row = hit_row;
-    end else begin
-      fix_onehot = victim;
-      fix_row = victim_row;
-    end
-  end
-
   assign fix_way = 2'(encode(fix_onehot));
   assign alloc_entry_new = {c3.line[32:4], c3.inst, 2'b11, is_write && c3.sector, is_write && !c3.sector};
 
@@ -1002,8 +1015,8 @@ module ctrl_lookup #(
     case (verdict)
       V_ALLOC: fix_valid = 1'b1;
       V_WALK_FLUSH: fix_valid = 1'b1;
-      V_HIT: fix_valid = is_write && !is_dirty(hit_row[1:0], c3.sector);
-      V_PARK: fix_valid = !is_dirty(match_row[1:0], c3.sector);
+      V_HIT: fix_valid = is_write && !is_dirty(fix_row[1:0], c3.sector);
+      V_PARK: fix_valid = !is_dirty(fix_row[1:0], c3.sector);
       default: fix_valid = 1'b0;
     endcase
   end
@@ -1051,7 +1064,6 @@ module ctrl_lookup #(
       v_age_any <= 1'b0;
       v_new <= 1'b0;
       v_join <= 1'b0;
-      v_park <= 1'b0;
       v_rows <= '0;
       v_rows_previous <= '0;
       v_error_update <= 1'b0;
@@ -1062,7 +1074,6 @@ module ctrl_lookup #(
       v_tag_ue <= 1'b0;
       v_lines_inc <= 1'b0;
       v_lines_dec <= '0;
-      v_tag_flip_used <= 1'b0;
       v_tag_write <= 1'b0;
       v_retire <= 1'b0;
       west_req_retire <= 1'b0;
@@ -1086,14 +1097,13 @@ module ctrl_lookup #(
       v_age_any <= !rewind && ((verdict == V_HIT && hit_in_fill) || verdict == V_ALLOC || verdict == V_WALK_CLEAR);
       v_new <= !rewind && (verdict == V_ALLOC || verdict == V_WALK_FLUSH);
       v_join <= !rewind && verdict == V_JOIN;
-      v_park <= !rewind && verdict == V_PARK;
       v_rows_previous <= v_rows;
       if (rewind) begin
         v_rows <= '0;
       end else begin
         case (verdict)
           V_ALLOC: v_rows <= is_write ? 2'd3 : 2'd2;
-          V_PARK: v_rows <= 2'(park_row);
+          V_PARK: v_rows <= 2'd1;
           V_WALK_FLUSH: v_rows <= 2'd2;
           default: v_rows <= '0;
         endcase
@@ -1115,7 +1125,6 @@ module ctrl_lookup #(
           default: v_lines_dec <= '0;
         endcase
       end
-      v_tag_flip_used <= !rewind && inject_tag_arm && (inject_sticky || !v_tag_flip_used) && tw_banks != '0;
 
       west_req_retire <= !rewind && c3.live && !c3.walker && (verdict == V_EMPTY || verdict == V_JOIN || verdict == V_PARK || verdict == V_HIT || verdict == V_ALLOC);
       west_sts_valid <= !rewind && c3.live && !c3.walker && (verdict == V_EMPTY || verdict == V_JOIN || verdict == V_PARK || verdict == V_HIT || verdict == V_ALLOC);
@@ -1165,22 +1174,18 @@ module ctrl_lookup #(
     v_taken_ways <= c3.walker ? depart_pick : victim;
     v_new_index <= free_index;
     v_new_inst <= c3.inst;
-    v_new_ways <= c3.walker ? depart_pick : victim;
     v_new_flush <= verdict == V_WALK_FLUSH;
     if (verdict == V_WALK_FLUSH) begin
-      v_new_line <= {depart_row[35:7], c3.set[3:0]};
-      v_new_victim_dirty <= depart_dirty != 2'b00;
+      v_new_line <= {fix_row[35:7], c3.set[3:0]};
+      v_new_victim_dirty <= fix_row[1:0] != 2'b00;
     end else begin
       v_new_line <= c3.line;
       v_new_victim_dirty <= victim_dirty != 2'b00;
     end
     v_new_reader <= is_read;
     v_new_waiter <= {final_error, c3.op == OP_LINE, c3.sector, c3.id};
-    v_new_parked <= is_write ? (c3.sector ? 2'b10 : 2'b01) : 2'b00;
     v_join_index <= match_index;
-    v_join_waiter <= {final_error, c3.op == OP_LINE, c3.sector, c3.id};
-    v_park_index <= match ? match_index : free_index;
-    v_park_sector <= c3.sector;
+    v_join_first <= match_readers == 2'd0;
     v_error_pass <= (c3.error_pass == 2'd2) ? 2'd2 : c3.error_pass + 2'd1;
     v_error_flag <= c3.error_flag || (invalidate & c3.hit_mask) != '0;
     v_lines_inst <= c3.inst;
@@ -1206,7 +1211,7 @@ module ctrl_lookup #(
 
     for (int bank = 0; bank < 4; bank++) begin
       bank_vb_error[bank] <= final_error;
-      bank_vb_partial[bank] <= is_write;
+      bank_vb_partial[bank] <= is_write && !c3.full;
       bank_vb_way[2*bank +: 2] <= hit_way[1:0];
     end
 
@@ -1230,7 +1235,7 @@ module ctrl_lookup #(
     alloc_set <= c3.set;
     alloc_addr <= c3.line;
     alloc_victim_dirty <= victim_dirty;
-    alloc_victim_addr <= {victim_row[35:7], c3.set[3:0]};
+    alloc_victim_addr <= {fix_row[35:7], c3.set[3:0]};
 
     park_entry <= match ? match_index : free_index;
     park_sector <= c3.sector;
@@ -1239,9 +1244,12 @@ module ctrl_lookup #(
     flush_bank <= depart_way[3:2];
     flush_way <= depart_way[1:0];
     flush_set <= c3.set;
-    flush_dirty <= depart_dirty;
-    flush_addr <= {depart_row[35:7], c3.set[3:0]};
+    flush_dirty <= fix_row[1:0];
+    flush_addr <= {fix_row[35:7], c3.set[3:0]};
   end
+
+  // Count an injected tag flip as used once a tag write has carried it
+  assign v_tag_flip_used = bank_tw_valid != '0 && bank_tw_flip[0];
 
   // Tag errors are never written back poisoned: the way is invalidated instead
   assign alloc_victim_poison = 1'b0;

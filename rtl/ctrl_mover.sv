@@ -2,7 +2,7 @@
 
 module ctrl_mover #(
   parameter int IFT_ENTRIES = 64,
-  parameter int FILL_CREDITS = 8
+  parameter int FILL_CREDITS = 12
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -50,6 +50,7 @@ module ctrl_mover #(
   input  logic          replay_line,
   input  logic          replay_error,
   output logic          replay_ready,
+  output logic          replay_issued,
 
   // status to the lookup side
   output logic [6:0]    rows_free,
@@ -117,8 +118,9 @@ module ctrl_mover #(
   input  logic [63:0]   west_wd_strb
 );
 
-  localparam int JOB_DEPTH = 20;
-  localparam int READ_DEPTH = 24;
+  localparam int VICTIM_LINES = 16;
+  localparam int PARK_SLOTS = 8;
+  localparam int READ_DEPTH = 16;
   localparam int WINDOW = 4;
 
   logic reset_n;
@@ -171,7 +173,7 @@ module ctrl_mover #(
   logic [1:0]    job_dirty;
   logic [1:0]    job_pops;
   logic [1:0][5:0] job_row;
-  logic [4:0]    job_count;
+  logic [6:0]    lines_free_next;
   logic [4:0]    read_count;
   logic [2:0][5:0] pop_row;
   logic [1:0]    pop_count;
@@ -195,6 +197,19 @@ module ctrl_mover #(
   logic [511:0]  write_data;
   logic [7:0]    write_poison;
   logic          filled_block;
+  logic [6:0]    slots_free_next;
+  logic [6:0]    rows_free_next;
+  logic          avoid_valid;
+  logic [1:0]    avoid_bank;
+  logic          refetch_request;
+  logic [1:0]    refetch_bank;
+  logic [1:0]    refetch_way;
+  logic [5:0]    refetch_set;
+  logic          refetch_sector;
+  logic          refetch_go;
+  logic          refetch_write_valid;
+  logic [5:0]    refetch_write_row;
+  logic [63:0]   refetch_write_strb;
   logic [1:0]    fill_free_valid;
   logic [1:0][5:0] fill_free_row;
   logic [WINDOW-1:0] candidate_valid;
@@ -206,8 +221,6 @@ module ctrl_mover #(
   logic [WINDOW-1:0] candidate_first;
   logic [WINDOW-1:0] candidate_choice;
   logic [WINDOW-1:0] victim_pick;
-  logic          avoid_valid;
-  logic [1:0]    avoid_bank;
   logic          victim_go;
   logic [1:0]    victim_bank;
   logic [1:0]    victim_way;
@@ -305,12 +318,22 @@ module ctrl_mover #(
   assign avoid_valid = candidate_valid[0];
   assign avoid_bank = candidate_bank[0];
 
-  // Choose the victim read, oldest job first, in a bank that the fill write leaves free; while
+  // Repair a sector that a late park changed ahead of any victim read
+  assign refetch_go = refetch_request
+                      && group_free[refetch_sector]
+                      && buffer_write_free
+                      && data_stage_free
+                      && !(line_replay_last && line_replay_bank == refetch_bank)
+                      && !(replay_go && replay_held_bank == refetch_bank)
+                      && !(write_pick && write_bank == refetch_bank);
+
+  // Choose the victim read, oldest line first, in a bank that the fill write leaves free; while
   // both groups are free, sector 0 reads go first so that sector 1 reads are left for cycles in
   // which a lookup holds group 0
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
       candidate_ok[position] = candidate_valid[position]
+                               && !refetch_go
                                && group_free[candidate_sector[position]]
                                && buffer_write_free
                                && data_stage_free
@@ -387,8 +410,18 @@ module ctrl_mover #(
     line_replay_bank <= replay_held_bank;
   end
 
+  // Tell the lookup side when the replay's bank read is on its way, so the entry stays
+  // closed to later writes of the line until then
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replay_issued <= 1'b0;
+    end else begin
+      replay_issued <= replay_go;
+    end
+  end
+
   // Ask for lookup slots when a queue has starved for three cycles, a line replay needs the
-  // slot after its own, or a job queue nears full
+  // slot after its own, or the read queue nears full
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_blocked <= '0;
@@ -411,7 +444,6 @@ module ctrl_mover #(
                     || (candidate_valid[0] && !victim_go && victim_blocked == 2'd3)
                     || (replay_full && !replay_go && grant_count >= replay_beats
                         && (replay_held_line || replay_blocked))
-                    || job_count >= 5'(JOB_DEPTH - 6)
                     || read_count >= 5'(READ_DEPTH - 6);
     end
   end
@@ -436,15 +468,34 @@ module ctrl_mover #(
     .pop_row    (pop_row),
     .push_valid (push_valid),
     .push_row   (push_row),
-    .free_count (rows_free)
+    .free_count (),
+    .free_next  (rows_free_next)
   );
+
+  // Report the least of free rows, park slots and victim lines, so that a park or a dirty
+  // victim that would find no slot or line retries at the lookup side like one without a row
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rows_free <= 7'd0;
+    end else begin
+      rows_free <= lesser(lesser(rows_free_next, slots_free_next), lines_free_next);
+    end
+  end
 
   // Share the buffer ports
   always_comb begin
-    buffer_write_enable = park_write_valid || victim_write_valid;
-    buffer_write_row = park_write_valid ? park_write_row : victim_write_row;
+    buffer_write_enable = park_write_valid || victim_write_valid || refetch_write_valid;
     buffer_write_data = park_write_valid ? park_write_data : bank_vd_data;
-    buffer_write_strb = park_write_valid ? park_write_strb : {64{1'b1}};
+    if (park_write_valid) begin
+      buffer_write_row = park_write_row;
+      buffer_write_strb = park_write_strb;
+    end else if (refetch_write_valid) begin
+      buffer_write_row = refetch_write_row;
+      buffer_write_strb = refetch_write_strb;
+    end else begin
+      buffer_write_row = victim_write_row;
+      buffer_write_strb = {64{1'b1}};
+    end
     merge_grant = merge_request && (!wb_request || read_turn);
     wb_grant = wb_request && !merge_grant;
   end
@@ -478,7 +529,8 @@ module ctrl_mover #(
 
   ctrl_mover_fill #(
     .IFT_ENTRIES  (IFT_ENTRIES),
-    .FILL_CREDITS (FILL_CREDITS)
+    .FILL_CREDITS (FILL_CREDITS),
+    .PARK_SLOTS   (PARK_SLOTS)
   ) u_fill (
     .clk              (clk),
     .rst_n            (reset_n),
@@ -499,6 +551,7 @@ module ctrl_mover #(
     .park_write_row   (park_write_row),
     .park_write_data  (park_write_data),
     .park_write_strb  (park_write_strb),
+    .slots_free_next  (slots_free_next),
     .east_fill_valid  (east_fill_valid),
     .east_fill_id     (east_fill_id),
     .east_fill_beat   (east_fill_beat),
@@ -509,6 +562,16 @@ module ctrl_mover #(
     .merge_row        (merge_row),
     .merge_grant      (merge_grant),
     .buffer_read_data (buffer_read_data),
+    .refetch_request  (refetch_request),
+    .refetch_bank     (refetch_bank),
+    .refetch_way      (refetch_way),
+    .refetch_set      (refetch_set),
+    .refetch_sector   (refetch_sector),
+    .refetch_grant    (refetch_go),
+    .bank_vd_ue       (bank_vd_ue),
+    .refetch_write_valid (refetch_write_valid),
+    .refetch_write_row   (refetch_write_row),
+    .refetch_write_strb  (refetch_write_strb),
     .group_free       (group_free),
     .avoid_valid      (avoid_valid),
     .avoid_bank       (avoid_bank),
@@ -531,7 +594,7 @@ module ctrl_mover #(
 
   ctrl_mover_victim #(
     .IFT_ENTRIES (IFT_ENTRIES),
-    .JOB_DEPTH   (JOB_DEPTH),
+    .VICTIM_LINES (VICTIM_LINES),
     .READ_DEPTH  (READ_DEPTH),
     .WINDOW      (WINDOW)
   ) u_victim (
@@ -549,7 +612,7 @@ module ctrl_mover #(
     .job_victim_addr    (alloc_valid ? alloc_victim_addr : flush_addr),
     .job_read           (alloc_valid),
     .job_read_addr      (alloc_addr),
-    .job_count          (job_count),
+    .lines_free_next    (lines_free_next),
     .read_count         (read_count),
     .candidate_valid    (candidate_valid),
     .candidate_bank     (candidate_bank),
@@ -605,6 +668,7 @@ module ctrl_mover #(
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_dc_valid[bank] <= (write_pick && write_bank == 2'(bank))
+                               || (refetch_go && refetch_bank == 2'(bank))
                                || (victim_go && victim_bank == 2'(bank))
                                || (replay_go && replay_held_bank == 2'(bank));
         bank_dc_write[bank] <= write_pick && write_bank == 2'(bank);
@@ -618,32 +682,42 @@ module ctrl_mover #(
     end
   end
 
+  // Load the command fields every cycle, so that the late write pick steers only data
+  // inputs and no clock gate enable
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (write_pick && write_bank == 2'(bank)) begin
         bank_dc_groups[2*bank +: 2] <= write_beat ? 2'b10 : 2'b01;
         bank_dc_way[2*bank +: 2] <= write_way;
         bank_dc_set[6*bank +: 6] <= write_set;
+      end else if (refetch_go && refetch_bank == 2'(bank)) begin
+        bank_dc_groups[2*bank +: 2] <= refetch_sector ? 2'b10 : 2'b01;
+        bank_dc_way[2*bank +: 2] <= refetch_way;
+        bank_dc_set[6*bank +: 6] <= refetch_set;
       end else if (victim_go && victim_bank == 2'(bank)) begin
         bank_dc_groups[2*bank +: 2] <= victim_sector ? 2'b10 : 2'b01;
         bank_dc_way[2*bank +: 2] <= victim_way;
         bank_dc_set[6*bank +: 6] <= victim_set;
-      end else if (replay_go && replay_held_bank == 2'(bank)) begin
+      end else begin
         bank_dc_groups[2*bank +: 2] <= replay_held_groups;
         bank_dc_way[2*bank +: 2] <= replay_held_way;
         bank_dc_set[6*bank +: 6] <= replay_held_set;
+      end
+      if (replay_go && replay_held_bank == 2'(bank)) begin
         bank_dc_id[12*bank +: 12] <= replay_held_id;
       end
     end
-    if (write_pick) begin
-      bank_fd_data <= write_data;
-      bank_fd_poison <= write_poison;
-    end
+    bank_fd_data <= write_data;
+    bank_fd_poison <= write_poison;
     if (inject_use) begin
       bank_dc_flip_a <= inject_a;
       bank_dc_flip_b <= inject_b;
     end
   end
+
+  function automatic logic [6:0] lesser(input logic [6:0] first, input logic [6:0] second);
+    return (first < second) ? first : second;
+  endfunction
 
 `ifndef SYNTHESIS
   // Check the lookup side against the rules the scheduler relies on
@@ -652,7 +726,9 @@ module ctrl_mover #(
   tag_write_gap: assert property (@(posedge clk) disable iff (!reset_n)
     alloc_valid |=> !iss_valid);
   buffer_write_single: assert property (@(posedge clk) disable iff (!reset_n)
-    !(park_write_valid && victim_write_valid));
+    $onehot0({park_write_valid, victim_write_valid, refetch_write_valid}));
+  victim_beat_expected: assert property (@(posedge clk) disable iff (!reset_n)
+    bank_vd_valid == (victim_write_valid || refetch_write_valid));
   grant_limit: assert property (@(posedge clk) disable iff (!reset_n)
     !(west_rsp_grant && grant_count == 3'd7));
 `endif

@@ -2,10 +2,9 @@
 
 module ctrl_mover_victim #(
   parameter int IFT_ENTRIES = 64,
-  parameter int JOB_DEPTH = 16,
+  parameter int VICTIM_LINES = 16,
   parameter int READ_DEPTH = 16,
-  parameter int WINDOW = 4,
-  parameter int READ_WINDOW = 8
+  parameter int WINDOW = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -23,10 +22,10 @@ module ctrl_mover_victim #(
   input  logic [32:0]   job_victim_addr,
   input  logic          job_read,
   input  logic [32:0]   job_read_addr,
-  output logic [4:0]    job_count,
+  output logic [6:0]    lines_free_next,
   output logic [4:0]    read_count,
 
-  // victim read candidates, the oldest jobs first
+  // victim read candidates, the oldest lines first
   output logic [WINDOW-1:0] candidate_valid,
   output logic [WINDOW-1:0][1:0] candidate_bank,
   output logic [WINDOW-1:0][1:0] candidate_way,
@@ -66,73 +65,50 @@ module ctrl_mover_victim #(
   output logic [6:0]    victim_sent_entry
 );
 
-  localparam int JOB_BITS = $clog2(JOB_DEPTH);
+  localparam int LINE_BITS = $clog2(VICTIM_LINES);
   localparam int READ_BITS = $clog2(READ_DEPTH);
   localparam int ENTRY_BITS = $clog2(IFT_ENTRIES);
 
-  // New job
-  logic         job_stage_valid;
-  logic [ENTRY_BITS-1:0] job_stage_entry;
-  logic [1:0]   job_stage_bank;
-  logic [1:0]   job_stage_way;
-  logic [5:0]   job_stage_set;
-  logic [1:0]   job_stage_dirty;
-  logic         job_stage_poison;
-  logic [1:0][5:0] job_stage_row;
-  logic [32:0]  job_stage_victim_addr;
-  logic         job_stage_read;
-  logic [32:0]  job_stage_read_addr;
+  // Dirty victim lines in allocation order
+  logic [ENTRY_BITS-1:0] line_entry [VICTIM_LINES];
+  logic [1:0]   line_bank [VICTIM_LINES];
+  logic [1:0]   line_way [VICTIM_LINES];
+  logic [5:0]   line_set [VICTIM_LINES];
+  logic [1:0]   line_dirty [VICTIM_LINES];
+  logic [1:0]   line_issued [VICTIM_LINES];
+  logic [1:0]   line_arrived [VICTIM_LINES];
+  logic [1:0]   line_bad [VICTIM_LINES];
+  logic [5:0]   line_row [VICTIM_LINES][2];
+  logic [32:0]  line_addr [VICTIM_LINES];
+  logic [LINE_BITS-1:0] line_head;
+  logic [LINE_BITS-1:0] line_tail;
+  logic [LINE_BITS-1:0] line_issue;
+  logic [LINE_BITS:0]   line_count;
+  logic [LINE_BITS:0]   line_unissued;
+  logic         line_push;
+  logic         line_pop;
 
-  // Victim jobs in allocation order, oldest at position 0
-  logic [ENTRY_BITS-1:0] job_list_entry [JOB_DEPTH];
-  logic [1:0]   job_list_bank [JOB_DEPTH];
-  logic [1:0]   job_list_way [JOB_DEPTH];
-  logic [5:0]   job_list_set [JOB_DEPTH];
-  logic [1:0]   job_list_dirty [JOB_DEPTH];
-  logic         job_list_both [JOB_DEPTH];
-  logic         job_list_poison [JOB_DEPTH];
-  logic [1:0][5:0] job_list_row [JOB_DEPTH];
-  logic         job_push;
-  logic         job_pop;
-  logic [4:0]   job_push_position;
-  logic [WINDOW-1:0][1:0] candidate_left;
+  // Victim read window from the oldest line with reads left
+  logic [WINDOW-1:0][LINE_BITS-1:0] window_line;
+  logic [WINDOW-1:0][1:0] window_left;
   logic         victim_go;
-  logic [$clog2(WINDOW)-1:0] chosen_position;
+  logic [LINE_BITS-1:0] chosen_line;
   logic         chosen_sector;
-  logic         chosen_last;
-
-  // Memory reads in allocation order, oldest at position 0
-  logic [ENTRY_BITS-1:0] read_list_entry [READ_DEPTH];
-  logic [32:0]  read_list_addr [READ_DEPTH];
-  logic [1:0]   read_list_wait [READ_DEPTH];
-  logic [1:0]   read_list_left [READ_DEPTH];
-  logic [READ_WINDOW-1:0] read_ready;
-  logic [$clog2(READ_WINDOW)-1:0] read_position;
-  logic [4:0]   read_push_position;
-  logic         read_push;
+  logic         issue_done;
 
   // Victim beats on their way back
-  logic [3:0]       track_valid;
-  logic [ENTRY_BITS-1:0] track_entry [4];
-  logic [3:0]       track_sector;
-  logic [5:0]       track_row [4];
-  logic [3:0]       track_poison;
-  logic [3:0]       track_last;
+  logic [3:0]           track_valid;
+  logic [LINE_BITS-1:0] track_line [4];
+  logic [3:0]           track_sector;
+  logic [LINE_BITS-1:0] arrive_line;
+  logic                 arrive_sector;
+  logic [1:0]           arrive_now;
 
-  // Writebacks in arrival order
-  logic [ENTRY_BITS-1:0] wb_list_entry [64];
-  logic [63:0]  wb_list_sector;
-  logic [5:0]   wb_list_row [64];
-  logic [63:0]  wb_list_poison;
-  logic [63:0]  wb_list_last;
-  logic [5:0]   wb_head;
-  logic [5:0]   wb_tail;
-  logic [6:0]   wb_count;
-  logic         wb_push;
+  // Writeback of the oldest line
+  logic         head_sent_first;
+  logic         head_sector;
+  logic         head_last;
   logic         wb_pop;
-  logic         wb_push_poison;
-
-  // Writeback pipeline
   logic         wb_read_valid;
   logic         wb_data_valid;
   logic [ENTRY_BITS-1:0] wb_read_entry;
@@ -140,6 +116,7 @@ module ctrl_mover_victim #(
   logic [5:0]   wb_read_row;
   logic         wb_read_poison;
   logic         wb_read_last;
+  logic [32:0]  wb_read_addr;
   logic [ENTRY_BITS-1:0] wb_data_entry;
   logic         wb_data_sector;
   logic [5:0]   wb_data_row;
@@ -147,105 +124,108 @@ module ctrl_mover_victim #(
   logic         wb_data_last;
   logic [32:0]  wb_data_addr;
 
-  // Per entry
-  logic [32:0]  victim_addr [IFT_ENTRIES];
-  logic [IFT_ENTRIES-1:0] sent_pending;
+  // Memory reads in allocation order
+  logic [ENTRY_BITS-1:0] read_entry [READ_DEPTH];
+  logic [32:0]  read_addr [READ_DEPTH];
+  logic [READ_BITS-1:0] read_head;
+  logic [READ_BITS-1:0] read_tail;
+  logic         read_push;
+  logic         read_pick;
+  logic [IFT_ENTRIES-1:0] victim_pending;
 
+  logic [IFT_ENTRIES-1:0] sent_pending;
   logic [7:0]   read_credit;
   logic [7:0]   wb_credit;
-  logic         read_pick;
   logic         sent_pick;
   logic [ENTRY_BITS-1:0] sent_entry;
+  logic [ENTRY_BITS-1:0] job_index;
+  logic         job_stage_valid;
+  logic [ENTRY_BITS-1:0] job_stage_entry;
+  logic         job_stage_dirty;
 
-  // Register new jobs before they spread to the per-entry state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      job_stage_valid <= 1'b0;
-    end else begin
-      job_stage_valid <= job_valid;
-    end
-  end
+  assign job_index = job_entry[ENTRY_BITS-1:0];
+  assign line_push = job_valid && job_dirty != 2'b00;
 
-  always_ff @(posedge clk) begin
-    if (job_valid) begin
-      job_stage_entry <= job_entry[ENTRY_BITS-1:0];
-      job_stage_bank <= job_bank;
-      job_stage_way <= job_way;
-      job_stage_set <= job_set;
-      job_stage_dirty <= job_dirty;
-      job_stage_poison <= job_poison;
-      job_stage_row <= job_row;
-      job_stage_victim_addr <= job_victim_addr;
-      job_stage_read <= job_read;
-      job_stage_read_addr <= job_read_addr;
-    end
-  end
-
-  // Present the oldest jobs, each with its lowest dirty sector
+  // Present the next lines with reads left, each with its lowest dirty sector
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
-      candidate_valid[position] = job_count > 5'(position) && job_list_dirty[position] != 2'b00;
-      candidate_sector[position] = !job_list_dirty[position][0];
-      candidate_bank[position] = job_list_bank[position];
-      candidate_way[position] = job_list_way[position];
-      candidate_set[position] = job_list_set[position];
+      window_line[position] = line_issue + LINE_BITS'(position);
+      window_left[position] = line_dirty[window_line[position]] & ~line_issued[window_line[position]];
+      candidate_valid[position] = line_unissued > (LINE_BITS+1)'(position) && window_left[position] != 2'b00;
+      candidate_sector[position] = !window_left[position][0];
+      candidate_bank[position] = line_bank[window_line[position]];
+      candidate_way[position] = line_way[window_line[position]];
+      candidate_set[position] = line_set[window_line[position]];
     end
-    job_push = job_stage_valid && job_stage_dirty != 2'b00;
   end
 
-  // Follow the chosen job; a finished job leaves the front one cycle later
+  // Follow the chosen read; the issue point moves past a line with no reads left
   always_comb begin
     victim_go = |victim_pick;
-    chosen_position = '0;
+    chosen_line = window_line[0];
+    chosen_sector = candidate_sector[0];
     for (int position = WINDOW - 1; position >= 0; position--) begin
       if (victim_pick[position]) begin
-        chosen_position = $clog2(WINDOW)'(position);
+        chosen_line = window_line[position];
+        chosen_sector = candidate_sector[position];
       end
     end
-    chosen_sector = candidate_sector[chosen_position];
-    chosen_last = chosen_sector || !job_list_both[JOB_BITS'(chosen_position)];
-    for (int position = 0; position < WINDOW; position++) begin
-      candidate_left[position] = job_list_dirty[position];
-      if (victim_pick[position]) begin
-        candidate_left[position][candidate_sector[position]] = 1'b0;
-      end
-    end
-    job_pop = job_count != 5'd0 && job_list_dirty[0] == 2'b00;
-    job_push_position = job_count - 5'(job_pop);
+    issue_done = line_unissued != '0 && window_left[0] == 2'b00;
   end
 
-  // Shift the job list
+  // Step the line queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_count <= '0;
+      line_head <= '0;
+      line_tail <= '0;
+      line_issue <= '0;
+      line_count <= '0;
+      line_unissued <= '0;
     end else begin
-      job_count <= job_count + 5'(job_push) - 5'(job_pop);
+      if (line_push) begin
+        line_tail <= line_tail + 1'b1;
+      end
+      if (line_pop) begin
+        line_head <= line_head + 1'b1;
+      end
+      if (issue_done) begin
+        line_issue <= line_issue + 1'b1;
+      end
+      line_count <= line_count + (LINE_BITS+1)'(line_push) - (LINE_BITS+1)'(line_pop);
+      line_unissued <= line_unissued + (LINE_BITS+1)'(line_push) - (LINE_BITS+1)'(issue_done);
     end
   end
 
+  // Leave out the line sent this cycle; it counts as free one cycle later
+  assign lines_free_next = 7'(VICTIM_LINES) - 7'(line_count) - 7'(line_push);
+
   always_ff @(posedge clk) begin
-    for (int position = 0; position < JOB_DEPTH; position++) begin
-      if (job_push && job_push_position == 5'(position)) begin
-        job_list_entry[position] <= job_stage_entry;
-        job_list_bank[position] <= job_stage_bank;
-        job_list_way[position] <= job_stage_way;
-        job_list_set[position] <= job_stage_set;
-        job_list_dirty[position] <= job_stage_dirty;
-        job_list_both[position] <= job_stage_dirty[1];
-        job_list_poison[position] <= job_stage_poison;
-        job_list_row[position] <= job_stage_row;
-      end else if (job_pop && position < JOB_DEPTH - 1) begin
-        job_list_entry[position] <= job_list_entry[position+1];
-        job_list_bank[position] <= job_list_bank[position+1];
-        job_list_way[position] <= job_list_way[position+1];
-        job_list_set[position] <= job_list_set[position+1];
-        job_list_dirty[position] <= (position + 1 < WINDOW) ? candidate_left[(position+1) % WINDOW]
-                                                            : job_list_dirty[position+1];
-        job_list_both[position] <= job_list_both[position+1];
-        job_list_poison[position] <= job_list_poison[position+1];
-        job_list_row[position] <= job_list_row[position+1];
-      end else if (position < WINDOW) begin
-        job_list_dirty[position] <= candidate_left[position % WINDOW];
+    if (line_push) begin
+      line_entry[line_tail] <= job_index;
+      line_bank[line_tail] <= job_bank;
+      line_way[line_tail] <= job_way;
+      line_set[line_tail] <= job_set;
+      line_dirty[line_tail] <= job_dirty;
+      line_row[line_tail][0] <= job_row[0];
+      line_row[line_tail][1] <= job_row[1];
+      line_addr[line_tail] <= job_victim_addr;
+    end
+  end
+
+  // Mark reads issued and beats arrived; a tag error poisons every beat of the line
+  always_ff @(posedge clk) begin
+    if (line_push) begin
+      line_issued[line_tail] <= 2'b00;
+      line_arrived[line_tail] <= 2'b00;
+      line_bad[line_tail] <= {2{job_poison}};
+    end
+    if (victim_go) begin
+      line_issued[chosen_line][chosen_sector] <= 1'b1;
+    end
+    if (victim_write_valid) begin
+      line_arrived[arrive_line][arrive_sector] <= 1'b1;
+      if (|bank_vd_ue) begin
+        line_bad[arrive_line][arrive_sector] <= 1'b1;
       end
     end
   end
@@ -260,57 +240,73 @@ module ctrl_mover_victim #(
   end
 
   always_ff @(posedge clk) begin
-    track_entry[0] <= job_list_entry[JOB_BITS'(chosen_position)];
+    track_line[0] <= chosen_line;
     track_sector[0] <= chosen_sector;
-    track_row[0] <= job_list_row[JOB_BITS'(chosen_position)][chosen_sector];
-    track_poison[0] <= job_list_poison[JOB_BITS'(chosen_position)];
-    track_last[0] <= chosen_last;
     for (int stage = 1; stage < 4; stage++) begin
-      track_entry[stage] <= track_entry[stage-1];
+      track_line[stage] <= track_line[stage-1];
       track_sector[stage] <= track_sector[stage-1];
-      track_row[stage] <= track_row[stage-1];
-      track_poison[stage] <= track_poison[stage-1];
-      track_last[stage] <= track_last[stage-1];
     end
   end
 
   // Write the returning beat into its row
-  assign victim_write_valid = track_valid[3];
-  assign victim_write_row = track_row[3];
-  assign wb_push = track_valid[3];
-  assign wb_push_poison = track_poison[3] || |bank_vd_ue;
+  always_comb begin
+    arrive_line = track_line[3];
+    arrive_sector = track_sector[3];
+    victim_write_valid = track_valid[3];
+    victim_write_row = line_row[arrive_line][arrive_sector];
+    arrive_now = victim_write_valid ? (arrive_sector ? 2'b10 : 2'b01) : 2'b00;
+  end
 
-  // Queue the writeback
+  // Register each job before it spreads to the per-entry flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_head <= '0;
-      wb_tail <= '0;
-      wb_count <= '0;
+      job_stage_valid <= 1'b0;
     end else begin
-      if (wb_push) begin
-        wb_tail <= wb_tail + 1'b1;
-      end
-      if (wb_pop) begin
-        wb_head <= wb_head + 1'b1;
-      end
-      wb_count <= wb_count + 7'(wb_push) - 7'(wb_pop);
+      job_stage_valid <= job_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wb_push) begin
-      wb_list_entry[wb_tail] <= track_entry[3];
-      wb_list_sector[wb_tail] <= track_sector[3];
-      wb_list_row[wb_tail] <= track_row[3];
-      wb_list_poison[wb_tail] <= wb_push_poison;
-      wb_list_last[wb_tail] <= track_last[3];
+    job_stage_entry <= job_index;
+    job_stage_dirty <= job_dirty != 2'b00;
+  end
+
+  // Let the memory read go once every dirty sector of its victim is in the buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_pending <= '0;
+    end else begin
+      if (victim_write_valid
+          && ((line_arrived[arrive_line] | arrive_now) == line_dirty[arrive_line])) begin
+        victim_pending[line_entry[arrive_line]] <= 1'b0;
+      end
+      if (job_stage_valid) begin
+        victim_pending[job_stage_entry] <= job_stage_dirty;
+      end
     end
   end
 
-  // Ask for the buffer read port
-  assign wb_request = link_open && wb_count != 7'd0 && wb_credit != 8'd0;
-  assign wb_row = wb_list_row[wb_head];
+  // Send the oldest line, sector 0 first
+  always_comb begin
+    head_sector = !(line_dirty[line_head][0] && !head_sent_first);
+    head_last = head_sector || !line_dirty[line_head][1];
+    wb_request = link_open
+                 && line_count != '0
+                 && line_arrived[line_head][head_sector]
+                 && wb_credit != 8'd0;
+    wb_row = line_row[line_head][head_sector];
+  end
+
   assign wb_pop = wb_request && wb_grant;
+  assign line_pop = wb_pop && head_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_sent_first <= 1'b0;
+    end else if (wb_pop) begin
+      head_sent_first <= !head_last;
+    end
+  end
 
   // Step the writeback pipeline
   always_ff @(posedge clk) begin
@@ -327,11 +323,12 @@ module ctrl_mover_victim #(
 
   always_ff @(posedge clk) begin
     if (wb_pop) begin
-      wb_read_entry <= wb_list_entry[wb_head];
-      wb_read_sector <= wb_list_sector[wb_head];
-      wb_read_row <= wb_list_row[wb_head];
-      wb_read_poison <= wb_list_poison[wb_head];
-      wb_read_last <= wb_list_last[wb_head];
+      wb_read_entry <= line_entry[line_head];
+      wb_read_sector <= head_sector;
+      wb_read_row <= wb_row;
+      wb_read_poison <= line_bad[line_head][head_sector];
+      wb_read_last <= head_last;
+      wb_read_addr <= line_addr[line_head];
     end
     if (wb_read_valid) begin
       wb_data_entry <= wb_read_entry;
@@ -339,7 +336,7 @@ module ctrl_mover_victim #(
       wb_data_row <= wb_read_row;
       wb_data_poison <= wb_read_poison;
       wb_data_last <= wb_read_last;
-      wb_data_addr <= victim_addr[wb_read_entry];
+      wb_data_addr <= wb_read_addr;
     end
     if (wb_data_valid) begin
       east_wb_addr <= wb_data_addr;
@@ -364,57 +361,34 @@ module ctrl_mover_victim #(
     end
   end
 
-  // Record the victim address of each entry
-  always_ff @(posedge clk) begin
-    if (job_stage_valid) begin
-      victim_addr[job_stage_entry] <= job_stage_victim_addr;
-    end
-  end
-
-  // Queue memory reads; the oldest whose victim is safe in the buffer goes first. Each read
-  // keeps the dirty sectors of its victim that have not reached the buffer yet.
-  always_comb begin
-    read_push = job_stage_valid && job_stage_read;
-    for (int position = 0; position < READ_DEPTH; position++) begin
-      read_list_left[position] = read_list_wait[position];
-      if (wb_push && read_list_entry[position] == track_entry[3]) begin
-        read_list_left[position][track_sector[3]] = 1'b0;
-      end
-    end
-    for (int position = 0; position < READ_WINDOW; position++) begin
-      read_ready[position] = read_count > 5'(position) && read_list_wait[position] == 2'b00;
-    end
-    read_pick = link_open && read_credit != 8'd0 && |read_ready;
-    read_position = '0;
-    for (int position = READ_WINDOW - 1; position >= 0; position--) begin
-      if (read_ready[position]) begin
-        read_position = $clog2(READ_WINDOW)'(position);
-      end
-    end
-    read_push_position = read_count - 5'(read_pick);
-  end
+  // Queue memory reads; the oldest goes once its victim is safe in the buffer
+  assign read_push = job_valid && job_read;
+  assign read_pick = link_open
+                     && read_count != '0
+                     && read_credit != 8'd0
+                     && !victim_pending[read_entry[read_head]]
+                     && !(job_stage_valid && job_stage_dirty && job_stage_entry == read_entry[read_head]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_head <= '0;
+      read_tail <= '0;
       read_count <= '0;
     end else begin
+      if (read_push) begin
+        read_tail <= read_tail + 1'b1;
+      end
+      if (read_pick) begin
+        read_head <= read_head + 1'b1;
+      end
       read_count <= read_count + 5'(read_push) - 5'(read_pick);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int position = 0; position < READ_DEPTH; position++) begin
-      if (read_push && read_push_position == 5'(position)) begin
-        read_list_entry[position] <= job_stage_entry;
-        read_list_addr[position] <= job_stage_read_addr;
-        read_list_wait[position] <= job_stage_dirty;
-      end else if (read_pick && position >= int'(read_position) && position < READ_DEPTH - 1) begin
-        read_list_entry[position] <= read_list_entry[position+1];
-        read_list_addr[position] <= read_list_addr[position+1];
-        read_list_wait[position] <= read_list_left[position+1];
-      end else begin
-        read_list_wait[position] <= read_list_left[position];
-      end
+    if (read_push) begin
+      read_entry[read_tail] <= job_index;
+      read_addr[read_tail] <= job_read_addr;
     end
   end
 
@@ -429,7 +403,6 @@ module ctrl_mover_victim #(
     end
   end
 
-  // Update per-entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_pending <= '0;
@@ -441,7 +414,7 @@ module ctrl_mover_victim #(
         sent_pending[wb_data_entry] <= 1'b1;
       end
       if (job_stage_valid) begin
-        sent_pending[job_stage_entry] <= job_stage_dirty == 2'b00;
+        sent_pending[job_stage_entry] <= !job_stage_dirty;
       end
     end
   end
@@ -459,8 +432,8 @@ module ctrl_mover_victim #(
 
   always_ff @(posedge clk) begin
     if (read_pick) begin
-      east_rd_addr <= read_list_addr[READ_BITS'(read_position)];
-      east_rd_id <= 7'(read_list_entry[READ_BITS'(read_position)]);
+      east_rd_addr <= read_addr[read_head];
+      east_rd_id <= 7'(read_entry[read_head]);
     end
     if (sent_pick) begin
       victim_sent_entry <= 7'(sent_entry);
@@ -470,17 +443,15 @@ module ctrl_mover_victim #(
 `ifndef SYNTHESIS
   // Check the victim data protocol
   victim_beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
-    bank_vd_valid == track_valid[3]);
+    track_valid[3] |-> bank_vd_valid);
   victim_beat_sector: assert property (@(posedge clk) disable iff (!rst_n)
-    bank_vd_valid |-> bank_vd_beat == track_sector[3]);
+    track_valid[3] |-> bank_vd_beat == track_sector[3]);
   victim_entry_range: assert property (@(posedge clk) disable iff (!rst_n)
     job_valid |-> int'(job_entry) < IFT_ENTRIES);
-  victim_job_room: assert property (@(posedge clk) disable iff (!rst_n)
-    job_push |-> job_count < 5'(JOB_DEPTH));
+  victim_line_room: assert property (@(posedge clk) disable iff (!rst_n)
+    line_push |-> int'(line_count) < VICTIM_LINES || line_pop);
   victim_read_room: assert property (@(posedge clk) disable iff (!rst_n)
-    read_push |-> read_count < 5'(READ_DEPTH));
-  victim_wb_room: assert property (@(posedge clk) disable iff (!rst_n)
-    wb_push |-> wb_count < 7'd64);
+    read_push |-> int'(read_count) < READ_DEPTH || read_pick);
 `endif
 
 endmodule

@@ -5,7 +5,7 @@ module ctrl_request_queue (
   input  logic        rst_n,
 
   input  logic        push,
-  input  logic [50:0] push_header,
+  input  logic [51:0] push_header,
 
   input  logic        issue,
   input  logic        rewind,
@@ -18,12 +18,12 @@ module ctrl_request_queue (
   output logic        pending,
   output logic        unretired,
   output logic [2:0]  read_slot,
-  output logic [50:0] read_header,
+  output logic [51:0] read_header,
   output logic [1:0]  read_error_pass,
   output logic        read_error_flag
 );
 
-  logic [50:0] headers [8];
+  logic [51:0] headers [8];
   logic [1:0]  passes [8];
   logic [7:0]  flags;
 

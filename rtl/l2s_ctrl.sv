@@ -161,6 +161,7 @@ module l2s_ctrl #(
   logic        replay_line;
   logic        replay_error;
   logic        replay_ready;
+  logic        replay_issued;
 
   logic [6:0]  rows_free;
   logic        filled_valid;
@@ -185,7 +186,7 @@ module l2s_ctrl #(
     .clk                   (clk),
     .rst_n                 (rst_n),
     .west_req_valid        (west_req_valid),
-    .west_req_header       (west_req_header[50:0]),
+    .west_req_header       (west_req_header),
     .west_req_retire       (west_req_retire),
     .west_wq_valid         (west_wq_valid),
     .west_wq_index         (west_wq_index),
@@ -278,6 +279,7 @@ module l2s_ctrl #(
     .replay_line           (replay_line),
     .replay_error          (replay_error),
     .replay_ready          (replay_ready),
+    .replay_issued         (replay_issued),
     .rows_free             (rows_free),
     .filled_valid          (filled_valid),
     .filled_entry          (filled_entry),
@@ -367,6 +369,7 @@ module l2s_ctrl #(
     .replay_line           (replay_line),
     .replay_error          (replay_error),
     .replay_ready          (replay_ready),
+    .replay_issued         (replay_issued),
     .rows_free             (rows_free),
     .filled_valid          (filled_valid),
     .filled_entry          (filled_entry),

@@ -32,6 +32,7 @@ module slice_request #(
   localparam int INDEX_WIDTH = $clog2(SLOTS);
   localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
   localparam logic [1:0] OP_READ_LINE = 2'd1;
+  localparam logic [1:0] OP_WRITE = 2'd2;
 
   logic                   ready_q;
 
@@ -70,7 +71,10 @@ module slice_request #(
 
   always_ff @(posedge clk) begin
     p0_line <= xbar_req_header[1:0] == OP_READ_LINE;
-    p0_header <= xbar_req_header;
+    p0_header[50:0] <= xbar_req_header[50:0];
+    p0_header[62:51] <= '0;
+    // Reuse reserved bit 63 toward the controller to mark a write with all 64 byte enables, so it skips the read.
+    p0_header[63] <= xbar_req_header[1:0] == OP_WRITE && &xbar_req_wstrb;
   end
 
   assign west_req_valid = p0_valid;
