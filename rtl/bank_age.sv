@@ -85,8 +85,17 @@ module bank_age (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has been seen
+  // Flops may start at any value, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // The controller sends no age update before init is done
-  assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !init_busy);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) update_valid |-> !init_busy);
 `endif
 
 endmodule

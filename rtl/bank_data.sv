@@ -485,16 +485,25 @@ module bank_data (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has been seen
+  // Flops may start at any value, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // The controller keeps the macros and the return buses free of collisions
   for (genvar group = 0; group < 2; group++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0({xbar_write[group], command_valid && command_groups[group], spec_groups[group]}));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({xbar_write[group], command_valid && command_groups[group], spec_groups[group]}));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({spec_beat, command_beat && read_to_west, west_second_beat}));
-  assert property (@(posedge clk) disable iff (!rst_n) (command_beat && read_to_west) |-> !((|read_spec) && !b4_partial));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({vd_first_beat, vd_second_beat}));
-  assert property (@(posedge clk) disable iff (!rst_n) (command_valid && command_write) |-> $onehot(command_groups));
-  assert property (@(posedge clk) disable iff (!rst_n) (v5_write && v5_partial) |-> (hold_merge && hold_row == xbar_row));
-  assert property (@(posedge clk) disable iff (!rst_n) (ctrl_vb_valid && ctrl_vb_read_ok) |-> (|read_spec));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({spec_beat, command_beat && read_to_west, west_second_beat}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (command_beat && read_to_west) |-> !((|read_spec) && !b4_partial));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({vd_first_beat, vd_second_beat}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (command_valid && command_write) |-> $onehot(command_groups));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (v5_write && v5_partial) |-> (hold_merge && hold_row == xbar_row));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (ctrl_vb_valid && ctrl_vb_read_ok) |-> (|read_spec));
 `endif
 
 endmodule

@@ -207,10 +207,19 @@ module bank_tag (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has been seen
+  // Flops may start at any value, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // The controller never looks up while the macro is written
-  assert property (@(posedge clk) disable iff (!rst_n) ctrl_lk_valid |-> !(init_busy || write_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> !init_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) lookup_valid |-> ((hit & (hit - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) ctrl_lk_valid |-> !(init_busy || write_valid));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write_valid |-> !init_busy);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lookup_valid |-> ((hit & (hit - 1'b1)) == '0));
 `endif
 
 endmodule

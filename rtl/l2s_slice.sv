@@ -70,6 +70,7 @@ module l2s_slice #(
   logic          axil_edge;
   logic          main_reset_n;
   logic          main_reset_axil_n;
+  logic          main_reset_seen_n;
   logic          axil_reset_n;
   logic          axil_reset_clk_n;
 
@@ -209,6 +210,7 @@ module l2s_slice #(
     .axil_edge         (axil_edge),
     .main_reset_n      (main_reset_n),
     .main_reset_axil_n (main_reset_axil_n),
+    .main_reset_seen_n (main_reset_seen_n),
     .axil_reset_n      (axil_reset_n),
     .axil_reset_clk_n  (axil_reset_clk_n)
   );
@@ -333,6 +335,7 @@ module l2s_slice #(
     .axil_edge         (axil_edge),
     .main_reset_n      (main_reset_n),
     .main_reset_axil_n (main_reset_axil_n),
+    .main_reset_seen_n (main_reset_seen_n),
     .axil_reset_n      (axil_reset_n),
     .axil_reset_clk_n  (axil_reset_clk_n),
     .axil_awvalid      (axil_awvalid),

@@ -12,6 +12,7 @@ module slice_clock_reset (
 
   output logic main_reset_n,
   output logic main_reset_axil_n,
+  output logic main_reset_seen_n,
   output logic axil_reset_n,
   output logic axil_reset_clk_n
 );
@@ -53,11 +54,17 @@ module slice_clock_reset (
   );
 
   // Copy the main reset into the AXI domain
-  // The AXI ready outputs are gated from this copy, up to two clk cycles
-  // after main_reset_n. A gate driven by clk directly would leave about 60 ps
-  // of the 750 ps AXI output budget.
   always_ff @(posedge clk_axil) begin
     main_reset_axil_n <= main_reset_n;
+  end
+
+  // Sample rst_n on clk_axil to close the AXI readies
+  // The readies must be low from the clk edge after rst_n is seen low. A gate
+  // from the clk synchronizer would have to change between clk_axil edges and
+  // leave about 60 ps of the 750 ps AXI output budget, so this one flop does
+  // the assertion and main_reset_axil_n holds the readies low until release.
+  always_ff @(posedge clk_axil) begin
+    main_reset_seen_n <= rst_n;
   end
 
   // Synchronize the AXI reset

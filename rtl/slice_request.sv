@@ -56,6 +56,8 @@ module slice_request #(
   logic [INDEX_WIDTH-1:0] wq_index_1;
   logic [INDEX_WIDTH-1:0] wq_index_2;
   logic                   wd_clock;
+  logic [511:0]           wd_data_n;
+  logic [63:0]            wd_strb_n;
 
   assign xbar_req_ready = ready_q & main_reset_n;
   assign request_open = ready_q;
@@ -180,9 +182,16 @@ module slice_request #(
     .gclk        (wd_clock)
   );
 
+  // Keep the W register inverted
+  // The flops of the library have only an inverted output. Storing the
+  // complement lets the slot multiplexer absorb the inversion and saves an
+  // inverter on each of the 576 bits.
   always_ff @(posedge wd_clock) begin
-    west_wd_data <= slot_data[wq_index_2];
-    west_wd_strb <= slot_strb[wq_index_2];
+    wd_data_n <= ~slot_data[wq_index_2];
+    wd_strb_n <= ~slot_strb[wq_index_2];
   end
+
+  assign west_wd_data = ~wd_data_n;
+  assign west_wd_strb = ~wd_strb_n;
 
 endmodule

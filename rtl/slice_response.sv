@@ -44,6 +44,10 @@ module slice_response #(
   localparam int GRANT_WIDTH = $clog2(MAX_GRANTS + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(ENTRIES - 1);
 
+  logic                   ack_valid;
+  logic [11:0]            ack_id;
+  logic                   ack_error;
+  logic                   ack_line;
   logic                   ack_second_valid;
   logic [11:0]            ack_second_id;
   logic                   ack_second_error;
@@ -76,6 +80,7 @@ module slice_response #(
   logic                   output_load;
   logic                   pop;
   logic                   output_clock;
+  logic [511:0]           output_data_n;
 
   logic [COUNT_WIDTH-1:0] committed;
   logic [COUNT_WIDTH-1:0] committed_kept;
@@ -92,18 +97,36 @@ module slice_response #(
   logic [1:0]             release_q;
   logic                   replay_used_q;
 
+  // Register the acknowledge at n+5
+  // The controller drives it in cycle n+4, one cycle ahead of the bank beats,
+  // and keeps the beat slot of n+5 free for it.
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      ack_valid <= 1'b0;
+    else
+      ack_valid <= west_ack_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_ack_valid) begin
+      ack_id <= west_ack_id;
+      ack_error <= west_ack_error;
+      ack_line <= west_ack_line;
+    end
+  end
+
   // Repeat an acknowledge as a second beat for a line read
   always_ff @(posedge clk) begin
     if (!main_reset_n)
       ack_second_valid <= 1'b0;
     else
-      ack_second_valid <= west_ack_valid & west_ack_line;
+      ack_second_valid <= ack_valid & ack_line;
   end
 
   always_ff @(posedge clk) begin
-    if (west_ack_valid) begin
-      ack_second_id <= west_ack_id;
-      ack_second_error <= west_ack_error;
+    if (ack_valid) begin
+      ack_second_id <= ack_id;
+      ack_second_error <= ack_error;
     end
   end
 
@@ -111,10 +134,10 @@ module slice_response #(
   // Banks drive all-zero buses when idle, and the controller never schedules
   // two beats for one edge, so a plain OR selects the beat.
   always_comb begin
-    beat_valid = west_ack_valid | ack_second_valid;
-    beat_id = ({12{west_ack_valid}} & west_ack_id) | ({12{ack_second_valid}} & ack_second_id);
-    beat_last = (west_ack_valid & ~west_ack_line) | ack_second_valid;
-    beat_error = (west_ack_valid & west_ack_error) | (ack_second_valid & ack_second_error);
+    beat_valid = ack_valid | ack_second_valid;
+    beat_id = ({12{ack_valid}} & ack_id) | ({12{ack_second_valid}} & ack_second_id);
+    beat_last = (ack_valid & ~ack_line) | ack_second_valid;
+    beat_error = (ack_valid & ack_error) | (ack_second_valid & ack_second_error);
     beat_replay = 1'b0;
     beat_data = '0;
     for (int b = 0; b < 4; b++) begin
@@ -203,19 +226,24 @@ module slice_response #(
     .gclk        (output_clock)
   );
 
+  // Keep the data of the output register inverted
+  // Storing the complement saves an inverter after each of the 512 flops,
+  // whose library cell has only an inverted output.
   always_ff @(posedge output_clock) begin
     if (stored_any) begin
-      xbar_rsp_data <= head_data;
+      output_data_n <= ~head_data;
       xbar_rsp_id <= head_id;
       xbar_rsp_last <= head_last;
       xbar_rsp_error <= head_error;
     end else begin
-      xbar_rsp_data <= beat_data;
+      output_data_n <= ~beat_data;
       xbar_rsp_id <= beat_id;
       xbar_rsp_last <= beat_last;
       xbar_rsp_error <= beat_error;
     end
   end
+
+  assign xbar_rsp_data = ~output_data_n;
 
   always_ff @(posedge clk) begin
     if (!main_reset_n)
