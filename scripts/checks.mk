@@ -25,9 +25,6 @@ RESET_X_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 RESET_X_SOURCES = $(sort $(wildcard rtl/models/*.sv)) $(RTL_FILES) tests/reset_x/reset_x_tb.sv
 
-# Simulator command: $(1) file list, $(2) top, $(3) seed
-SIM_FOUR_STATE ?= $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
-
 # Run the testbench: $(1) run name, $(2) plusargs
 define run_reset_x
 	@mkdir -p $(RESET_X_DIR)

@@ -53,13 +53,6 @@ bench: $(BENCH_BINARY)
 	  fi; \
 	done; exit $$status
 
-# Run one case in the four-state simulator: $(1) file list, $(2) seed, $(3) plusargs, $(4) log
-ifndef run_bench_sim
-define run_bench_sim
-$(SIM_TOOL) sim -f $(1) --top $(BENCH_TOP) --seed $(2) $(3) > $(4) 2>&1
-endef
-endif
-
 # Run the same cases in the four-state simulator
 bench-sim:
 	mkdir -p $(BENCH_DIR)/sim

@@ -1,0 +1,107 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the scan flops and the chain ports
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+    incr ports
+}
+
+# Drop the tie-off that drives a scan output
+proc free_output {bterm} {
+    set net [$bterm getNet]
+    $bterm disconnect
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Pass the partitions' chains straight to the slice ports
+# Partitions keep their own chains. They take the first ports in stack order and the slice's own flops the rest.
+set next_port 0
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
+        lappend partitions [list [lindex [$inst getLocation] 1] $inst]
+    }
+}
+foreach item [lsort -integer -index 0 $partitions] {
+    set inst [lindex $item 1]
+    for {set k 0} {[$inst findITerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
+        set in_pin [$inst findITerm "scan_in\[$k\]"]
+        set tie [$in_pin getNet]
+        $in_pin disconnect
+        if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+            odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+            odb::dbNet_destroy $tie
+        }
+        $in_pin connect [[$block findBTerm "scan_in\[$next_port\]"] getNet]
+        set out_pin [$inst findITerm "scan_out\[$k\]"]
+        set link [$out_pin getNet]
+        if {$link eq "NULL"} {
+            set link [odb::dbNet_create $block "scan_link_[$inst getName]_$k"]
+            $out_pin connect $link
+        }
+        set out [$block findBTerm "scan_out\[$next_port\]"]
+        free_output $out
+        $out connect $link
+        incr next_port
+    }
+    puts "flow: [$inst getName] chains on scan ports up to [expr {$next_port - 1}]"
+}
+set chains [expr {$ports - $next_port}]
+if {$chains <= 0 || [llength $flops] < $chains} {
+    error "flow: [llength $flops] scan flops for $chains chains"
+}
+
+# Order the flops in a snake over horizontal bands
+# Each chain then covers one band of the block, so its links stay short. Flops of one clock net stay together,
+# so a chain crosses between clocks at most once.
+set bands [expr {$chains * 2}]
+set die [$block getDieArea]
+set band_height [expr {double([$die yMax] - [$die yMin]) / $bands}]
+set keyed {}
+foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {min($bands - 1, int(($y - [$die yMin]) / $band_height))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst [[[$inst findITerm CLK] getNet] getName]]
+}
+set ordered [lmap item [lsort -index 3 [lsort -integer -index 0 [lsort -real -index 1 $keyed]]] { lindex $item 2 }]
+
+# Stitch
+set per_chain [expr {int(ceil(double([llength $ordered]) / $chains))}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$next_port + $chain}]
+    set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_link_[$inst getName]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    set out [$block findBTerm "scan_out\[$port\]"]
+    free_output $out
+    $out connect $previous
+    puts "flow: chain $port has [llength $members] flops"
+}
