@@ -3,11 +3,13 @@ Dodoma-L2S Design Review
 
 The architecture plan of the slice was reviewed against its requirements by
 working concrete cases through it and recomputing its budgets. Every finding below
-was shown with a failing case. Rows R1 to R13 and N1 come from the first review and
-rows S1 to S6 from a second one, and all of them held for the plan as it was
-written. The fixes are part of the Dodoma-L2S Specification and the Dodoma-L2S
-Interface, and the user-visible outcome of each sequence is listed in the
-Interface, section Sequences from the design reviews.
+was shown with a failing case. Rows R1 to R13 and N1 come from the first review
+and rows S1 to S6 from a second one, and all of them held for the plan as it was
+written. Row M1 collects the sequences that the protocol models found in the plan,
+which the Dodoma-L2S Protocol Models describe as cases 3 to 5. The fixes are part
+of the Dodoma-L2S Specification and the Dodoma-L2S Interface, and the user-visible
+outcome of each sequence is listed in the Interface, section Sequences from the
+design reviews.
 
 A later change to the architecture is reviewed the same way and added here.
 
@@ -33,7 +35,7 @@ A later change to the architecture is reviewed the same way and added here.
        flight are never picked, and an entry retires only after every lookup that
        saw it has passed the verdict.
      - bench test=review, protocol model (pipeline)
-     - not yet run
+     - model passes, bench not yet run
    * - R2
      - The tag macro writes whole rows. Dirty-bit writes to two ways of one set on
        consecutive clocks lose the first, and a fill that writes the row from the
@@ -79,7 +81,7 @@ A later change to the architecture is reviewed the same way and added here.
        writeback is sent, the channel keeps a read behind an earlier writeback of
        the line, and a miss sends its read only once its victim holds buffer rows.
      - bench test=review, protocol model (messages)
-     - not yet run
+     - model passes, bench not yet run
    * - R7
      - A stored tag error is read again by every replay, so the request never ends.
        At power-up nearly every random tag entry fails its check, and the rest give
@@ -110,7 +112,7 @@ A later change to the architecture is reviewed the same way and added here.
        and REPART while busy, never let a fill mask overlap another instance's
        masks, clear departing ages, and change a set group only with no lines.
      - bench test=review, bench test=repart, protocol model (messages)
-     - not yet run
+     - model passes, bench not yet run
    * - R10
      - ``rst_n`` alone in mid-traffic lets fills of old reads match reused IDs and
        restarts credits too high, a registered ready completes a handshake on the
@@ -147,7 +149,7 @@ A later change to the architecture is reviewed the same way and added here.
      - medium
      - Both sized from 0.12 um2 a cell, bank 250 x 140 um and controller 250 x 34 um.
      - utilization of the trial placement, outline set at RTL freeze
-     - not yet run
+     - trial placement 51.6% and 54.4%, outline open
    * - N1
      - Counted from the corner pin, the crossbar and memory port budgets leave
        outputs up to 175 ps late.
@@ -163,11 +165,11 @@ A later change to the architecture is reviewed the same way and added here.
        the newer data is written back after it. The same happens one to three clocks
        after the allocation, because the buffer search is too early.
      - high
-     - The victim address is searchable from the allocation on, and the verdict's
-       corrections include the victims of the three older lookups. A request to it
-       retries until its writeback is sent.
-     - bench test=review2, protocol model (pipeline)
-     - not yet run
+     - A dirty victim blocks the misses of its set from the allocation on, and the
+       verdict's corrections include the victims of the three older lookups. A
+       miss in the set retries until the victim's writeback is sent.
+     - bench test=review2, protocol model (messages)
+     - model passes, bench not yet run
    * - S2
      - With the buffer full of victims and credits withheld, writes to 32 absent
        lines take all 64 rows once credits return. No miss can then get a row for its
@@ -176,7 +178,7 @@ A later change to the architecture is reviewed the same way and added here.
      - A miss takes its victim rows and its park row together at the verdict, or
        retries.
      - bench test=review2, protocol model (messages)
-     - not yet run
+     - model passes, bench not yet run
    * - S3
      - A full-sector write three clocks behind a miss that took way W still finds the
        old tag valid in W and writes its data there, over a dirty victim that has not
@@ -216,3 +218,19 @@ A later change to the architecture is reviewed the same way and added here.
        release start at a clock edge and the gating paths are timed.
      - bench test=review2, timing of the reset gating
      - not yet run
+   * - M1
+     - A read that waits on a fill and a later write to the same line share the
+       entry, so the fill is merged with the write and the read returns data from
+       after it. An entry retires at the edge at which a younger lookup captures
+       it in the search, and that lookup then joins another line's miss. Another
+       instance's miss fills the way of a flushed line before the line has been
+       read out, so the writeback carries the wrong data.
+     - high
+     - An entry stays closed from its fill until the replays of its waiting reads
+       have been issued, its victim has been sent and no lookup that captured it
+       is still ahead of the verdict. A write to an entry with a waiting read
+       retries until the entry retires, and parks only on an entry without one,
+       before the fill. A flushed line holds its way and blocks every miss in its
+       set until its writeback is sent.
+     - bench test=review2, protocol models (messages, pipeline)
+     - models pass, bench not yet run

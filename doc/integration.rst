@@ -9,10 +9,11 @@ connect the block. The behaviour at its ports is specified in the Dodoma-L2S
 Interface, and the reasons behind the figures below are derived in the Dodoma-L2S
 Specification.
 
-No layout has been built yet, so every measured figure in these notes reads "not
-yet measured". A figure that rests on the abstract SRAM views is an estimate, even
-once it is measured, because those views have a single timing corner and no real
-array behind them.
+The partitions and the top have been synthesized and placed in a trial, but no
+level has a clock tree or routing yet. A figure that no run has measured reads
+"not yet measured". A figure that rests on the abstract SRAM views is an
+estimate, even once it is measured, because those views have a single timing
+corner and no real array behind them.
 
 Views
 -----
@@ -43,9 +44,10 @@ Every level comes with the views below, built by the Makefile from a clean check
 Outline and pins
 ----------------
 
-The slice is planned at 315 x 660 um. The outline becomes final at RTL freeze,
-from the trial synthesis, and it can grow in height to about 690 um because the
-controller holds more flops than first estimated. It stays near 2:1.
+The outline is open. The trial placement gives 317.2 x 817.6 um, which is 2.6:1
+against the required 2:1, because the controller holds more than twice the cells
+first estimated. The outline becomes final at RTL freeze, and you should plan the
+slice's site from that figure, not from the trial.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +153,8 @@ count from the mean clock arrival at the partition's registers.
      - 240 ps
      - 200 ps
    * - Output delay (max, min)
-     - 713.3 ps, 0 ps
-     - 713.3 ps, 0 ps
+     - 688 ps, 0 ps
+     - 688 ps, 0 ps
    * - Input delay (max, min)
      - 270 ps, 20 ps
      - 270 ps, 20 ps
@@ -173,7 +175,10 @@ for at least six ``clk`` cycles, so that the divided clock is aligned first. The
 block keeps running its clock divider through both resets.
 
 After ``rst_n`` is released, the block initializes its tags for about 70 clocks
-and then raises ``mem_link_up`` and ``xbar_req_ready``. The channel controller must
+and then raises ``mem_link_up`` and ``xbar_req_ready``. The AXI4-Lite readies
+fall at the first ``clk_axil`` edge at which the block sees ``rst_n`` low, so no
+configuration transfer completes while the main domain is in reset. They open
+again after the synchronized reset has been released. The channel controller must
 drop its outstanding fills and forget all credits whenever ``mem_link_up`` is low.
 
 Channel controller
@@ -183,10 +188,11 @@ The channel controller must:
 
 - answer each ``mem_rd`` request with two fill beats of the same ID, in any order,
 - return a read credit for each read it can take and a writeback credit for each
-  beat it can take, with at most 64 of each kind outstanding,
+  beat it can take, with up to 64 of each kind outstanding,
 - keep a read behind an earlier writeback of the same line,
 - send ``mem_fill_poison`` with a beat whose data it knows to be bad,
-- use fill credits only as the block gives them (eight after the link comes up).
+- use fill credits only as the block gives them (twelve after the link comes up,
+  then one for each fill beat that the block has moved into a bank).
 
 Power
 -----
@@ -223,9 +229,12 @@ Test
 ----
 
 The block has full scan with 48 chains on its south edge, shifted at 100 MHz with
-``scan_en`` = 1. The scan flop has only an inverted output, so every chain inverts
-at each flop. ``scan_en`` must be 0 in functional operation. The chain
-lengths are not yet measured.
+``scan_en`` = 1. Chains 0 to 39 are the partitions' own chains, eight from each
+partition, and chains 40 to 47 hold the top's own flops, about 1,630 each. The
+chains are not balanced to the target of about 600 flops yet, so expect the
+longest chain to set the shift time. The scan flop has only an inverted output, so
+every chain inverts at each flop. ``scan_en`` also holds open every clock gate,
+including the divider of ``clk_axil``, and it must be 0 in functional operation.
 
 Estimates and open figures
 --------------------------
@@ -239,10 +248,13 @@ Estimates and open figures
      - Measured
    * - Cells, slice in all
      - 117,000
-     - not yet measured
+     - 190,066 (trial synthesis)
    * - Utilization, bank and controller
      - 52%, 54%
-     - not yet measured
+     - 51.6%, 54.4% (trial placement)
+   * - Outline
+     - about 2:1
+     - 317.2 x 817.6 um, 2.6:1 (trial placement)
    * - SLVT share of cells
      - at most 35%
      - not yet measured

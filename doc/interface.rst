@@ -320,7 +320,8 @@ A miss of an instance with a non-empty fill mask allocates a way and fetches the
 whole line, and both sectors become valid. A write that misses is acknowledged at
 once and merged into the line when it arrives (write-allocate). A request to a line
 that is already being fetched joins that fetch, so one line is read from memory
-only once for an instance at a time.
+only once for an instance at a time. A write joins only a fetch on which no read
+waits, as described under Ordering.
 
 A miss of an instance whose fill mask is empty allocates nothing. A read gets its
 beats with zero data and an error, and a write is dropped and acknowledged with an
@@ -370,6 +371,9 @@ Ordering
        written back and its own copy has left the cache. The order is not defined.
    * - A write and a later read of the same line
      - The read sees the write, whether or not the acknowledge has left.
+   * - A read that waits on a fetch and a later write of the same line
+     - The write is retried until the fetch has ended, and it then hits. The read
+       returns the data from before the write.
    * - Status records
      - Always in acceptance order.
    * - Response beats of different requests
@@ -381,6 +385,8 @@ Ordering
      - The order is free. Read back a written value only after its write response.
    * - Line reads on ``mem_rd`` and accepted requests
      - Any order.
+   * - Line reads on ``mem_rd``
+     - In the order of the misses that allocated them.
    * - A read on ``mem_rd`` and an earlier writeback of the same line
      - The slice sends the read only after the writeback beats have been sent, and
        the channel must return data that includes them.
@@ -388,7 +394,8 @@ Ordering
      - The two beats of a read ID in either order, interleaved with other IDs.
    * - Writeback beats
      - Sector 0 first when both sectors of a line are dirty, not necessarily back
-       to back. Lines in any order.
+       to back. Lines in the order in which they were chosen as victims or
+       flushed.
 
 Memory channel
 --------------
@@ -403,10 +410,11 @@ initialized its tags. While it is low, the slice sends nothing on ``mem_rd``,
 and forget all credits whenever it sees ``mem_link_up`` low.
 
 When ``mem_link_up`` rises, the slice holds no read and no writeback credits, and
-the channel holds no fill credits. The slice then gives ``FILL_CREDITS`` = 8 fill
-credits, one pulse a cycle, and one more each time a fill beat leaves its fill
-buffer. The channel gives read and writeback credits by pulses, at most 64 of each
-kind outstanding.
+the channel holds no fill credits. The slice then gives ``FILL_CREDITS`` = 12 fill
+credits, one pulse a cycle, and one more each time a fill beat moves from its fill
+store into a bank. The channel therefore never holds more than 12 fill credits.
+The channel gives read and writeback credits by pulses, and it may hold up to 64
+of each kind outstanding at the slice.
 
 Reads and fills
 ~~~~~~~~~~~~~~~
@@ -603,10 +611,11 @@ busy, the write is accepted and:
 During the walk, requests of every instance go on. Instance i still hits its lines
 in D until the walk reaches them, and its misses allocate only in its remaining
 fill ways. A request of i to a line that is being flushed waits until the line is
-gone and then misses. When the busy bits clear, no line of i remains in D, and you
-can give D to another instance by writing its HIT_MASK and then its FILL_MASK. A
-walk takes at least 64 lookup slots, and longer under traffic or when many lines are
-dirty. It runs even when D holds none of i's ways.
+gone and then misses. A miss of any instance in the set of a flushed line waits
+until the line's writeback has been sent. When the busy bits clear, no line of i
+remains in D, and you can give D to another instance by writing its HIT_MASK and
+then its FILL_MASK. A walk takes at least 64 lookup slots, and longer under
+traffic or when many lines are dirty. It runs even when D holds none of i's ways.
 
 Errors
 ------
@@ -655,11 +664,24 @@ Retries
 
 A lookup that cannot complete is retried from the slice's request queue, together
 with every younger lookup, in acceptance order. A retried request has a later status
-record and a later response, but gives only one of each. The causes are a tag check
-error, no free way in the requester's fill mask, too few free eviction buffer rows,
-a full in-flight table, a fetch that has no room for one more waiting read, a line
-that still waits for its writeback, and a line whose fetch is closing. The latency
-limits apply to lookups that are not retried.
+record and a later response, but gives only one of each. A lookup is retried when:
+
+- a way entry of its set has a tag check error (see Errors),
+- it misses and every way of the requester's fill mask is held by a fetch or a
+  flush,
+- it misses and the eviction buffer or the in-flight table has no room,
+- it misses in a set that holds a dirty victim or a flushed line whose writeback
+  has not been sent,
+- it is a read that would be the third read waiting on one fetch, or the second
+  while the slice already holds eight such second reads,
+- it is a write to a line whose fetch has a waiting read,
+- its line's fetch has been filled but has not yet ended,
+- two lines of its set that agree with its tag in PA[18:13] are being fetched or
+  flushed, which includes its own line.
+
+The in-flight search compares only the set and PA[18:13], so the last cause can be
+a false match, and it only delays the lookup. The latency limits apply to lookups
+that are not retried.
 
 Resets
 ------
@@ -671,11 +693,19 @@ While the logic behind a port is in reset, the port accepts no transfer.
 
 If ``rst_n`` is low at rising edge t of ``clk``, then from edge t+1 on
 ``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_sts_valid``, ``mem_rd_valid``,
-``mem_wb_valid``, ``mem_fill_credit``, ``mem_link_up``, ``axil_awready``,
-``axil_wready`` and ``axil_arready`` are low. The same holds for ``rst_axil_n`` at
-the edges of ``clk_axil``, for all the AXI4-Lite ready outputs and for
-``axil_bvalid`` and ``axil_rvalid``. A transfer at the edge before the outputs fall
-can still be accepted, and it is then lost in the reset.
+``mem_wb_valid``, ``mem_fill_credit`` and ``mem_link_up`` are low. A transfer at
+the edge before the outputs fall can still be accepted, and it is then lost in the
+reset.
+
+The AXI4-Lite readies (``axil_awready``, ``axil_wready``, ``axil_arready``) sample
+``rst_n`` on ``clk_axil`` directly. If ``rst_n`` is low at rising edge u of
+``clk_axil``, they are low at every later ``clk_axil`` edge until the synchronized
+main reset has been released, so no AXI4-Lite transfer completes once the main
+domain is in reset. A transfer at edge u can still be accepted, and its access is
+answered with SLVERR.
+
+If ``rst_axil_n`` is low at rising edge u of ``clk_axil``, then from edge u+1 on
+all the AXI4-Lite ready outputs and ``axil_bvalid`` and ``axil_rvalid`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -731,8 +761,9 @@ In scan shift (``scan_en`` = 1), ``clk_axil`` follows every edge of ``clk``.
 Sequences from the design reviews
 ---------------------------------
 
-The design reviews found the sequences below, and the identifiers are those of the
-Dodoma-L2S Design Review. Each row gives what you see when the sequence runs.
+The design reviews and the protocol models found the sequences below, and the
+identifiers are those of the Dodoma-L2S Design Review. Each row gives what you see
+when the sequence runs.
 
 .. list-table::
    :header-rows: 1
@@ -821,3 +852,17 @@ Dodoma-L2S Design Review. Each row gives what you see when the sequence runs.
        offered
      - The ready outputs change only at clock edges, so the master and the slave
        agree on the handshake, and an accepted access is answered with SLVERR.
+   * - M1
+     - Read X misses and waits for its fill, then a write to X is accepted
+     - The write is retried until the fetch of X has ended, and then hits. The
+       read returns the data of X from before the write, and a later read returns
+       the written data.
+   * - M1
+     - Write X misses. A miss of line Y in the same set is retried because its
+       only fill way is held, and read X is accepted as the fetch of X ends
+     - Read X returns the data of write X.
+   * - M1
+     - A walk flushes dirty line X of instance 0 from way w, way w is given to
+       instance 1, and a read of instance 1 misses in X's set
+     - The read is retried until the writeback of X has been sent, and X's
+       writeback carries X's written data.

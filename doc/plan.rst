@@ -44,7 +44,7 @@ the 16 ways, so bank b holds ways 4b to 4b+3.
      - ``u_ctrl``
      - Policy table and registers, request queue of headers, in-flight table,
        verdict logic, repartition walker (unit ``ctrl_lookup``), eviction buffer
-       of eight register-file macros, fill buffer, writeback and memory read
+       of eight register-file macros, fill store, writeback and memory read
        ports, data command scheduler (unit ``ctrl_mover``)
 
 Every bank is the same design with no parameter override and no bank number
@@ -75,8 +75,8 @@ stages below, one clock each. Cycle c is the time between edges c and c+1.
      - The tag macro captures the set, and the bank registers the lookup (B2)
    * - n+2
      - controller
-     - Search of the in-flight table and of the victim addresses still waiting
-       for their writeback (C2)
+     - Search of the in-flight table by set and PA[18:13], and of the sets that
+       hold a victim or flushed line still waiting for its writeback (C2)
    * - n+3
      - banks
      - Corrected tag row, hit per way, check-bit flags per way and the ages of the
@@ -109,21 +109,35 @@ Corrections at the verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lookup reads the tags at n+2 and the ages during cycle n+2, but the three
-lookups ahead of it write their tag rows and ages at n+3, n+4 and n+5. The
-verdict stage therefore keeps the decided but unwritten updates of those three
-lookups and applies them before it decides. They are the tag rows, the ages, the
-ways reserved for misses, the in-flight allocations and retirements, the victim
-addresses and the grants of buffer rows. Note that the C2 search at n+2 is also
-too early to see an allocation made at C4 by one of the three older lookups, so
-the same corrections cover it.
+lookups ahead of it write their tag rows and ages at n+3, n+4 and n+5. The verdict
+stage therefore keeps the decided but unwritten updates of those three lookups and
+applies them before it decides. They are the tag rows, the ages, the ways reserved
+for misses, the in-flight allocations and retirements, the victims waiting for
+their writeback and the grants of buffer rows. Note that the C2 search at n+2 is
+also too early to see an allocation made at C4 by one of the three older lookups,
+so the same corrections cover it.
 
 With the corrections applied, the verdict obeys these rules:
 
 - A miss to a line that an older lookup has just allocated joins that entry.
-- A way reserved by an older miss, or with its fill in flight, is never picked.
-- A request to a line that an older miss chose as its victim waits until the
-  victim's writeback has been sent.
+- A way held by an in-flight entry, whether a miss, a fill in flight or a flush,
+  is never picked.
+- A miss in a set that holds a dirty victim or a flushed line whose writeback
+  has not been sent retries until it has been sent. This holds from the verdict
+  that picks the victim, before its data is in a buffer row. Hits in the set go
+  on.
 - An in-flight entry retires only after every lookup that saw it has passed C4.
+
+In-flight search
+~~~~~~~~~~~~~~~~
+
+The in-flight table compares the set and six tag bits (PA[18:13]) of every
+entry with the lookup at C2. It does not compare the rest of the tag or the
+instance, which keeps the 64-entry compare inside the cycle. A candidate is
+confirmed at the verdict only when the bank hits the entry's way, because the
+tag row holds the entry's line from its allocation on and the bank compares the
+whole tag and the instance. A lookup with two candidates retries. A false
+candidate can therefore delay a lookup but never changes its outcome.
 
 Retries
 ~~~~~~~
@@ -134,11 +148,14 @@ request queue, in acceptance order. A discarded lookup gives no status record an
 changes no state. The causes are:
 
 - no free way in the requester's fill mask,
-- too few free rows in the eviction buffer for the victim and a parked write,
+- too little room in the eviction buffer (see Misses, fills and writebacks),
 - a full in-flight table,
-- no free read waiter slot on the entry that the request would join,
-- a line that is still in the eviction buffer before its writeback was sent,
-- a line whose in-flight entry is closing,
+- two candidates in the in-flight search,
+- a read that would be the third waiting read of an entry, or its second while
+  the shared waiter pool is full,
+- a write to a line whose in-flight entry holds a waiting read,
+- a miss in a set with an unsent dirty victim or flushed line,
+- a line whose in-flight entry is closed,
 - a tag check-bit error (the scrub write is made before the rewind).
 
 The request queue holds eight headers, so a rewind never needs the crossbar to
@@ -178,12 +195,14 @@ leave the bank only when the verdict at V5 says that the read is valid. A hit th
 the verdict corrects away is dropped there and never reaches the response buffer.
 
 A crossbar write is never written on the bank's own hit. The bank keeps the write
-data in W5 and writes it at n+6, into the way that the verdict names. A full
-write (all 64 byte enables set) is encoded and written. A partial write merges
-W5 into the D5 data of its own speculative read by byte enables, then encodes and
-writes. A codeword whose read was uncorrectable and that the write does not cover
-completely is written with the poison code (two check bits inverted, which the
-decoder always reads as a double error), so the error stays visible.
+data in W5 and writes it at n+6, into the way that the verdict names. A full write
+(all 64 byte enables set) is encoded and written, and it issues no speculative
+read. The top marks it for the controller in bit 63 of ``west_req_header``, a bit
+that the crossbar header leaves reserved. A partial write merges W5 into the D5
+data of its own speculative read by byte enables, then encodes and writes. A
+codeword whose read was uncorrectable and that the write does not cover completely
+is written with the poison code (two check bits inverted, which the decoder always
+reads as a double error), so the error stays visible.
 
 The bank keeps the last merged row in a register. A data read of a row that is
 written at the next edge returns that row, not the array's. With the rule below,
@@ -199,39 +218,63 @@ would happen.
 Misses, fills and writebacks
 ----------------------------
 
-A miss that can allocate takes an in-flight entry, a victim way and, when its
-victim is dirty, one eviction buffer row for each dirty sector. A write that misses
-also takes a row for its parked data. The controller grants these rows together
-at C4 from the free count, or the lookup retries. This keeps rows for victims and
-parked writes in one pool without a deadlock, because no entry can hold a parked
-row while its victim waits for one.
+A miss that can allocate takes an in-flight entry, a victim way and room in the
+eviction buffer. The buffer has 64 rows of one sector each, and its users have
+limits of their own:
+
+- Dirty victims and flushed lines take one row for each dirty sector, with at
+  most 16 lines at once, kept in a queue in allocation order.
+- Parked writes take one row for each parked sector, with at most 8 park slots.
+  Each slot holds its own 64 byte enables and the number of its row.
+
+The mover reports the least of the free rows, free park slots and free victim
+lines. The verdict grants from that count at C4, less what the two decisions
+ahead of it may have taken, and counts each grant as one unit: two for a read
+miss, three for a write miss, two for a flush and one for a parked write. A miss
+is granted as if both sectors of its victim were dirty, because the verdict does
+not wait to learn the victim's state. The victim's rows and the parked write's
+row are taken together, or the lookup retries. No entry can then hold a parked
+row while its victim waits for one, which would deadlock the slice (the
+Dodoma-L2S Protocol Models, case 2).
 
 Each entry then moves through these steps in order:
 
 #. The victim's dirty sectors are read from the bank into buffer rows, corrected,
    with a poison bit per row for a sector that held an uncorrectable codeword.
-#. The line read is sent on ``mem_rd`` with one read credit.
+#. Once every dirty sector of the victim is in the buffer, the line read is sent
+   on ``mem_rd`` with one read credit. Line reads leave in allocation order.
 #. Both fill beats arrive on ``mem_fill`` (in either order) and enter the fill
-   buffer of eight beats. A parked row of the same sector is merged into the beat
-   by its byte enables, and the beat is written into the bank. A poisoned fill
-   beat is written with the poison code in every codeword that parked bytes do
-   not cover completely.
-#. When both sectors are written, the read requests that joined the entry are
-   replayed as data reads of the known way, each with a response beat granted by
-   the top.
-#. The entry retires when its waiters are replayed, its victim is sent and every
-   lookup that saw it has passed C4.
+   store of 12 beats. A parked row of the same sector is merged into the beat by
+   its byte enables, and the beat is loaded into the bank write register and
+   written into the bank. A poisoned fill beat is written with the poison code in
+   every codeword that parked bytes do not cover completely.
+#. When both sectors are written, the entry is closed, and lookups of its line
+   retry. The reads that waited on the entry are replayed as data reads of the
+   known way, with response beats granted by the top.
+#. When the replay of every waiting read has been issued to the bank and the
+   victim has been sent, the entry stays closed for three more cycles, so that
+   every lookup that captured it at C2 passes C4. It then retires.
 
 The victim's rows leave on ``mem_wb`` as soon as writeback credits allow, one
-credit a beat and sector 0 first, independently of the fill. A clean victim needs
-no rows and counts as sent at once. Until the victim is sent, its address blocks
-every request to that line.
+credit a beat and sector 0 first, independently of the fill. Victim lines leave
+in the order of their allocation. A clean victim needs no rows and counts as
+sent at once.
 
-A read that meets an in-flight line joins the entry. An entry has at least two
-read waiter slots, and a read that finds them full retries. A write that meets an
-in-flight line is parked in the entry's row for its sector, merged with any write
-parked there before. Fill data is written into the bank and served by replays from
-there, so no path runs from the east edge to the west edge.
+A read that meets an open in-flight line joins the entry. Every entry has one
+waiter of its own, and a second read takes one of eight waiter slots that all
+entries share. A third read, or a second read while the shared slots are full,
+retries.
+
+A write that meets an in-flight line parks only while the entry holds no waiting
+read and has not been filled. Its data goes into the park row of its sector,
+merged with any write parked there before. A write to a line whose entry holds a
+waiting read retries until the entry retires and then hits the filled line. The
+waiting read therefore returns the data from before the write, as acceptance
+order requires, and never a fill merged with a later write (the Dodoma-L2S
+Protocol Models, case 3).
+
+Fill data is written into the bank and served by replays from there, so no path
+runs from the east edge to the west edge.
 
 Response path
 -------------
@@ -289,6 +332,12 @@ A repartition of instance i with departing ways D runs in the controller:
 #. It clears the ages of D in every set.
 #. HIT_MASK_i loses D, and the busy bit clears.
 
+A flush entry starts closed, so lookups of its line retry, and it holds its way
+like a miss until it retires. It also blocks every miss in its set, of any
+instance, until its writeback has been sent. Without these two rules a miss of
+another instance could fill the way, or fetch the flushed line from memory,
+before the line had been read out (the Dodoma-L2S Protocol Models, case 4).
+
 Lines are flushed, never migrated. A flushed line is fetched again from memory by
 the next miss of its instance, into a way that the instance still fills.
 
@@ -333,8 +382,8 @@ PA[39:11], which includes the two set bits that a set group can remap, so lines
 stay distinct after a remap.
 
 The eviction buffer holds dirty victims, flushed lines and parked write data. The
-byte enables of a parked row (64 a row) and the poison bit of every row are flops
-beside it.
+byte enables of the eight park slots (64 a slot) and the poison bit of every row
+are flops beside it.
 
 Partition ports
 ---------------
@@ -425,7 +474,7 @@ because the controller reads at most one bank a cycle. The other ports are below
    :header: "Port", "Dir", "Width", "Meaning"
    :widths: 24 6 7 63
 
-   "west_req_valid, west_req_header", "in", "1, 64", "Accepted request from the pin register, cycle n"
+   "west_req_valid, west_req_header", "in", "1, 64", "Accepted request from the pin register, cycle n. The top sets bit 63 for a write with all 64 byte enables"
    "west_req_retire", "out", "1", "The oldest queue slot is free"
    "west_wq_valid, west_wq_index", "out", "1, 3", "The lookup of queue slot west_wq_index issued, cycle n+1"
    "west_wd_data, west_wd_strb", "in", "512, 64", "W bus copy, for parking"
@@ -446,7 +495,7 @@ because the controller reads at most one bank a cycle. The other ports are below
 
 Inside the controller, ``ctrl_lookup`` owns the request queue, policy table,
 registers, in-flight table, verdict and walker, and ``ctrl_mover`` owns the
-eviction buffer, the fill buffer, the memory-side ports and the data commands. The
+eviction buffer, the fill store, the memory-side ports and the data commands. The
 signals between them are driven from flops of the sender and are listed in the
 controller's source.
 
@@ -488,22 +537,29 @@ the full rate as long as that time stays under 2 x ``IFT_ENTRIES`` clocks:
    * - 96
      - 192 clocks (160.0 ns)
 
-The range 48 to 96 is allowed. The default of 64 stands until the trial synthesis
-gives the controller's area. ``mem_rd_id`` and ``mem_fill_id`` carry the entry
-number in 7 bits.
+The range 48 to 96 is allowed, and the trial synthesis set ``IFT_ENTRIES`` to
+64. With 48 entries the lookup side of the controller is only about 9% smaller,
+and the table covers 96 clocks of round trip instead of 128. ``mem_rd_id`` and
+``mem_fill_id`` carry the entry number in 7 bits.
+
+An entry keeps the set, PA[18:13] and the way of its line rather than the whole
+address, since the bank's hit on that way confirms the line (see In-flight
+search).
 
 Buffers
 ~~~~~~~
 
-The eviction buffer has 64 rows of 512 bits (4 KB, 32 lines). At full writeback
-rate a dirty line arrives every two clocks and takes two rows, so the buffer covers
-64 clocks from a victim read to its writeback. Parked writes take rows from the
-same pool.
+The eviction buffer has 64 rows of 512 bits (4 KB, 32 lines). Victims use at most
+16 lines of it and parked writes at most 8 rows, so no more than 40 rows are in
+use at once. At full writeback rate a dirty line arrives every two clocks, so the
+queue of 16 victim lines covers 32 clocks from a victim's allocation to its
+writeback.
 
-The fill buffer holds ``FILL_CREDITS`` = 8 beats. A credit returns when a beat
-leaves the buffer, so 8 beats cover a credit loop of 8 clocks at one beat a clock.
-The loop is the credit pin register, the channel, the fill pin register and the
-buffer, which leaves about four clocks for a beat to wait for its bank.
+The fill store holds ``FILL_CREDITS`` = 12 beats. A beat returns its credit when
+it is loaded into the bank write register, which never stalls, so 12 beats cover
+a credit loop of 12 clocks at one beat a clock. The credit and fill pin registers
+and the channel take about four of them, which leaves about eight clocks for a
+beat to wait for its bank behind victim reads and replays.
 
 The response buffer holds 12 beats. A read hit holds its reservation from
 acceptance at n until its beat is captured at n+7, seven clocks. Because
@@ -518,33 +574,38 @@ free slots, so eight slots keep one request a clock.
 Cells
 ~~~~~
 
+The figures below are those of the trial synthesis, against the plan's estimates.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Estimate
+     - Trial synthesis
      - Sign-off ceiling
    * - ``l2s_bank``
      - 21,000 cells
+     - 28,213 cells, 4,287 registers
      - 42,000
    * - ``l2s_ctrl``
-     - 21,000 cells (64 in-flight entries)
+     - 21,000 cells
+     - 55,479 cells with clock gating, about 18,300 registers before gating
      - 42,000
    * - ``l2s_slice`` own logic
      - 12,000 cells
+     - 21,735 cells
      - 24,000
    * - whole slice
      - 117,000 cells, 52 macros
+     - 190,066 cells, 52 macros
      -
 
-Note that the storage fixed above already holds more flops than these estimates
-allow for in the top and the controller. The top's response buffer (12 x 526 bits),
-write-data queue (8 x 576), W bus stages (3 x 576) and pin registers hold about
-14,500 flops. The controller's in-flight table (about 120 bits an entry), the byte
-enables of the parked rows (64 x 64) and the fill buffer (8 x 530) hold about
-17,000. A scan flop (SDFHx1) takes 0.36 um2, three times the 0.12 um2 average
-used below. The trial synthesis sets these figures, and the floorplan follows
-them as described under Floorplan.
+The controller exceeds both its estimate and its ceiling, mainly because of the
+in-flight table, the 12-beat fill store and the bookkeeping of the eviction
+buffer (victim queue, park slots and their byte enables). Its cell count is a
+sign-off miss until it is reduced. The top's own logic is mostly storage. Its
+response buffer (12 x 526 bits), write-data queue (8 x 576), W bus stages
+(3 x 576) and pin registers hold about 13,000 flops.
 
 Floorplan
 ---------
@@ -552,16 +613,17 @@ Floorplan
 Outline
 ~~~~~~~
 
-The slice is about 315 um wide and 660 um tall, which is near the required 2:1.
-The five partitions form one column between a west strip of 40 um and an east
-strip of 25 um, so 40 + 250 + 25 = 315 um. Every bank touches both strips. All
-traffic between partitions runs north and south, because a top-level route over a
-partition can use only M7, which is vertical. No top-level bus crosses the die
-from west to east.
+The slice was planned at about 315 um wide and 660 um tall, near the required 2:1.
+The trial placement makes it 317.2 x 817.6 um (see Partition sizes). The five
+partitions form one column between a west strip of 40 um and an east strip of 25
+um, so 40 + 251.1 + 25 plus the core margins gives 317.2 um. Every bank touches
+both strips. All traffic between partitions runs north and south, because a
+top-level route over a partition can use only M7, which is vertical. No top-level
+bus crosses the die from west to east.
 
 .. code-block:: text
 
-    y=660 +------+--------------------------+-----+
+    y=818 +------+--------------------------+-----+
           |      |  u_bank3                 |     |
           |      +--------------------------+     |
           | West |  u_bank2                 | East|
@@ -572,14 +634,14 @@ from west to east.
           |      +--------------------------+     |
           |      |  u_bank0                 |     |
     y=0   +------+--------------------------+-----+
-          x=0   40                         290   315
+          x=0   40                         291   317
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
 Utilization is standard cells plus macros over the partition's core. The limits
-are 52% in a bank and 54% in the controller. Both are sized from 0.12 um2 a cell
-until the trial synthesis gives the real area.
+are 52% in a bank and 54% in the controller. The partitions were first sized from
+0.12 um2 a cell, before any synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -597,25 +659,34 @@ until the trial synthesis gives the real area.
    * - Height at the target, 250 um wide
      - 18,121 / (0.52 x 250) = 139.4 um
      - 4,393 / (0.54 x 250) = 32.5 um
-   * - Chosen size
+   * - Planned size
      - 250 x 140 um
      - 250 x 34 um
-   * - Utilization at that size
-     - 51.8%
-     - 51.7%
 
-The stack is 4 x 140 + 34 + 4 x 12 = 642 um, which leaves 18 um of the 660 um
-outline as a 9 um margin at the south and north ends. From the south, the
-partitions then lie at y = 9 (``u_bank0``), 161 (``u_bank1``), 313 (``u_ctrl``),
-359 (``u_bank2``) and 511 um (``u_bank3``).
+This gave a stack of 4 x 140 + 34 + 4 x 12 = 642 um and an outline of 660 um
+with a 9 um margin at each end. The floorplan now takes each core height from the
+synthesized cell area at the partition's utilization limit, with the core 250 um
+wide. The trial placement gave these sizes:
 
-The controller is 34 um tall rather than 32.5 um because its 28 um macros need a
-3 um halo above and below. Its 54% is reached once the synthesized area is known.
-With the flop count given under Sizes and throughput, the controller would need
-about 65 um, the stack would grow to about 673 um and the outline to about
-690 um. The outline is therefore set
-from the trial synthesis before RTL freeze, keeping the utilization limits and the
-12 um channels.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``l2s_bank``
+     - ``l2s_ctrl``
+   * - Size
+     - 251.1 x 159.3 um
+     - 251.1 x 112.9 um
+   * - Utilization
+     - 51.6%
+     - 54.4%
+
+The stack is then 4 x 159.3 + 112.9 + 4 x 12 = 797.1 um. With the end margins and
+the core margins, the outline is 317.2 x 817.6 um, which is 2.6:1 against the
+required 2:1. The outline is open. It is set before RTL freeze from the final
+synthesis, keeping the utilization limits and the 12 um channels, and the
+controller's size will decide it.
 
 Banks
 ~~~~~
@@ -636,7 +707,7 @@ Controller
 The eight register-file macros stand in one row (8 x 8.36 = 67 um wide), with the
 logic beside them. The request path enters at the west edge and the memory ports
 leave at the east edge, so the request queue and in-flight table belong toward the
-west and the fill buffer toward the east.
+west and the fill store toward the east.
 
 Strips and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -716,7 +787,7 @@ Trunk
 The clock enters at the south-west corner, where the chip's spine taps every
 slice. A top-level trunk runs north through the west strip on M7, with double width
 and double spacing, and taps each partition's clock port on its west edge at
-mid-height (y = 79, 231, 330, 429 and 581 um). The trunk pads the nearer taps so
+mid-height. The trunk pads the nearer taps so
 that every partition sees the same arrival at its port. Most flops and 44 of the 52
 macros lie in the banks, while the controller is mostly logic, so the two kinds of
 partition reach different insertion delays inside. The top therefore pads the
@@ -777,6 +848,16 @@ on the gate's output with ``-edges {1 2 5}``. ``clk_phase`` aligns the toggle to
 chip's 600 MHz clock, as the Dodoma-L2S Interface describes under Clocks. The
 crossings between ``clk`` and ``clk_axil`` are synchronous and timed, with no
 synchronizers. Every signal that crosses is held for a whole ``clk_axil`` cycle.
+
+One flop samples ``rst_n`` on ``clk_axil`` directly, in a single stage, and closes
+the AXI4-Lite readies from the first ``clk_axil`` edge after ``rst_n`` falls, so no
+AXI4-Lite transfer completes once the main domain is in reset. A gate from the
+``clk`` synchronizer would have to change between ``clk_axil`` edges and would
+leave about 60 ps of the 750 ps output budget. The flop can go metastable, but it
+only closes the readies, and the master samples them a full ``clk_axil`` cycle
+later. The readies open again only after the synchronized main reset has been
+released. The path from ``rst_n`` is bounded by the same ``set_max_delay`` as the
+synchronizers.
 
 SRAM hold
 ~~~~~~~~~
@@ -851,11 +932,14 @@ which leaves about 770 ps:
      - about 500 ps
 
 Each partition's constraints count from the mean clock arrival at its registers.
-Every output has ``set_output_delay -max`` 713.3 ps (833.3 - 120) and ``-min`` 0.
-Every input, ``rst_n`` included, has ``set_input_delay -max`` 270 ps (120 + 150)
-and ``-min`` 20 ps. The scan ports are constrained in the shift mode only. Inputs
-are driven by BUFx4_ASAP7_75t_R and outputs loaded with 4 fF. The insertion-delay
-budgets at the clock ports are those under Clocking.
+The sender's own timing already takes the 25 ps setup uncertainty from the
+period, so every output has ``set_output_delay -max`` 688 ps
+(833.3 - 25 - 120) to leave it the whole 120 ps, and ``-min`` 0. Every input,
+``rst_n`` included, has ``set_input_delay -max`` 270 ps (120 + 150) and ``-min``
+20 ps, which leaves the receiver 833.3 - 25 - 270 = 538 ps before the derate. The
+scan ports are constrained in the shift mode only. Inputs are driven by
+BUFx4_ASAP7_75t_R and outputs loaded with 4 fF. The insertion-delay budgets at
+the clock ports are those under Clocking.
 
 Modes
 ~~~~~
@@ -890,14 +974,17 @@ Test
 
 The design has full scan. Flops use synchronous reset, because no ASAP7 scan flop
 has an asynchronous one. The reset synchronizers (``sync_2ff``) have no
-asynchronous clear either, because both clocks run during reset. Clock gates sit in
-the ``clock_gate`` wrapper around ICGx1_ASAP7_75t_R, with the test enable on
-``scan_en``.
+asynchronous clear either, because both clocks run during reset. The divider's
+clock gate sits in the ``clock_gate`` wrapper around ICGx1_ASAP7_75t_R, with the
+test enable on ``scan_en``. Synthesis also turns register enables into the kit's
+ICG cells. It ties their test enables, and the layout flow joins them to
+``scan_en`` with the scan flops, so that every gated register shifts.
 
-Each partition has eight chains on its own ports, and the top joins them with its
-own flops into ``SCAN_CHAINS`` = 48 top chains. The chains are balanced from the
-synthesized flop count. The RTL ties ``scan_out`` to 0, and the layout flow swaps
-the flops and stitches the chains by location after the first global placement.
+Each partition has eight chains on its own ports. The RTL ties ``scan_out`` to 0,
+and the layout flow swaps the flops and stitches the chains by location after the
+first global placement. At the top the 40 partition chains pass straight to top
+chains 0 to 39, and the slice's own flops form chains 40 to 47, about 1,630 flops
+each, for ``SCAN_CHAINS`` = 48. The target of about 600 flops a chain is open.
 SDFHx1 has only an inverted output, so a chain inverts at every flop. Shift runs at
 100 MHz in mode ``shift``.
 
@@ -912,6 +999,15 @@ and one covers the lookup pipeline cycle by cycle with the corrections, rewinds 
 row grants above. ``make model`` runs both. Their sizes, what they leave out, and
 the sequences they found are described in the Dodoma-L2S Protocol Models, and each
 of those sequences is a case of the testbench.
+
+Three of their rules changed the design as it was planned. They are stated above,
+under Misses, fills and writebacks and under Repartition:
+
+- An entry stays closed from its fill until its replays are issued, its victim is
+  sent and no lookup that captured it is still ahead of the verdict.
+- A write retries on an entry that holds a waiting read.
+- A flushed line holds its way and blocks the misses of its set until its
+  writeback is sent.
 
 Targets
 -------
@@ -961,4 +1057,5 @@ as pending with its figure until it is met.
      - at both corners
      - flat timing with extracted parasitics
 
-Nothing in this table has been measured yet.
+Only the trial placement has measured any of these so far. It gives a utilization
+of 51.6% in the bank and 54.4% in the controller.
