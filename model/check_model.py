@@ -158,6 +158,68 @@ def check_victim_choice():
     assert ages.age[0][:4] == [2, 1, 0, 3]
 
 
+def check_write_behind_waiting_read():
+    model = m.SliceModel()
+    pa = address(0, 12, 4)
+    old = model.request(m.OP_READ_SECTOR, 0, pa).beats[0]
+    seed = (1 << 40) + 3
+    model.request(m.OP_WRITE_SECTOR, 0, pa, m.pattern(seed), FULL, seed)
+    new = read_data(model, 0, pa)[0]
+    assert old.seed == m.memory_seed(m.line_of(pa), 0)
+    assert new.seed == seed and new.data == bytes(m.pattern(seed))
+
+
+def check_repartition():
+    model = m.SliceModel()
+    assert model.axi_write(m.reg_fill_mask(0), 0xFF00) == m.RESP_OKAY
+    assert model.axi_write(m.reg_hit_mask(0), 0xFF00) == m.RESP_OKAY
+    assert model.axi_write(m.reg_hit_mask(1), 0x00F0) == m.RESP_OKAY
+    assert model.axi_write(m.reg_fill_mask(1), 0x00F0) == m.RESP_OKAY
+    kept = address(1, 3, 1)
+    model.request(m.OP_READ_SECTOR, 1, kept)
+    assert model.present(1, kept) is True
+
+    # Lines may leave at any point of the walk
+    assert model.axi_write(m.REG_REPART, 1 | (0x00C0 << 16)) == m.RESP_OKAY
+    assert model.present(1, kept) is None
+    touched = address(1, 4, 1)
+    model.request(m.OP_READ_SECTOR, 1, touched)
+    assert model.present(1, touched) is None
+
+    # Lines in the remaining ways keep hitting after the walk
+    model.walk_done()
+    assert model.hit_mask[1] == 0x0030 and model.fill_mask[1] == 0x0030
+    assert model.present(1, kept) is None
+    assert model.request(m.OP_READ_SECTOR, 1, kept).status == 0
+    assert model.present(1, kept) is True
+    assert model.axi_read(m.reg_lines(1)) == (m.RESP_OKAY, None)
+    assert model.lines_nonzero(1)
+    assert model.axi_write(m.reg_hit_mask(1), 0x0010) == m.RESP_SLVERR
+
+    # Taking every way flushes every line
+    assert model.axi_write(m.REG_REPART, 1 | (0x0030 << 16)) == m.RESP_OKAY
+    model.walk_done()
+    assert model.present(1, kept) is False and model.present(1, touched) is False
+    assert model.axi_read(m.reg_lines(1)) == (m.RESP_OKAY, 0)
+    assert model.request(m.OP_READ_SECTOR, 1, kept).status == m.STS_ZERO
+
+
+def check_unknown_lines_refused():
+    model = m.SliceModel()
+    assert model.axi_write(m.reg_fill_mask(0), 0xFF00) == m.RESP_OKAY
+    assert model.axi_write(m.reg_hit_mask(0), 0xFF00) == m.RESP_OKAY
+    assert model.axi_write(m.reg_hit_mask(1), 0x00F0) == m.RESP_OKAY
+    assert model.axi_write(m.reg_fill_mask(1), 0x00F0) == m.RESP_OKAY
+    model.request(m.OP_READ_SECTOR, 1, address(1, 3, 1))
+    assert model.axi_write(m.REG_REPART, 1 | (0x0080 << 16)) == m.RESP_OKAY
+    model.walk_done()
+    try:
+        model.axi_write(m.reg_set_group(1), 0x11)
+    except ValueError:
+        return
+    raise AssertionError("a set group write with unknown LINES_1 was predicted")
+
+
 CHECKS = [
     check_memory_pattern,
     check_header,
@@ -169,6 +231,9 @@ CHECKS = [
     check_registers,
     check_main_reset,
     check_victim_choice,
+    check_write_behind_waiting_read,
+    check_repartition,
+    check_unknown_lines_refused,
 ]
 
 
@@ -181,7 +246,16 @@ def main():
         except AssertionError as error:
             failed += 1
             print("FAIL  %s: %s" % (check.__name__, error))
-    print("model checks: %d passed, %d failed" % (len(CHECKS) - failed, failed))
+
+    # Show that a check fails on a wrong expectation
+    try:
+        check_read_after_write(expected_changed_byte=0xA5)
+        print("FAIL  check_read_after_write passed with a wrong expected byte")
+        failed += 1
+    except AssertionError as error:
+        print("pass  check_read_after_write rejects a wrong expected byte (%s)" % error)
+
+    print("model checks: %d passed, %d failed" % (len(CHECKS) + 1 - failed, failed))
     return 1 if failed else 0
 
 

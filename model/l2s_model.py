@@ -164,7 +164,7 @@ class SliceModel:
         self.walk_pending = None
         self.last_refused = False
         self.resident = [dict() for _ in range(INSTANCES)]
-        self.lines_exact = [True] * INSTANCES
+        self.uncertain = [set() for _ in range(INSTANCES)]
 
         # Forget written bytes, because dirty data dies with the tags.
         for sector in self.lines.values():
@@ -186,12 +186,14 @@ class SliceModel:
         return self.resident[inst].setdefault(remap_set(pa, self.set_group[inst]), [])
 
     def present(self, inst, pa):
-        """True, False, or None when replacement decides."""
+        """True, False, or None when replacement or a walk decides."""
         lines = self._set_lines(inst, pa)
         line = line_of(pa)
         if line not in lines:
             return False
-        if len(lines) <= popcount(self.fill_mask[inst]) and self.lines_exact[inst]:
+        if line in self.uncertain[inst]:
+            return None
+        if len(lines) <= popcount(self.fill_mask[inst]):
             return True
         return None
 
@@ -204,17 +206,44 @@ class SliceModel:
             lines.remove(line)
         lines.append(line)
 
+        # A walk can still flush a line that hit in a departing way
+        if self.walk_busy and self.walk_pending[0] == inst:
+            self.uncertain[inst].add(line)
+        else:
+            self.uncertain[inst].discard(line)
+
+    def _forget_ways(self, inst):
+        """Keep the lines of an instance but stop predicting which are still held."""
+        for lines in self.resident[inst].values():
+            self.uncertain[inst].update(lines)
+
     def lines_held(self, inst):
-        """Exact LINES_i, or None when only 'nonzero' is known."""
+        """Exact LINES_i, or None when the model cannot count them."""
         ways = popcount(self.fill_mask[inst])
         total = 0
         for lines in self.resident[inst].values():
             if len(lines) > ways:
                 return None
             total += len(lines)
-        if not self.lines_exact[inst]:
-            return None if total else 0
+        if self.uncertain[inst]:
+            return None
         return total
+
+    def lines_nonzero(self, inst):
+        """True when the instance certainly holds a line."""
+        for lines in self.resident[inst].values():
+            if lines and lines[-1] not in self.uncertain[inst]:
+                return True
+        return False
+
+    def _lines_zero(self, inst):
+        """Whether LINES_i is 0, for a policy check that depends on it."""
+        held = self.lines_held(inst)
+        if held is not None:
+            return held == 0
+        if self.lines_nonzero(inst):
+            return False
+        raise ValueError("instance %d may or may not hold lines, so the register outcome is unknown" % inst)
 
     # Requests
     def request(self, op, inst, pa, wdata=None, wstrb=0, seed=None):
@@ -292,7 +321,7 @@ class SliceModel:
                 for other in range(INSTANCES):
                     if other != inst and hit & self.fill_mask[other]:
                         return RESP_SLVERR
-                if self.hit_mask[inst] & ~hit and self.lines_held(inst) != 0:
+                if self.hit_mask[inst] & ~hit and not self._lines_zero(inst):
                     return RESP_SLVERR
                 self.hit_mask[inst] = hit
                 return RESP_OKAY
@@ -306,17 +335,18 @@ class SliceModel:
                     if other != inst and fill & (self.hit_mask[other] | self.fill_mask[other]):
                         return RESP_SLVERR
                 if fill != self.fill_mask[inst]:
-                    self.lines_exact[inst] = self.lines_held(inst) == 0
+                    self._forget_ways(inst)
                 self.fill_mask[inst] = fill
                 return RESP_OKAY
             if addr == reg_set_group(inst):
                 if not self._policy_ok():
                     return RESP_SLVERR
                 group = value & 0x33
-                if group != self.set_group[inst] and self.lines_held(inst) != 0:
+                if group != self.set_group[inst] and not self._lines_zero(inst):
                     return RESP_SLVERR
                 self.set_group[inst] = group
                 self.resident[inst] = {}
+                self.uncertain[inst] = set()
                 return RESP_OKAY
         if addr == REG_REPART:
             if self.walk_busy:
@@ -325,6 +355,7 @@ class SliceModel:
             inst = value & 7
             departing = (value >> 16) & 0xFFFF
             self.fill_mask[inst] &= ~departing
+            self._forget_ways(inst)
             self.walk_busy = True
             self.walk_pending = (inst, departing)
             self.last_refused = False
@@ -338,13 +369,18 @@ class SliceModel:
         return RESP_SLVERR
 
     def walk_done(self):
-        """Finish the walk: departing lines are flushed, then hits close."""
+        """Finish the walk: lines in the departing ways are flushed, then hits close."""
         inst, departing = self.walk_pending
         self.hit_mask[inst] &= ~departing
         self.walk_busy = False
         self.walk_pending = None
-        self.resident[inst] = {}
-        self.lines_exact[inst] = False
+
+        # Lines in the remaining ways stay, but the model does not know which ways they were in
+        if self.hit_mask[inst] == 0:
+            self.resident[inst] = {}
+            self.uncertain[inst] = set()
+        else:
+            self._forget_ways(inst)
 
     def axi_read(self, addr):
         """Return (rresp, value); value None means not predicted."""

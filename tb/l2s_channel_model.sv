@@ -39,6 +39,7 @@ module l2s_channel_model
 
   localparam int READ_SLOTS = 16;
   localparam int WB_SLOTS = 16;
+  localparam int FILL_CREDIT_LIMIT = 64;
 
   // Memory contents, keyed by {line, sector}
   logic [511:0] memory [logic [33:0]];
@@ -58,6 +59,9 @@ module l2s_channel_model
   int           rd_credits_out;
   int           wb_credits_out;
   int           fill_credits;
+  int           early_fill_credits;
+  bit           fill_started;
+  bit           link_seen;
   longint       now;
 
   function automatic logic [511:0] sector_data(logic [33:0] key);
@@ -105,6 +109,9 @@ module l2s_channel_model
     rd_credits_out = 0;
     wb_credits_out = 0;
     fill_credits = 0;
+    early_fill_credits = 0;
+    fill_started = 1'b0;
+    link_seen = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -119,6 +126,11 @@ module l2s_channel_model
 
     if (poison_valid) memory_poison[{poison_line, poison_sector}] = 1'b1;
 
+    // Report the link and the fill credits that the slice gave after it came up
+    if (mem_link_up === 1'b1 && !link_seen) $display("[%0d] channel: mem_link_up rises", now);
+    if (mem_link_up !== 1'b1 && link_seen) $display("[%0d] channel: mem_link_up falls", now);
+    link_seen = (mem_link_up === 1'b1);
+
     // Drop everything while the link is down
     if (mem_link_up !== 1'b1) begin
       if (mem_rd_valid === 1'b1) fail("mem_rd_valid while mem_link_up is low");
@@ -129,6 +141,8 @@ module l2s_channel_model
       rd_credits_out = 0;
       wb_credits_out = 0;
       fill_credits = 0;
+      early_fill_credits = 0;
+      fill_started = 1'b0;
     end else begin
       // Writeback beats land in memory first, so a read in the same cycle sees them
       if (mem_wb_valid === 1'b1) begin
@@ -159,7 +173,13 @@ module l2s_channel_model
         read_queue.push_back(int'(mem_rd_id));
       end
 
-      if (mem_fill_credit === 1'b1) fill_credits++;
+      // Accept any number of fill credits up to 64, and flag more as a leak
+      if (mem_fill_credit === 1'b1) begin
+        fill_credits++;
+        if (!fill_started) early_fill_credits++;
+        if (fill_credits == FILL_CREDIT_LIMIT + 1)
+          fail($sformatf("channel holds %0d fill credits, more than %0d", fill_credits, FILL_CREDIT_LIMIT));
+      end
 
       // Move one read a cycle from the queue into the latency pipe
       if (read_queue.size() != 0) begin
@@ -183,6 +203,10 @@ module l2s_channel_model
           beat = read_sent[pick][0] ? 1 : 0;
           if (shuffle && !read_sent[pick][0] && !read_sent[pick][1]) beat = $urandom_range(1);
           read_sent[pick][beat] = 1'b1;
+          if (!fill_started)
+            $display("[%0d] channel: first fill beat, %0d fill credits given since mem_link_up rose", now,
+                     early_fill_credits);
+          fill_started = 1'b1;
           mem_fill_valid <= 1'b1;
           mem_fill_id <= 7'(pick);
           mem_fill_beat <= 1'(beat);

@@ -10,6 +10,8 @@ module l2s_slice_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int STATUS_LIMIT = 7;
   localparam int HIT_BEAT_LIMIT = 12;
+  // An entry stays open for a while after its last fill beat, while the fill is written and its waiters replay
+  localparam int FETCH_CLOSE_CYCLES = 128;
 
   // Ports
   logic         clk;
@@ -212,6 +214,9 @@ module l2s_slice_tb;
   logic [3:0]   exp_error_mode [4096][2];
   logic [511:0] exp_data [4096][2];
   bit           exp_strict [4096];
+  bit           exp_same_way [4096];
+  bit           exp_line_busy [4096];
+  bit           exp_retried [4096];
   int           exp_record [4096];
   int           exp_record_index [4096];
   logic [15:0]  exp_hit_allowed [4096];
@@ -236,7 +241,18 @@ module l2s_slice_tb;
   int max_status_latency;
   int max_hit_beat_latency;
   int late_status_count;
+  int retried_count;
   int strict_checked;
+
+  // Evidence of retries that the ports show
+  longint      late_status_at;
+  bit          tag_inject_seen;
+  int          line_open [logic [32:0]];
+  longint      line_miss_at [logic [32:0]];
+  logic [32:0] fetch_line [128];
+  bit          fetch_open [logic [32:0]];
+  longint      fetch_closed_at [logic [32:0]];
+  bit          fetch_beat_seen [128][2];
 
   // Throughput windows
   bit     window_on;
@@ -366,6 +382,7 @@ module l2s_slice_tb;
     exp_key[id] = {head[4:2], pa[39:7]};
     exp_set[id] = remap_set(pa, set_group[head[4:2]]);
     exp_strict[id] = word[40];
+    exp_same_way[id] = word[41];
     exp_beats[id] = int'(word[39:36]);
     exp_status_mode[id] = word[35:32];
     exp_way[id] = word[7:0];
@@ -414,7 +431,8 @@ module l2s_slice_tb;
   // Check status records and response beats
   task automatic complete_if_done(logic [11:0] id);
     if (!exp_status_seen[id] || exp_beats_seen[id] != exp_beats[id]) return;
-    if (exp_strict[id] && exp_hit[id] && exp_op[id] != 2'd2 && exp_op[id] != 2'd3) begin
+    if (!exp_hit[id]) close_line(exp_key[id][32:0]);
+    if (exp_strict[id] && exp_hit[id] && !exp_retried[id] && exp_op[id] != 2'd2 && exp_op[id] != 2'd3) begin
       int latency = int'(exp_first_beat[id] - exp_accept_cycle[id]);
       strict_checked++;
       if (latency > HIT_BEAT_LIMIT)
@@ -427,6 +445,34 @@ module l2s_slice_tb;
     exp_active[id] = 1'b0;
     outstanding--;
   endtask
+
+  // Track lines with a miss or a fetch open, since a lookup of such a line can retry
+  task automatic open_line(logic [32:0] line);
+    if (line_open.exists(line)) line_open[line]++;
+    else line_open[line] = 1;
+  endtask
+
+  task automatic close_line(logic [32:0] line);
+    if (line_open.exists(line) && line_open[line] > 0) line_open[line]--;
+  endtask
+
+  function automatic bit line_busy(logic [32:0] line);
+    if (line_open.exists(line) && line_open[line] > 0) return 1'b1;
+    if (fetch_open.exists(line) && fetch_open[line]) return 1'b1;
+    return fetch_closed_at.exists(line) && cycle - fetch_closed_at[line] <= FETCH_CLOSE_CYCLES;
+  endfunction
+
+  // A late status is an error unless the lookup, or an older one, can have been retried.
+  // Misses can retry for reasons that the ports do not show, and an older late status means the lookup may have retried with it.
+  function automatic bit retry_possible(logic [11:0] id, logic hit);
+    logic [32:0] line;
+    line = exp_key[id][32:0];
+    if (!hit && exp_op[id] != 2'd3) return 1'b1;
+    if (tag_inject_seen) return 1'b1;
+    if (late_status_at >= exp_accept_cycle[id]) return 1'b1;
+    if (line_miss_at.exists(line) && line_miss_at[line] >= exp_accept_cycle[id]) return 1'b1;
+    return exp_line_busy[id];
+  endfunction
 
   task automatic check_status(logic [11:0] id, logic hit, logic [3:0] way);
     int          latency;
@@ -453,9 +499,22 @@ module l2s_slice_tb;
     exp_hit[id] = hit;
     latency = int'(cycle - exp_accept_cycle[id]);
     if (latency > max_status_latency) max_status_latency = latency;
-    if (latency > STATUS_LIMIT) late_status_count++;
-    if (exp_strict[id] && latency > STATUS_LIMIT)
-      fail_latency($sformatf("ID %h: status at n+%0d, limit n+%0d", id, latency, STATUS_LIMIT));
+    exp_retried[id] = 1'b0;
+    if (latency > STATUS_LIMIT) begin
+      late_status_count++;
+      if (retry_possible(id, hit)) begin
+        exp_retried[id] = 1'b1;
+        retried_count++;
+      end else begin
+        fail_latency($sformatf("ID %h: %s status at n+%0d with no retry possible, limit n+%0d", id,
+                               hit ? "hit" : "miss", latency, STATUS_LIMIT));
+      end
+      late_status_at = cycle;
+    end
+    if (!hit) begin
+      open_line(exp_key[id][32:0]);
+      line_miss_at[exp_key[id][32:0]] = cycle;
+    end
 
     mode = exp_status_mode[id];
     inst = exp_inst[id];
@@ -476,6 +535,9 @@ module l2s_slice_tb;
       joined = allocated_way.exists(exp_key[id]) && allocated_way[exp_key[id]] == way;
       if (!hit && !(mode & STS_ANY_WAY) && !allowed[way] && !joined)
         fail($sformatf("ID %h: instance %0d allocated way %0d outside its fill mask %h", id, inst, way, allowed));
+      if (exp_same_way[id] && !(allocated_way.exists(exp_key[id]) && allocated_way[exp_key[id]] == way))
+        fail($sformatf("ID %h: %s way %0d, expected the way allocated to line %h earlier", id,
+                       hit ? "hit in" : "allocated", way, exp_key[id]));
       if (!hit && !(mode & STS_ANY_WAY)) allocated_way[exp_key[id]] = way;
 
       // Same line never sits in two ways, and a hit finds the line that was put there
@@ -549,6 +611,7 @@ module l2s_slice_tb;
                             xbar_req_header[4:2], xbar_req_header[50:18]);
       exp_accepted[id] = 1'b1;
       exp_accept_cycle[id] = cycle;
+      exp_line_busy[id] = line_busy(exp_key[id][32:0]);
       accept_order.push_back(id);
       outstanding++;
       last_progress = cycle;
@@ -572,6 +635,19 @@ module l2s_slice_tb;
     if (verbose && mem_rd_valid === 1'b1) $display("[%0d] mem_rd id %0d line %h", cycle, mem_rd_id, mem_rd_addr);
     if (verbose && mem_fill_valid) $display("[%0d] mem_fill id %0d beat %0d", cycle, mem_fill_id, mem_fill_beat);
     if (verbose && mem_wb_valid === 1'b1) $display("[%0d] mem_wb line %h beat %0d", cycle, mem_wb_addr, mem_wb_beat);
+    if (mem_link_up === 1'b1 && mem_rd_valid === 1'b1) begin
+      fetch_line[mem_rd_id] = mem_rd_addr;
+      fetch_open[mem_rd_addr] = 1'b1;
+      fetch_beat_seen[mem_rd_id][0] = 1'b0;
+      fetch_beat_seen[mem_rd_id][1] = 1'b0;
+    end
+    if (mem_link_up === 1'b1 && mem_fill_valid) begin
+      fetch_beat_seen[mem_fill_id][mem_fill_beat] = 1'b1;
+      if (fetch_beat_seen[mem_fill_id][0] && fetch_beat_seen[mem_fill_id][1]) begin
+        fetch_open[fetch_line[mem_fill_id]] = 1'b0;
+        fetch_closed_at[fetch_line[mem_fill_id]] = cycle;
+      end
+    end
     if (window_on && mem_fill_valid) window_fills.push_back(cycle);
     if (window_on && mem_wb_valid === 1'b1) window_writebacks.push_back(cycle);
     if (mem_fill_valid || mem_wb_valid === 1'b1) last_progress = cycle;
@@ -764,6 +840,10 @@ module l2s_slice_tb;
       last_progress = cycle;
       axi_run(op, abandoned);
       if (!abandoned) axi_check(op);
+
+      // Forget closing fetches once the in-flight table reads empty
+      if (!abandoned && !op.write && (op.addr & 12'hFFC) == 12'h130 && axi_last_resp == 2'd0 && axi_last_rdata[6:0] == 0)
+        fetch_closed_at.delete();
       void'(axi_queue.pop_front());
       axi_done_serial = op.serial;
       axi_busy = 1'b0;
@@ -773,6 +853,9 @@ module l2s_slice_tb;
 
   task automatic axi_push(bit write, logic [63:0] word, logic [63:0] extra, bit wait_done);
     axi_op_t op;
+
+    // Note a tag arm, because every lookup that meets a flipped tag bit is retried
+    if (write && (word[43:32] & 12'hFFC) == 12'h120 && extra[0]) tag_inject_seen = 1'b1;
     op.write = write;
     op.addr = word[43:32];
     op.resp = word[47:44];
@@ -846,6 +929,12 @@ module l2s_slice_tb;
     end
     for (int s = 0; s < 64; s++) for (int w = 0; w < 16; w++) track_valid[s][w] = 1'b0;
     allocated_way.delete();
+    line_open.delete();
+    line_miss_at.delete();
+    fetch_open.delete();
+    fetch_closed_at.delete();
+    late_status_at = -1;
+    tag_inject_seen = 1'b0;
   endtask
 
   // Measure throughput over the steady part of a window
@@ -926,12 +1015,12 @@ module l2s_slice_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("[%0d] requests %0d, max status latency %0d (%0d later than n+%0d), strict hits checked %0d, max first beat n+%0d",
-             cycle, requests_sent, max_status_latency, late_status_count, STATUS_LIMIT, strict_checked,
+    $display("[%0d] requests %0d, max status latency %0d (%0d later than n+%0d, %0d of them with a possible retry), strict hits checked %0d, max first beat n+%0d",
+             cycle, requests_sent, max_status_latency, late_status_count, STATUS_LIMIT, retried_count, strict_checked,
              max_hit_beat_latency);
     $display("[%0d] channel: %0d reads, %0d writeback beats", cycle, channel_reads, channel_writebacks);
     $display("FIGURE cycles %0d", cycle);
-    if (latency_errors != 0) $display("[%0d] %0d strict latency errors", cycle, latency_errors);
+    if (latency_errors != 0) $display("[%0d] %0d latency errors", cycle, latency_errors);
     if (errors + channel_errors + latency_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors + channel_errors + latency_errors);
     $finish;
@@ -956,6 +1045,7 @@ module l2s_slice_tb;
     max_status_latency = 0;
     max_hit_beat_latency = 0;
     late_status_count = 0;
+    retried_count = 0;
     strict_checked = 0;
     window_on = 1'b0;
     track_on = 1'b0;

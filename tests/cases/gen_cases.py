@@ -99,7 +99,7 @@ class Case:
 
     # Requests
     def req(self, op, inst, pa, wstrb=FULL, delay=0, strict=False, record=0, status=0,
-            errors=None, reserved=0, way=None):
+            errors=None, reserved=0, way=None, same_way=False):
         if strict:
             assert self.rsp_percent == 100, "strict latency needs xbar_rsp_ready held high"
         rid = self.next_id
@@ -135,7 +135,8 @@ class Case:
                     payload += [int.from_bytes(beat.data[8 * k:8 * k + 8], "little") for k in range(8)]
         errs = [b.error_mode for b in beats] + [0]
 
-        fields = ((delay & 0xFF) << 48) | ((1 if strict else 0) << 40) | (len(beats) << 36)
+        fields = ((delay & 0xFF) << 48) | ((1 if same_way else 0) << 41) | ((1 if strict else 0) << 40)
+        fields |= len(beats) << 36
         fields |= ((expect.status | status) & 0xF) << 32
         fields |= (errs[0] << 28) | (errs[1] << 24) | (sources[0] << 20) | (sources[1] << 16)
         fields |= (record & 0xFF) << 8
@@ -188,7 +189,7 @@ class Case:
     def model_lines_nonzero(self, addr):
         for inst in range(m.INSTANCES):
             if addr == m.reg_lines(inst):
-                return any(self.model.resident[inst].values())
+                return self.model.lines_nonzero(inst)
         return False
 
     def poll(self, addr, mask, value, timeout=6000):
@@ -1181,6 +1182,7 @@ def case_review2():
     read_back(case, 0, [address(0, s, 0x70 + t) for s in range(16, 24) for t in range(4)])
     case.quiesce()
 
+    # Writes retry until the read's entry retires, then hit the way that the read allocated
     case.label("case 3 full write behind a miss")
     for k in range(6):
         s = 24 + k
@@ -1188,9 +1190,9 @@ def case_review2():
         warm_dirty(case, 1, lines)
         case.quiesce()
         y = address(1, s, 0x90)
-        case.read(1, y)
-        case.write(1, y, delay=k % 4, status=m.STS_MISS)
-        case.write(1, y | 64)
+        case.read(1, y, status=m.STS_MISS)
+        case.write(1, y, delay=k % 4, status=m.STS_HIT, same_way=True)
+        case.write(1, y | 64, status=m.STS_HIT, same_way=True)
         case.quiesce()
         read_back(case, 1, lines + [y])
         case.quiesce()
