@@ -25,8 +25,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.02, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.02, 0.27]
+output_ns = [0.0, 0.688]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
