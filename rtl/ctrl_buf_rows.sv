@@ -62,12 +62,23 @@ module ctrl_buf_rows (
   endfunction
 
 `ifndef SYNTHESIS
+  // Hold the checks off until a reset has reached the flops, since they start random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the lookup side never takes more rows than are free
-  row_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  row_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     free_count >= 7'(pop_count));
-  row_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  row_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     free_next <= 7'd64);
-  row_double_free: assert property (@(posedge clk) disable iff (!rst_n)
+  row_double_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (push_valid[0] -> !row_free[push_row[0]]) && (push_valid[1] -> !row_free[push_row[1]])
     && (push_valid[2] -> !row_free[push_row[2]]));
 `endif

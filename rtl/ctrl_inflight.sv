@@ -525,12 +525,22 @@ module ctrl_inflight #(
     end
   end
 
-  // Check that the mover never holds more replays than are tracked
-  always_ff @(posedge clk) begin
-    if (rst_n && replay_take && !issue_done) begin
-      assert (issue_count != (ISSUE_BITS + 1)'(ISSUE_DEPTH));
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has reached the flops, since they start random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // Check that the mover never holds more replays than are tracked
+  replay_track_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    replay_take && !issue_done |-> issue_count != (ISSUE_BITS + 1)'(ISSUE_DEPTH));
+`endif
 
   // Count entries in use
   always_ff @(posedge clk) begin

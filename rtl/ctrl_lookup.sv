@@ -117,6 +117,7 @@ module ctrl_lookup #(
   input  logic         replay_issued,
 
   input  logic [6:0]   rows_free,
+  input  logic [6:0]   buffer_free,
   input  logic         filled_valid,
   input  logic [6:0]   filled_entry,
   input  logic         victim_sent_valid,
@@ -350,7 +351,6 @@ module ctrl_lookup #(
   logic         victim_block;
 
   logic [15:0]  candidates;
-  logic [15:0]  young;
   logic [15:0]  victim;
   logic         victim_any;
   logic [63:0]  new_ages;
@@ -443,7 +443,7 @@ module ctrl_lookup #(
     .init_done        (&bank_init_done),
     .link_up          (link_ready),
     .ift_used         (ift_used),
-    .rows_free        (rows_free)
+    .buffer_free      (buffer_free)
   );
 
   assign inject_data_valid = inject_data_arm;
@@ -882,17 +882,9 @@ module ctrl_lookup #(
   // Choose the victim and the new ages
   assign candidates = c3.fill_mask & ~reserved;
 
-  always_comb begin
-    for (int way = 0; way < 16; way++) begin
-      young[way] = (c3x.age_mask[way] && c3x.age_value[4*way +: 4] == 4'd0) || (same_set && v_age_any && v_age_mask[way] && v_age_value[4*way +: 4] == 4'd0);
-    end
-  end
-
   ctrl_replacement u_replacement (
     .candidates (candidates),
     .invalid    (~way_valid),
-    .young      (young),
-    .bank_ages  (bank_tr_age),
     .ages       (ages_view),
     .fill_mask  (c3.fill_mask),
     .hit        (hits),
@@ -1195,11 +1187,13 @@ module ctrl_lookup #(
 
     west_sts_id <= c3.id;
     west_sts_hit <= verdict == V_HIT;
-    if (match) begin
+    if (c3.op == OP_NONE) begin
+      west_sts_way <= 4'd0;
+    end else if (match) begin
       west_sts_way <= match_way;
     end else if (hit_any) begin
       west_sts_way <= hit_way;
-    end else if (c3.op == OP_NONE || c3.fill_mask == '0) begin
+    end else if (c3.fill_mask == '0) begin
       west_sts_way <= 4'd0;
     end else begin
       west_sts_way <= victim_way;
@@ -1254,11 +1248,21 @@ module ctrl_lookup #(
   // Tag errors are never written back poisoned: the way is invalidated instead
   assign alloc_victim_poison = 1'b0;
 
-  // Check that every bank answers each lookup
-  always_ff @(posedge clk) begin
-    if (reset_n && c3.sent) begin
-      assert (bank_tr_valid == 4'b1111);
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has reached the flops, since they start random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // Check that every bank answers each lookup
+  bank_answer: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    c3.sent |-> bank_tr_valid == 4'b1111);
+`endif
 
 endmodule

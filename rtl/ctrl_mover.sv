@@ -54,6 +54,7 @@ module ctrl_mover #(
 
   // status to the lookup side
   output logic [6:0]    rows_free,
+  output logic [6:0]    buffer_free,
   output logic          filled_valid,
   output logic [6:0]    filled_entry,
   output logic          victim_sent_valid,
@@ -166,6 +167,7 @@ module ctrl_mover #(
   // Starvation counts
   logic [1:0] fill_blocked;
   logic [1:0] victim_blocked;
+  logic [1:0] filled_starved;
   logic       replay_blocked;
 
   // Unit connections
@@ -197,6 +199,7 @@ module ctrl_mover #(
   logic [511:0]  write_data;
   logic [7:0]    write_poison;
   logic          filled_block;
+  logic          filled_stalled;
   logic [6:0]    slots_free_next;
   logic [6:0]    rows_free_next;
   logic          avoid_valid;
@@ -420,12 +423,13 @@ module ctrl_mover #(
     end
   end
 
-  // Ask for lookup slots when a queue has starved for three cycles, a line replay needs the
-  // slot after its own, or the read queue nears full
+  // Ask for lookup slots when a queue or a finished fill has starved for three cycles, a line
+  // replay needs the slot after its own, or the read queue nears full
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_blocked <= '0;
       victim_blocked <= '0;
+      filled_starved <= '0;
       replay_blocked <= 1'b0;
       hold_issue <= 1'b0;
     end else begin
@@ -439,9 +443,15 @@ module ctrl_mover #(
       end else begin
         victim_blocked <= '0;
       end
+      if (filled_stalled || (refetch_request && !refetch_go)) begin
+        filled_starved <= filled_starved + 2'(filled_starved != 2'd3);
+      end else begin
+        filled_starved <= '0;
+      end
       replay_blocked <= replay_full && !replay_go && grant_count >= replay_beats;
       hold_issue <= (write_waiting && !write_pick && fill_blocked == 2'd3)
                     || (candidate_valid[0] && !victim_go && victim_blocked == 2'd3)
+                    || ((filled_stalled || (refetch_request && !refetch_go)) && filled_starved == 2'd3)
                     || (replay_full && !replay_go && grant_count >= replay_beats
                         && (replay_held_line || replay_blocked))
                     || read_count >= 5'(READ_DEPTH - 6);
@@ -468,7 +478,7 @@ module ctrl_mover #(
     .pop_row    (pop_row),
     .push_valid (push_valid),
     .push_row   (push_row),
-    .free_count (),
+    .free_count (buffer_free),
     .free_next  (rows_free_next)
   );
 
@@ -586,6 +596,7 @@ module ctrl_mover #(
     .write_data       (write_data),
     .write_poison     (write_poison),
     .filled_block     (filled_block),
+    .filled_stalled   (filled_stalled),
     .filled_valid     (filled_valid),
     .filled_entry     (filled_entry),
     .free_valid       (fill_free_valid),
@@ -720,16 +731,27 @@ module ctrl_mover #(
   endfunction
 
 `ifndef SYNTHESIS
+  // Hold the checks off until a reset has reached the flops, since they start random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the lookup side against the rules the scheduler relies on
-  one_job_source: assert property (@(posedge clk) disable iff (!reset_n)
+  one_job_source: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(alloc_valid && flush_valid));
-  tag_write_gap: assert property (@(posedge clk) disable iff (!reset_n)
+  tag_write_gap: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     alloc_valid |=> !iss_valid);
-  buffer_write_single: assert property (@(posedge clk) disable iff (!reset_n)
+  buffer_write_single: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     $onehot0({park_write_valid, victim_write_valid, refetch_write_valid}));
-  victim_beat_expected: assert property (@(posedge clk) disable iff (!reset_n)
+  victim_beat_expected: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     bank_vd_valid == (victim_write_valid || refetch_write_valid));
-  grant_limit: assert property (@(posedge clk) disable iff (!reset_n)
+  grant_limit: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(west_rsp_grant && grant_count == 3'd7));
 `endif
 

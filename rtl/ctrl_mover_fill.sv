@@ -73,6 +73,7 @@ module ctrl_mover_fill #(
 
   // entry complete
   input  logic          filled_block,
+  output logic          filled_stalled,
   output logic          filled_valid,
   output logic [6:0]    filled_entry,
   output logic [1:0]    free_valid,
@@ -277,9 +278,12 @@ module ctrl_mover_fill #(
   end
 
   // A park to a sector that is already in the bank must be merged there again
-  assign park_late = entry_written[park_index][park_sector]
-                     || (picked_valid && picked_sector == park_sector && picked_entry == park_index)
-                     || (beat_pick && pick_sector == park_sector && pick_entry == park_index);
+  // A write that misses parks on the edge of its own allocation, where the table still holds
+  // the sectors of the entry's last use
+  assign park_late = !(alloc_valid && alloc_index == park_index)
+                     && (entry_written[park_index][park_sector]
+                         || (picked_valid && picked_sector == park_sector && picked_entry == park_index)
+                         || (beat_pick && pick_sector == park_sector && pick_entry == park_index));
 
   // Choose the lowest slot waiting for repair
   always_comb begin
@@ -613,6 +617,7 @@ module ctrl_mover_fill #(
                   || (redo_state != REDO_IDLE && filled_match[redo_slot])
                   || (park_valid && park_index == filled_index);
     filled_pick = entry_complete[filled_index] && !filled_block && !filled_hold;
+    filled_stalled = entry_complete[filled_index] && !filled_pick;
   end
 
   // Return the parked rows of a complete entry one cycle later
@@ -676,6 +681,17 @@ module ctrl_mover_fill #(
   endfunction
 
 `ifndef SYNTHESIS
+  // Hold the checks off until a reset has reached the flops, since they start random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [IFT_ENTRIES-1:0] entry_filled;
 
   always_ff @(posedge clk) begin
@@ -692,16 +708,16 @@ module ctrl_mover_fill #(
   end
 
   // Check the fill protocol
-  fill_room: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     arrive |-> !(&beat_valid));
-  fill_beat_once: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_beat_once: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     beat_pick |-> !entry_written[pick_entry][pick_sector]
                   && !(picked_valid && picked_entry == pick_entry && picked_sector == pick_sector));
-  park_after_filled: assert property (@(posedge clk) disable iff (!rst_n)
+  park_after_filled: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     park_valid |-> !entry_filled[park_index] || (alloc_valid && alloc_entry == park_entry));
-  park_slot_room: assert property (@(posedge clk) disable iff (!rst_n)
+  park_slot_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     park_valid && park_needs_row |-> !(&slot_valid));
-  alloc_without_slots: assert property (@(posedge clk) disable iff (!rst_n)
+  alloc_without_slots: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     alloc_valid |-> !(|(slot_valid & slot_entry_match(alloc_index))));
 
   function automatic logic [PARK_SLOTS-1:0] slot_entry_match(input logic [ENTRY_BITS-1:0] entry);

@@ -441,16 +441,27 @@ module ctrl_mover_victim #(
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks off until a reset has reached the flops, since they start random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the victim data protocol
-  victim_beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_beat_expected: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     track_valid[3] |-> bank_vd_valid);
-  victim_beat_sector: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_beat_sector: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     track_valid[3] |-> bank_vd_beat == track_sector[3]);
-  victim_entry_range: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_entry_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     job_valid |-> int'(job_entry) < IFT_ENTRIES);
-  victim_line_room: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_line_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     line_push |-> int'(line_count) < VICTIM_LINES || line_pop);
-  victim_read_room: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_read_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     read_push |-> int'(read_count) < READ_DEPTH || read_pick);
 `endif
 

@@ -45,7 +45,7 @@ module ctrl_regs (
   input  logic         init_done,
   input  logic         link_up,
   input  logic [7:0]   ift_used,
-  input  logic [6:0]   rows_free
+  input  logic [6:0]   buffer_free
 );
 
   localparam logic [31:0] DEVICE_ID = 32'h4C32_5301;
@@ -210,7 +210,7 @@ module ctrl_regs (
         12'h11C: read_data[15:0] = data_ue_count;
         12'h120: read_data[24:0] = inject;
         12'h130: read_data[7:0] = ift_used;
-        12'h134: read_data[7:0] = 8'd64 - {1'b0, rows_free};
+        12'h134: read_data[7:0] = 8'd64 - {1'b0, buffer_free};
         default: read_mapped = 1'b0;
       endcase
     end

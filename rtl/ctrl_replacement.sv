@@ -3,8 +3,6 @@
 module ctrl_replacement (
   input  logic [15:0] candidates,
   input  logic [15:0] invalid,
-  input  logic [15:0] young,
-  input  logic [63:0] bank_ages,
   input  logic [63:0] ages,
   input  logic [15:0] fill_mask,
   input  logic [15:0] hit,
@@ -14,35 +12,31 @@ module ctrl_replacement (
 );
 
   logic [15:0] not_older [16];
-  logic [15:0] aged;
   logic [15:0] oldest;
   logic [15:0] free_ways;
   logic [15:0] lowest_free;
-  logic [15:0] lowest_candidate;
-  logic [3:0]  hit_age;
+  logic [15:0] touched;
+  logic [3:0]  touched_age;
   logic [15:0] promote;
 
-  // Rank the ages as the bank read them. Pending updates only zero the ways they touch and
-  // age the others alike, so those ways are left out instead of waiting for corrected ages.
+  // Rank the corrected ages, since an older lookup's update can reorder ways it did not touch
   always_comb begin
     for (int way = 0; way < 16; way++) begin
       for (int other = 0; other < 16; other++) begin
-        not_older[way][other] = bank_ages[4*way +: 4] <= bank_ages[4*other +: 4];
+        not_older[way][other] = ages[4*way +: 4] <= ages[4*other +: 4];
       end
     end
   end
 
-  assign aged = candidates & ~young;
-
   // Find the oldest candidate, ties to the lowest way
   always_comb begin
     for (int way = 0; way < 16; way++) begin
-      oldest[way] = aged[way];
+      oldest[way] = candidates[way];
       for (int other = 0; other < 16; other++) begin
         if (other < way) begin
-          oldest[way] = oldest[way] & (!aged[other] || !not_older[way][other]);
+          oldest[way] = oldest[way] & (!candidates[other] || !not_older[way][other]);
         end else if (other > way) begin
-          oldest[way] = oldest[way] & (!aged[other] || not_older[other][way]);
+          oldest[way] = oldest[way] & (!candidates[other] || not_older[other][way]);
         end
       end
     end
@@ -53,62 +47,40 @@ module ctrl_replacement (
 
   always_comb begin
     lowest_free = '0;
-    lowest_candidate = '0;
     for (int way = 15; way >= 0; way--) begin
       if (free_ways[way]) begin
         lowest_free = 16'(1) << way;
       end
-      if (candidates[way]) begin
-        lowest_candidate = 16'(1) << way;
-      end
     end
   end
 
-  always_comb begin
-    if (free_ways != '0) begin
-      victim = lowest_free;
-    end else if (aged != '0) begin
-      victim = oldest;
-    end else begin
-      victim = lowest_candidate;
-    end
-  end
-
+  assign victim = (free_ways != '0) ? lowest_free : oldest;
   assign victim_any = candidates != '0;
 
-  // On a hit, age the ways that were not older than the hit way
+  // Age the fill ways that were not older than the way hit or allocated
+  assign touched = (hit != '0) ? hit : victim;
+
   always_comb begin
-    hit_age = '0;
+    touched_age = '0;
     for (int way = 0; way < 16; way++) begin
-      hit_age = hit_age | (hit[way] ? ages[4*way +: 4] : 4'd0);
+      touched_age = touched_age | (touched[way] ? ages[4*way +: 4] : 4'd0);
     end
   end
 
   always_comb begin
     for (int way = 0; way < 16; way++) begin
-      promote[way] = ages[4*way +: 4] <= hit_age;
+      promote[way] = fill_mask[way] && ages[4*way +: 4] <= touched_age && ages[4*way +: 4] != 4'hF;
     end
   end
 
-  // On an allocation, age every other fill way, since the victim was the oldest candidate
   always_comb begin
     for (int way = 0; way < 16; way++) begin
-      if (hit != '0) begin
-        if (hit[way]) begin
-          new_ages[4*way +: 4] = 4'd0;
-        end else if (fill_mask[way] && promote[way] && ages[4*way +: 4] != 4'hF) begin
-          new_ages[4*way +: 4] = ages[4*way +: 4] + 4'd1;
-        end else begin
-          new_ages[4*way +: 4] = ages[4*way +: 4];
-        end
+      if (touched[way]) begin
+        new_ages[4*way +: 4] = 4'd0;
+      end else if (promote[way]) begin
+        new_ages[4*way +: 4] = ages[4*way +: 4] + 4'd1;
       end else begin
-        if (victim[way]) begin
-          new_ages[4*way +: 4] = 4'd0;
-        end else if (fill_mask[way] && ages[4*way +: 4] != 4'hF) begin
-          new_ages[4*way +: 4] = ages[4*way +: 4] + 4'd1;
-        end else begin
-          new_ages[4*way +: 4] = ages[4*way +: 4];
-        end
+        new_ages[4*way +: 4] = ages[4*way +: 4];
       end
     end
   end

@@ -164,6 +164,7 @@ module l2s_ctrl #(
   logic        replay_issued;
 
   logic [6:0]  rows_free;
+  logic [6:0]  buffer_free;
   logic        filled_valid;
   logic [6:0]  filled_entry;
   logic        victim_sent_valid;
@@ -281,6 +282,7 @@ module l2s_ctrl #(
     .replay_ready          (replay_ready),
     .replay_issued         (replay_issued),
     .rows_free             (rows_free),
+    .buffer_free           (buffer_free),
     .filled_valid          (filled_valid),
     .filled_entry          (filled_entry),
     .victim_sent_valid     (victim_sent_valid),
@@ -371,6 +373,7 @@ module l2s_ctrl #(
     .replay_ready          (replay_ready),
     .replay_issued         (replay_issued),
     .rows_free             (rows_free),
+    .buffer_free           (buffer_free),
     .filled_valid          (filled_valid),
     .filled_entry          (filled_entry),
     .victim_sent_valid     (victim_sent_valid),
