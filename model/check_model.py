@@ -169,6 +169,25 @@ def check_write_behind_waiting_read():
     assert new.seed == seed and new.data == bytes(m.pattern(seed))
 
 
+def check_dirty_sectors():
+    model = m.SliceModel()
+    pa = address(0, 7, 3)
+    seed = (1 << 40) + 9
+    model.request(m.OP_READ_SECTOR, 0, pa)
+    assert model.dirty(0, pa) is False
+    model.request(m.OP_WRITE_SECTOR, 0, pa | 64, m.pattern(seed), FULL, seed)
+    assert model.dirty(0, pa) is False and model.dirty(0, pa | 64) is True
+
+    # Fill the set past 16 ways, so the written line may be gone
+    for tag in range(4, 20):
+        model.request(m.OP_READ_SECTOR, 0, address(0, 7, tag))
+    assert model.dirty(0, pa | 64) is None
+
+    # A main reset drops every dirty line
+    model.reset_main()
+    assert model.dirty(0, pa | 64) is False
+
+
 def check_repartition():
     model = m.SliceModel()
     assert model.axi_write(m.reg_fill_mask(0), 0xFF00) == m.RESP_OKAY
@@ -234,6 +253,7 @@ CHECKS = [
     check_write_behind_waiting_read,
     check_repartition,
     check_unknown_lines_refused,
+    check_dirty_sectors,
 ]
 
 

@@ -165,6 +165,7 @@ class SliceModel:
         self.last_refused = False
         self.resident = [dict() for _ in range(INSTANCES)]
         self.uncertain = [set() for _ in range(INSTANCES)]
+        self.written = [set() for _ in range(INSTANCES)]
 
         # Forget written bytes, because dirty data dies with the tags.
         for sector in self.lines.values():
@@ -196,6 +197,13 @@ class SliceModel:
         if len(lines) <= popcount(self.fill_mask[inst]):
             return True
         return None
+
+    def dirty(self, inst, pa):
+        """True, False, or None when the line may have left the cache since it was written."""
+        presence = self.present(inst, pa)
+        if presence is None:
+            return None
+        return presence and (line_of(pa), sector_of(pa)) in self.written[inst]
 
     def _touch(self, inst, pa):
         if self.fill_mask[inst] == 0:
@@ -258,6 +266,11 @@ class SliceModel:
             status = STS_ZERO if presence is False else STS_ANY_WAY
         line = line_of(pa)
 
+        # A fetched line starts clean in both sectors
+        if presence is False and not empty_fill:
+            self.written[inst].discard((line, 0))
+            self.written[inst].discard((line, 1))
+
         if op == OP_WRITE_SECTOR:
             if empty_fill and presence is False:
                 return Expect([Beat(ERR_SET_ZERO)], status)
@@ -265,6 +278,8 @@ class SliceModel:
                 self.sector(inst, line, sector_of(pa)).known = 0
                 return Expect([Beat(ERR_ANY)], status)
             self.sector(inst, line, sector_of(pa)).write(wdata, wstrb, seed)
+            if wstrb:
+                self.written[inst].add((line, sector_of(pa)))
             self._touch(inst, pa)
             return Expect([Beat(ERR_NONE, data=bytes(SECTOR_BYTES))], status)
 

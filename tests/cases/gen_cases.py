@@ -430,6 +430,7 @@ def case_random(seed):
 def case_workload():
     case = Case("workload", 7)
     rng = case.rng
+    model = case.model
     case.channel(CHANNEL_LATENCY, 60)
     case.track(True)
     dirty = [address(0, s, t) for t in range(16) for s in range(64)]
@@ -441,7 +442,9 @@ def case_workload():
     case.label("read hit window")
     case.window(WINDOW_READ)
     for _ in range(1024):
-        case.read(0, rng.choice(dirty) | (rng.getrandbits(1) << 6), strict=True, status=m.STS_HIT)
+        pa = rng.choice(dirty) | (rng.getrandbits(1) << 6)
+        assert model.present(0, pa) is True
+        case.read(0, pa, strict=True, status=m.STS_HIT)
     case.wait_idle()
     case.window_end()
     case.quiesce()
@@ -449,16 +452,24 @@ def case_workload():
     case.label("dirty rewrite window")
     case.window(WINDOW_WRITE)
     for _ in range(1024):
-        case.write(0, rng.choice(dirty) | (rng.getrandbits(1) << 6), strict=True, status=m.STS_HIT)
+        pa = rng.choice(dirty) | (rng.getrandbits(1) << 6)
+        assert model.dirty(0, pa) is True
+        case.write(0, pa, strict=True, status=m.STS_HIT)
     case.wait_idle()
     case.window_end()
     case.quiesce()
+
+    # Every set holds 16 lines dirty in both sectors and takes 16 misses, so each victim is dirty
+    for pa in dirty:
+        assert model.dirty(0, pa) is True and model.dirty(0, pa | 64) is True
 
     case.label("fill and writeback window")
     case.window(WINDOW_FILL)
     for t in range(16):
         for s in range(64):
-            case.read(0, address(0, s, 16 + t), line=True)
+            pa = address(0, s, 16 + t, rng.getrandbits(1))
+            assert model.present(0, pa) is False
+            case.read(0, pa, status=m.STS_MISS)
     case.wait_idle()
     case.quiesce()
     case.window_end()
