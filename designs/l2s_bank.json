@@ -42,6 +42,7 @@
   "bench": {
     "top": "l2s_slice_tb",
     "files": [
+      "rtl/models/fakeregfile_64x64.sv",
       "rtl/clock_gate.sv",
       "rtl/ctrl_buf_array.sv",
       "rtl/ctrl_buf_rows.sv",

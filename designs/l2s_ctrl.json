@@ -45,6 +45,8 @@
   "bench": {
     "top": "l2s_slice_tb",
     "files": [
+      "rtl/models/fakeram7_64x256.sv",
+      "rtl/models/fakeram_256x128.sv",
       "rtl/bank_age.sv",
       "rtl/bank_data.sv",
       "rtl/bank_sector_group.sv",

@@ -1,0 +1,77 @@
+# Layout stages after placement
+
+# Hold is repaired at the fast corner, so the stages after placement read its libraries too.
+backend_env = $(call stage_env,$(1)) FAST_LIBS="$(CELL_LIBS_FF) $(MACRO_LIBS_$(1))"
+BACKEND_COMMON := flow/backend_load.tcl flow/backend_settings.tcl
+
+# Stream out with the kit's cell layouts
+# The fakeram macros have no layout in the kit, so their cells stay empty in the GDS.
+GDS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+define backend_rules
+$$($(1)_DIR)/cts.sig: FORCE
+	$$(call write_signature,$$(BACKEND_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/cts.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(FLOW_SETTINGS))
+
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/cts.sig
+	$$(call run_stage,flow/cts.tcl,7_cts,$$(call backend_env,$(1)))
+
+$$($(1)_DIR)/route.sig: FORCE
+	$$(call write_signature,$$(BACKEND_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/route.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(FLOW_SETTINGS))
+
+$$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/7_cts.odb $$($(1)_DIR)/route.sig
+	$$(call run_stage,flow/route.tcl,8_route,$$(call backend_env,$(1)))
+
+$$($(1)_DIR)/eco.sig: FORCE
+	$$(call write_signature,$$(BACKEND_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/eco.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(FLOW_SETTINGS))
+
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/8_route.odb $$($(1)_DIR)/eco.sig
+	$$(call run_stage,flow/eco.tcl,9_eco,$$(call backend_env,$(1)))
+
+$$($(1)_DIR)/final.sig: FORCE
+	$$(call write_signature,$$(BACKEND_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/finish.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(FLOW_SETTINGS))
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/9_eco.odb $$($(1)_DIR)/final.sig
+	$$(call run_stage,flow/finish.tcl,10_final,$$(call backend_env,$(1)))
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb
+
+# KLayout reads every LEF beside the DEF, and the partition's own abstracts lie in the level's folder, so the DEF
+# is streamed from a folder of its own.
+$$($(1)_DIR)/stream/klayout.lyt: $$(GDS_LYT) $$(CELL_LEFS) $$(MACRO_LEFS_$(1))
+	@mkdir -p $$(@D)
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(GDS_LYT) --output $$@ \
+	  --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)) --reference-dir $$(@D)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $$($(1)_DIR)/stream/klayout.lyt
+	@mkdir -p $$(@D)/logs
+	@echo "flow: stream out of $(1), log in $$(@D)/logs/gds.log"
+	@cp $$($(1)_DIR)/final.def $$($(1)_DIR)/stream/final.def
+	@GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$$($(1)_DIR)/stream/final.def -rd in_files="$$(GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$$@ -rd tech_file=$$($(1)_DIR)/stream/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py \
+	  > $$(@D)/logs/gds.log 2>&1 || { rm -f $$@; tail -20 $$(@D)/logs/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $$(@D)/logs/gds.log || true
+
+# Views of the routed partition for the top, one session a corner
+$$($(1)_DIR)/$(1)_final.lef: $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef flow/backend_views.tcl
+	$$(call run_stage,flow/backend_views.tcl,final_view_ss,$$(call backend_env,$(1)) ABSTRACT_VIEW=1 VIEW_CORNER=ss VIEW_LIBS="$$(CELL_LIBS_SS) $$(MACRO_LIBS_$(1))")
+
+$$($(1)_DIR)/$(1)_final_ss.lib: $$($(1)_DIR)/$(1)_final.lef
+
+$$($(1)_DIR)/$(1)_final_tt.lib: $$($(1)_DIR)/final.odb flow/backend_views.tcl
+	$$(call run_stage,flow/backend_views.tcl,final_view_tt,$$(call backend_env,$(1)) ABSTRACT_VIEW=1 VIEW_CORNER=tt VIEW_LIBS="$$(CELL_LIBS_TT) $$(MACRO_LIBS_$(1))")
+
+$$($(1)_DIR)/$(1)_final_ff.lib: $$($(1)_DIR)/final.odb flow/backend_views.tcl
+	$$(call run_stage,flow/backend_views.tcl,final_view_ff,$$(call backend_env,$(1)) ABSTRACT_VIEW=1 VIEW_CORNER=ff VIEW_LIBS="$$(CELL_LIBS_FF) $$(MACRO_LIBS_$(1))")
+
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) final-views-$(1)
+cts-$(1): $$($(1)_DIR)/7_cts.odb
+route-$(1): $$($(1)_DIR)/8_route.odb
+eco-$(1): $$($(1)_DIR)/9_eco.odb
+final-$(1): $$($(1)_DIR)/final.odb final-views-$(1)
+gds-$(1): $$($(1)_DIR)/final.gds
+final-views-$(1): $$($(1)_DIR)/$(1)_final.lef $$($(1)_DIR)/$(1)_final_ss.lib $$($(1)_DIR)/$(1)_final_tt.lib $$($(1)_DIR)/$(1)_final_ff.lib
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))

@@ -1,0 +1,60 @@
+# Common start of the stages after placement
+
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+source flow/config/$level.tcl
+source flow/backend_settings.tcl
+
+# Apply trial settings from the command line
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    eval $::env(FLOW_SETTINGS)
+}
+
+# Read the views
+# Setup is repaired at the slow corner and hold at both, so the fast libraries are read beside the slow ones.
+# A view stage reads one corner alone, because a second corner's clock-to-output would leak into its arcs.
+if {[info exists ::env(VIEW_LIBS)]} {
+    foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+    }
+} else {
+    define_corners ss ff
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner ff $lib
+    }
+}
+read_db $level_dir/$input_db.odb
+
+# Read the constraints
+if {[info exists tree_built] && $tree_built} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+
+# Set wire values
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(DONT_USE_EXCEPT)
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+    global level_dir
+    write_db $level_dir/$name.odb
+    write_def $level_dir/$name.def
+    puts "flow: wrote $level_dir/$name.odb and .def"
+}
+
+# Append one line to the table of runs
+proc record_run {stage text} {
+    global level
+    set line [format "%-10s %-6s %s" $level $stage $text]
+    puts "flow: $line"
+    set runs [open $::env(RUNS_FILE) a]
+    puts $runs "[clock format [clock seconds] -format {%Y-%m-%d %H:%M}] $line"
+    close $runs
+}

@@ -1,0 +1,16 @@
+# Settings after placement
+
+# Clock tree
+# LVT buffers keep the bank's insertion inside its 240 ps budget at the slow corner.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 25
+
+# Hold
+# The margin is the 6 ps that hold inside a partition loses in flat timing, and 4 ps for the gap between this
+# flow's extraction and sign-off's, which was under 3 ps on the first routed bank.
+set sram_delay_cell HB3xp67_ASAP7_75t_R
+set hold_margin 10
+
+# Fill
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

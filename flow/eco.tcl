@@ -1,0 +1,80 @@
+# Timing repair on the routed layout
+
+set input_db 8_route
+set tree_built 1
+source flow/backend_load.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $level_dir/reports
+file mkdir $reports
+
+# Time on extracted wires
+# The constraints are read again so that the port budgets count from the mean arrival on the routed tree.
+read_spef $level_dir/8_route.spef
+read_sdc $::env(SDC_FILE)
+set before_wns [sta::worst_slack -max]
+set before_hold [sta::worst_slack -min]
+puts [format "flow: routed WNS %.1f ps, hold %.1f ps" $before_wns $before_hold]
+
+# Note each net's pins and their places
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_pins $net]
+}
+
+# Repair setup, then hold, against the extracted wires
+# The earlier repairs saw estimated wires, and the port budgets have moved with the mean arrival of the routed
+# tree, so both are repaired once more here. Hold reaches its margin only in this stage.
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "flow: $rerouted nets to route again"
+global_route -end_incremental
+
+# Route the changed nets
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $reports/9_eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/9_eco_drc.rpt]} {
+    set drc [open $reports/9_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+}
+
+save_stage 9_eco
+
+# Time on extracted wires again
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $level_dir/9_eco.spef
+read_spef $level_dir/9_eco.spef
+read_sdc $::env(SDC_FILE)
+report_checks -path_delay max -scene ss -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $reports/9_eco_setup.rpt
+report_checks -path_delay min -scene ff -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $reports/9_eco_hold.rpt
+record_run eco [format "WNS %7.1f ps  TNS %10.1f ps  hold %6.1f ps  before WNS %7.1f ps  hold %6.1f ps  nets rerouted %5d  DRC %5d" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $before_wns $before_hold \
+    $rerouted $violations]
