@@ -11,6 +11,7 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 THREADS ?= 4
 RUNS_FILE ?= $(BUILD)/flow/runs.txt
 BUILD ?= build
+$(shell mkdir -p $(dir $(RUNS_FILE)))
 BUILD_REAL = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 
 LEVELS := l2s_bank l2s_ctrl l2s_slice
