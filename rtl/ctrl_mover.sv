@@ -115,6 +115,7 @@ module ctrl_mover #(
 
   // west side
   input  logic          west_rsp_grant,
+  output logic [1:0]    west_rsp_spent,
   input  logic [511:0]  west_wd_data,
   input  logic [63:0]   west_wd_strb
 );
@@ -420,6 +421,15 @@ module ctrl_mover #(
       replay_issued <= 1'b0;
     end else begin
       replay_issued <= replay_go;
+    end
+  end
+
+  // Return the grants that a replay command spends
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      west_rsp_spent <= 2'd0;
+    end else begin
+      west_rsp_spent <= replay_go ? replay_beats[1:0] : 2'd0;
     end
   end
 

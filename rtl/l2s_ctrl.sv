@@ -32,6 +32,7 @@ module l2s_ctrl #(
   output logic         west_ack_line,
   output logic [1:0]   west_rsp_release,
   input  logic         west_rsp_grant,
+  output logic [1:0]   west_rsp_spent,
 
   input  logic         west_cfg_valid,
   input  logic         west_cfg_write,
@@ -335,6 +336,7 @@ module l2s_ctrl #(
     .bank_vd_data          (bank_vd_data),
     .bank_vd_ue            (bank_vd_ue),
     .west_rsp_grant        (west_rsp_grant),
+    .west_rsp_spent        (west_rsp_spent),
     .west_wd_data          (west_wd_data),
     .west_wd_strb          (west_wd_strb),
     .iss_valid             (iss_valid),

@@ -81,6 +81,7 @@ module l2s_slice #(
   logic          room_four;
   logic [1:0]    request_beats;
   logic          request_open;
+  logic          request_starved;
 
   logic          west_req_valid;
   logic [63:0]   west_req_header;
@@ -99,6 +100,7 @@ module l2s_slice #(
   logic          west_ack_line;
   logic [1:0]    west_rsp_release;
   logic          west_rsp_grant;
+  logic [1:0]    west_rsp_spent;
   logic          west_cfg_valid;
   logic          west_cfg_write;
   logic [11:0]   west_cfg_addr;
@@ -236,7 +238,8 @@ module l2s_slice #(
     .west_wd_data    (west_wd_data),
     .west_wd_strb    (west_wd_strb),
     .request_beats   (request_beats),
-    .request_open    (request_open)
+    .request_open    (request_open),
+    .request_starved (request_starved)
   );
 
   slice_response u_response (
@@ -245,6 +248,7 @@ module l2s_slice #(
     .scan_en          (scan_en),
     .request_beats    (request_beats),
     .request_open     (request_open),
+    .request_starved  (request_starved),
     .room_two         (room_two),
     .room_three       (room_three),
     .room_four        (room_four),
@@ -260,6 +264,7 @@ module l2s_slice #(
     .west_ack_line    (west_ack_line),
     .west_rsp_release (west_rsp_release),
     .west_rsp_grant   (west_rsp_grant),
+    .west_rsp_spent   (west_rsp_spent),
     .xbar_rsp_valid   (xbar_rsp_valid),
     .xbar_rsp_ready   (xbar_rsp_ready),
     .xbar_rsp_id      (xbar_rsp_id),
@@ -387,6 +392,7 @@ module l2s_slice #(
     .west_ack_line     (west_ack_line),
     .west_rsp_release  (west_rsp_release),
     .west_rsp_grant    (west_rsp_grant),
+    .west_rsp_spent    (west_rsp_spent),
     .west_cfg_valid    (west_cfg_valid),
     .west_cfg_write    (west_cfg_write),
     .west_cfg_addr     (west_cfg_addr),

@@ -26,20 +26,37 @@ module slice_request #(
   output logic [63:0]  west_wd_strb,
 
   output logic [1:0]   request_beats,
-  output logic         request_open
+  output logic         request_open,
+  output logic         request_starved
 );
 
   localparam int INDEX_WIDTH = $clog2(SLOTS);
   localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+  localparam logic [1:0] OP_READ_SECTOR = 2'd0;
   localparam logic [1:0] OP_READ_LINE = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
 
   logic                   ready_q;
+  logic                   room_short;
 
   logic                   accept;
   logic                   p0_valid;
   logic                   p0_line;
+  logic                   p0_write;
+  logic                   p0_sector;
   logic [63:0]            p0_header;
+  logic                   p1_write;
+  logic                   p1_sector;
+
+  logic [1:0]             pin_op;
+  logic                   pin_full;
+  logic [1:0]             pin_read_groups;
+  logic                   line_gap;
+  logic                   group_gap;
+  logic [INDEX_WIDTH-1:0] issue_index;
+  logic [INDEX_WIDTH-1:0] issue_next;
+  logic                   waiting;
+  logic                   issue_missed;
 
   logic [SLOTS-1:0][511:0] slot_data;
   logic [SLOTS-1:0][63:0]  slot_strb;
@@ -73,6 +90,8 @@ module slice_request #(
 
   always_ff @(posedge clk) begin
     p0_line <= xbar_req_header[1:0] == OP_READ_LINE;
+    p0_write <= xbar_req_header[1:0] == OP_WRITE;
+    p0_sector <= xbar_req_header[17];
     p0_header[50:0] <= xbar_req_header[50:0];
     p0_header[62:51] <= '0;
     // Reuse reserved bit 63 toward the controller to mark a write with all 64 byte enables, so it skips the read.
@@ -136,6 +155,62 @@ module slice_request #(
       slots_used <= slots_used_next;
   end
 
+  // Remember the request accepted one edge before P0
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      p1_write <= 1'b0;
+    else
+      p1_write <= p0_valid & p0_write;
+  end
+
+  always_ff @(posedge clk) begin
+    p1_sector <= p0_sector;
+  end
+
+  // Find the groups that the request at the pins reads ahead
+  assign pin_op = xbar_req_header[1:0];
+  assign pin_full = &xbar_req_wstrb;
+
+  always_comb begin
+    case (pin_op)
+      OP_READ_SECTOR: pin_read_groups = xbar_req_header[17] ? 2'b10 : 2'b01;
+      OP_READ_LINE: pin_read_groups = 2'b11;
+      OP_WRITE: pin_read_groups = pin_full ? 2'b00 : (xbar_req_header[17] ? 2'b10 : 2'b01);
+      default: pin_read_groups = 2'b00;
+    endcase
+  end
+
+  // Leave a gap after a line read and after a read that meets a write
+  // The controller keeps the lookup slot after a line read for its second
+  // beat, and holds a read that would meet the data write of the request
+  // accepted two edges earlier. Closing ready for one edge lets the hold use
+  // the gap instead of delaying every request behind it.
+  assign line_gap = accept & (pin_op == OP_READ_LINE);
+  assign group_gap = accept & p1_write & pin_read_groups[p1_sector];
+
+  // Track the slot that the controller issues next
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      issue_index <= '0;
+    else if (west_wq_valid)
+      issue_index <= west_wq_index + 1'b1;
+  end
+
+  assign issue_next = west_wq_valid ? west_wq_index + 1'b1 : issue_index;
+
+  // Flag a cycle in which a request waited and none was issued
+  // A tag write, a mover hold or the walker can take the lookup slot. The
+  // flag compares slot indices instead of counting issues, because a
+  // rewound lookup is issued again from its own slot.
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      waiting <= 1'b0;
+    else
+      waiting <= slot_write_index != issue_next;
+  end
+
+  assign issue_missed = waiting & ~west_wq_valid;
+
   // Decide ready for the next edge
   // The counts do not hold yet the request that the pins hand over at this
   // edge, so its slot and beats are added here from the pins. They only
@@ -155,7 +230,18 @@ module slice_request #(
     if (!main_reset_n)
       ready_q <= 1'b0;
     else
-      ready_q <= link_up & slots_ok & beats_ok;
+      ready_q <= link_up & slots_ok & beats_ok & ~line_gap & ~group_gap & ~issue_missed;
+  end
+
+  // Report a request that waits at the pins for response room
+  always_ff @(posedge clk) begin
+    if (!main_reset_n) begin
+      room_short <= 1'b0;
+      request_starved <= 1'b0;
+    end else begin
+      room_short <= link_up & ~beats_ok;
+      request_starved <= room_short & xbar_req_valid;
+    end
   end
 
   // Carry the slot index to cycle n+4

@@ -4,6 +4,7 @@ module slice_response #(
   parameter int RSP_BEATS = 12,
   parameter int MAX_GRANTS = 4,
   parameter int STANDING_GRANTS = 2,
+  parameter int MAX_REPLAY_BEATS = 8,
   parameter int OWED_WIDTH = 8
 ) (
   input  logic          clk,
@@ -12,6 +13,7 @@ module slice_response #(
 
   input  logic [1:0]    request_beats,
   input  logic          request_open,
+  input  logic          request_starved,
   output logic          room_two,
   output logic          room_three,
   output logic          room_four,
@@ -29,6 +31,7 @@ module slice_response #(
   input  logic          west_ack_line,
   input  logic [1:0]    west_rsp_release,
   output logic          west_rsp_grant,
+  input  logic [1:0]    west_rsp_spent,
 
   output logic          xbar_rsp_valid,
   input  logic          xbar_rsp_ready,
@@ -42,6 +45,7 @@ module slice_response #(
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int COUNT_WIDTH = $clog2(RSP_BEATS + 1) + 1;
   localparam int GRANT_WIDTH = $clog2(MAX_GRANTS + 1);
+  localparam int REPLAY_WIDTH = $clog2(MAX_REPLAY_BEATS + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(ENTRIES - 1);
 
   logic                   ack_valid;
@@ -88,6 +92,8 @@ module slice_response #(
   logic [COUNT_WIDTH-1:0] beats_added;
   logic [COUNT_WIDTH-1:0] beats_removed;
   logic [GRANT_WIDTH-1:0] granted;
+  logic [REPLAY_WIDTH-1:0] replay_open;
+  logic [1:0]             spent_q;
   logic [OWED_WIDTH-1:0]  owed;
   logic [OWED_WIDTH-1:0]  owed_released;
   logic [COUNT_WIDTH-1:0] committed_wanted;
@@ -283,9 +289,11 @@ module slice_response #(
   always_ff @(posedge clk) begin
     if (!main_reset_n) begin
       release_q <= 2'd0;
+      spent_q <= 2'd0;
       replay_used_q <= 1'b0;
     end else begin
       release_q <= west_rsp_release;
+      spent_q <= west_rsp_spent;
       replay_used_q <= beat_valid & beat_replay;
     end
   end
@@ -297,12 +305,19 @@ module slice_response #(
 
   // Grant response beats to the controller ahead of new requests
   // Every released beat is granted back, and STANDING_GRANTS more stay with
-  // the controller, which starts a replay only with two grants in hand. The
-  // room check keeps two beats for the request in P0 and two for one that
-  // the pins may hand over, and leaves out this edge's releases, which only
+  // the controller, which starts a replay only with two grants in hand. A
+  // grant leaves the controller's count when a replay command spends it, but
+  // its beat keeps a place in the buffer until the crossbar takes it.
+  // MAX_REPLAY_BEATS bounds the replay beats between grant and buffer, and
+  // standing grants pause while a request waits at the pins for room, so
+  // that a long replay backlog cannot starve new requests. The room
+  // check keeps two beats for the request in P0 and two for one that the
+  // pins may hand over, and leaves out this edge's releases, which only
   // delays a grant by a cycle.
   assign grant_owed = owed != '0;
-  assign grant_wanted = (grant_owed | (granted < GRANT_WIDTH'(STANDING_GRANTS))) & (granted < GRANT_WIDTH'(MAX_GRANTS));
+  assign grant_wanted = (grant_owed | ((granted < GRANT_WIDTH'(STANDING_GRANTS)) & ~request_starved))
+                        & (granted < GRANT_WIDTH'(MAX_GRANTS))
+                        & (replay_open < REPLAY_WIDTH'(MAX_REPLAY_BEATS));
   assign committed_open = committed + ((request_beats != 2'd0) ? COUNT_WIDTH'(2) : COUNT_WIDTH'(0)) + (request_open ? COUNT_WIDTH'(2) : COUNT_WIDTH'(0));
   assign grant_next = grant_wanted & (committed_open < COUNT_WIDTH'(RSP_BEATS));
   assign beats_added = COUNT_WIDTH'(request_beats) + COUNT_WIDTH'(grant_next);
@@ -314,11 +329,13 @@ module slice_response #(
     if (!main_reset_n) begin
       committed <= '0;
       granted <= '0;
+      replay_open <= '0;
       owed <= '0;
       west_rsp_grant <= 1'b0;
     end else begin
       committed <= committed + beats_added - beats_removed;
-      granted <= granted + GRANT_WIDTH'(grant_next) - GRANT_WIDTH'(replay_used_q);
+      granted <= granted + GRANT_WIDTH'(grant_next) - GRANT_WIDTH'(spent_q);
+      replay_open <= replay_open + REPLAY_WIDTH'(grant_next) - REPLAY_WIDTH'(replay_used_q);
       owed <= (grant_next && grant_owed) ? owed_released - OWED_WIDTH'(1) : owed_released;
       west_rsp_grant <= grant_next;
     end
