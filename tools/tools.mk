@@ -3,6 +3,7 @@
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 EQ_TOOL ?= eqcheck
+SIM_TOOL ?= poppy
 
 # Synthesis of one level: $(1) level, $(2) output folder
 define run_synth
