@@ -13,9 +13,17 @@ design reviews.
 
 A later change to the architecture is reviewed the same way and added here.
 
+The Result column gives the state of the testbench on the RTL of commit 7196cfb.
+Its data, status order, way mask and isolation checks pass in all ten runs, and
+test=errors passes whole. The other runs fail, eight of them on the status latency
+check, whose limit of 7 clocks is an open target of the Dodoma-L2S Specification
+(Lookup pipeline), and test=workload on its fill and writeback rates. The routed
+figures are those of the bank's run R1 and are estimates, because they rest on the
+abstract SRAM views.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 15 9
+   :widths: 5 28 7 26 14 20
 
    * - Case
      - Failing case
@@ -35,7 +43,8 @@ A later change to the architecture is reviewed the same way and added here.
        flight are never picked, and an entry retires only after every lookup that
        saw it has passed the verdict.
      - bench test=review, protocol model (pipeline)
-     - model passes, bench not yet run
+     - model passes. 7196cfb: data checks pass in test=review, run fails on hit
+       latency (n+9)
    * - R2
      - The tag macro writes whole rows. Dirty-bit writes to two ways of one set on
        consecutive clocks lose the first, and a fill that writes the row from the
@@ -46,7 +55,8 @@ A later change to the architecture is reviewed the same way and added here.
        pending updates. A miss writes its tag once at allocation, and a fill writes
        no tag.
      - bench test=review, bench test=workload (fill rate)
-     - not yet run
+     - 7196cfb: data checks pass in test=review, run fails on hit latency
+       (n+9). test=workload fails, fill 34.92 bytes a clock (goal 63.0)
    * - R3
      - A line read hit and a sector read hit in another bank one clock later put
        two beats on the response port in one cycle, and back-pressure on
@@ -55,7 +65,8 @@ A later change to the architecture is reviewed the same way and added here.
      - Response buffer in the west strip. A request is accepted only with room
        reserved for all its beats, and back-pressure stops the request port.
      - bench test=review
-     - not yet run
+     - 7196cfb: data checks pass in test=review, run fails on hit latency
+       (n+9)
    * - R4
      - Two partial writes to one sector on consecutive clocks. The second reads the
        row before the first has written it, and writes the old bytes back.
@@ -63,7 +74,8 @@ A later change to the architecture is reviewed the same way and added here.
      - The bank keeps the merged row in a register and forwards it to a read of the
        same row, and the controller never lets a read and a write meet in one group.
      - bench test=review
-     - not yet run
+     - 7196cfb: data checks pass in test=review, run fails on hit latency
+       (n+9)
    * - R5
      - A partial write to a line whose fill is in flight is replayed as a read, and
        its data, held only in the pin register, is lost.
@@ -71,7 +83,8 @@ A later change to the architecture is reviewed the same way and added here.
      - Write-allocate. The data of a waiting write is parked in a buffer row with its
        byte enables and merged into the fill.
      - bench test=review
-     - not yet run
+     - 7196cfb: data checks pass in test=review, run fails on hit latency
+       (n+9)
    * - R6
      - A dirty victim stays reachable while it is evicted. A write to it after the
        copy is lost, a read with writeback credits at zero fetches stale data, and
@@ -81,7 +94,8 @@ A later change to the architecture is reviewed the same way and added here.
        writeback is sent, the channel keeps a read behind an earlier writeback of
        the line, and a miss sends its read only once its victim holds buffer rows.
      - bench test=review, protocol model (messages)
-     - model passes, bench not yet run
+     - model passes. 7196cfb: data checks pass in test=review, run fails on hit
+       latency (n+9)
    * - R7
      - A stored tag error is read again by every replay, so the request never ends.
        At power-up nearly every random tag entry fails its check, and the rest give
@@ -92,7 +106,8 @@ A later change to the architecture is reviewed the same way and added here.
        been dirty. After reset all 64 rows are written invalid while the ports are
        held off.
      - bench test=review, bench test=errors
-     - not yet run
+     - 7196cfb: test=errors passes. Data checks pass in test=review, run fails on
+       hit latency (n+9)
    * - R8
      - A dirty victim sector with a double error enters the buffer without check
        bits and leaves as good data, and a migrated sector gets fresh check bits.
@@ -100,7 +115,8 @@ A later change to the architecture is reviewed the same way and added here.
      - Poison bit per buffer row and ``mem_wb_poison``. Lines are flushed and never
        migrated, so no sector gets new check bits on its way through the buffer.
      - bench test=review, bench test=errors
-     - not yet run
+     - 7196cfb: test=errors passes. Data checks pass in test=review, run fails on
+       hit latency (n+9)
    * - R9
      - During a repartition a miss carrying the old fill mask allocates a departing
        way after the walker has passed the set, so a dirty line is stranded. Policy
@@ -112,7 +128,8 @@ A later change to the architecture is reviewed the same way and added here.
        and REPART while busy, never let a fill mask overlap another instance's
        masks, clear departing ages, and change a set group only with no lines.
      - bench test=review, bench test=repart, protocol model (messages)
-     - model passes, bench not yet run
+     - model passes. 7196cfb: data checks pass in test=review and test=repart,
+       both runs fail on hit latency (n+9, n+8)
    * - R10
      - ``rst_n`` alone in mid-traffic lets fills of old reads match reused IDs and
        restarts credits too high, a registered ready completes a handshake on the
@@ -123,7 +140,8 @@ A later change to the architecture is reviewed the same way and added here.
        reset, AXI4-Lite readies low while either domain is in reset, and a divider
        that is never reset and is aligned by ``clk_phase``.
      - bench test=review, bench test=reset
-     - not yet run
+     - 7196cfb: data checks pass in test=review and test=reset, both runs fail on
+       hit latency (n+9, n+8)
    * - R11
      - Flops 25 ps late, SRAM pins 40 ps early and 20 ps between partitions give
        85 ps, and 5% OCV on the unshared clock paths adds about 46 ps, for 131 ps
@@ -132,16 +150,18 @@ A later change to the architecture is reviewed the same way and added here.
      - No early SRAM clock, flops within 15 ps of their partition's mean, means
        within 10 ps, OCV as its own line, about 86 ps in all.
      - flat skew and insertion on the first clock tree, both corners
-     - not yet run
+     - flat not yet run. Bank run R1 alone: skew 21.9 ps, mean insertion 208 ps
+       at SS against 240 ps, SRAM clock pins -6 to +12 ps about the mean
    * - R12
      - With one timing corner the SRAM hold stays 50 ps at the fast corner, where an
        early SRAM clock offset shrinks to about 15 ps. Two buffers an input would
        take about 10% of a bank's cell area.
      - medium
-     - One HB3xp67 or HB4xp67 delay cell on each SRAM input, about 6 to 7% of a
-       bank's cell area.
+     - HB3xp67 or HB4xp67 delay cells on the SRAM inputs that miss hold, budgeted
+       at one an input, about 6 to 7% of a bank's cell area.
      - hold-buffer area on the first clock tree
-     - not yet run
+     - bank run R1: delay cells on two SRAM inputs, hold cells 3.4% of cell area,
+       hold +10.0 ps at FF. Controller not yet run
    * - R13
      - The partition sizes assumed two different cell areas, 0.087 um2 a cell in the
        bank and 0.168 um2 in the controller, so with one figure the bank reaches 57%
@@ -158,7 +178,7 @@ A later change to the architecture is reviewed the same way and added here.
        because the chip balances the slice's clock with its neighbours. The top's
        port registers stay within 30 ps of its mean arrival instead.
      - sign-off clock check (port registers)
-     - not yet run
+     - not yet run at the top
    * - S1
      - A dirty victim X that has no buffer row yet is found neither in the tags nor
        in the buffer. A read of X then misses, fetches the old data from memory, and
@@ -169,7 +189,8 @@ A later change to the architecture is reviewed the same way and added here.
        verdict's corrections include the victims of the three older lookups. A
        miss in the set retries until the victim's writeback is sent.
      - bench test=review2, protocol model (messages)
-     - model passes, bench not yet run
+     - model passes. 7196cfb: data checks pass in test=review2, run fails on hit
+       latency (n+8)
    * - S2
      - With the buffer full of victims and credits withheld, writes to 32 absent
        lines take all 64 rows once credits return. No miss can then get a row for its
@@ -178,7 +199,8 @@ A later change to the architecture is reviewed the same way and added here.
      - A miss takes its victim rows and its park row together at the verdict, or
        retries.
      - bench test=review2, protocol model (messages)
-     - model passes, bench not yet run
+     - model passes. 7196cfb: data checks pass in test=review2, run fails on hit
+       latency (n+8)
    * - S3
      - A full-sector write three clocks behind a miss that took way W still finds the
        old tag valid in W and writes its data there, over a dirty victim that has not
@@ -189,7 +211,8 @@ A later change to the architecture is reviewed the same way and added here.
        at n+6, into the way the verdict names. Read hits that the verdict cancels
        never reach the response buffer.
      - bench test=review2
-     - not yet run
+     - 7196cfb: data checks pass in test=review2, run fails on hit latency
+       (n+8)
    * - S4
      - Reserving two beats for every line read until its fill returns needs 65,536
        flops in the response buffer, or limits fills to 23 bytes a clock. In
@@ -199,7 +222,9 @@ A later change to the architecture is reviewed the same way and added here.
        grant ahead of new requests, and beats leave in the order their reads start.
        The buffer has 12 beats.
      - bench test=review2, bench test=workload
-     - not yet run
+     - 7196cfb: data checks pass in test=review2, run fails on hit latency
+       (n+8). test=workload reads 64.00 bytes a clock and fails on fill and
+       writeback, 34.92 each (goal 63.0)
    * - S5
      - A partial write re-encodes a codeword with a double error, so it reads as good
        data, and a poisoned sector read back from memory is stored with good check
@@ -208,7 +233,8 @@ A later change to the architecture is reviewed the same way and added here.
      - A codeword that was uncorrectable and is not wholly written is stored
        uncorrectable, and ``mem_fill_poison`` stores a poisoned fill the same way.
      - bench test=review2, bench test=errors
-     - not yet run
+     - 7196cfb: test=errors passes. Data checks pass in test=review2, run fails on
+       hit latency (n+8)
    * - S6
      - An asynchronous clear on the reset synchronizer drops the AXI4-Lite ready in
        mid-cycle. The master still samples it high, the slave does not, and no write
@@ -217,7 +243,8 @@ A later change to the architecture is reviewed the same way and added here.
      - Reset synchronizers without an asynchronous clear, so that assertion and
        release start at a clock edge and the gating paths are timed.
      - bench test=review2, timing of the reset gating
-     - not yet run
+     - 7196cfb: data checks pass in test=review2, run fails on hit latency
+       (n+8). Timing of the reset gating not yet run
    * - M1
      - A read that waits on a fill and a later write to the same line share the
        entry, so the fill is merged with the write and the read returns data from
@@ -233,4 +260,5 @@ A later change to the architecture is reviewed the same way and added here.
        before the fill. A flushed line holds its way and blocks every miss in its
        set until its writeback is sent.
      - bench test=review2, protocol models (messages, pipeline)
-     - models pass, bench not yet run
+     - models pass. 7196cfb: data checks pass in test=review2, run fails on hit
+       latency (n+8)

@@ -9,11 +9,12 @@ connect the block. The behaviour at its ports is specified in the Dodoma-L2S
 Interface, and the reasons behind the figures below are derived in the Dodoma-L2S
 Specification.
 
-The partitions and the top have been synthesized and placed in a trial, but no
-level has a clock tree or routing yet. A figure that no run has measured reads
-"not yet measured". A figure that rests on the abstract SRAM views is an
-estimate, even once it is measured, because those views have a single timing
-corner and no real array behind them.
+The partitions and the top have been synthesized and placed in a trial. The bank
+alone has been taken through clock tree, routing and GDS in run R1, from its RTL
+without clock gates, and the controller and the top have no clock tree yet. A
+figure that no run has measured reads "not yet measured". A figure that rests on
+the abstract SRAM views is an estimate, even once it is measured, because those
+views have a single timing corner and no real array behind them.
 
 Views
 -----
@@ -165,6 +166,36 @@ count from the mean clock arrival at the partition's registers.
 The top reaches every partition clock port within 300 ps and pads the controller's
 tap by 40 ps, so that all sinks arrive together.
 
+The routed bank of run R1 gives the figures below. They are estimates, because
+the SRAM clock pins and the SRAM hold come from the abstract views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Budget
+     - ``l2s_bank``, run R1
+   * - Mean insertion, clock port to sinks (slow corner)
+     - 240 ps
+     - 208 ps
+   * - Skew inside the partition
+     - 30 ps
+     - 21.9 ps
+   * - SRAM clock pins about the mean
+     - within 15 ps
+     - -6 to +12 ps
+   * - Hold cells
+     - under 10% of cell area
+     - 3.4% of cell area
+   * - Worst hold slack at FF
+     - 10 ps repair margin
+     - +10.0 ps
+
+The SRAM clock pins are on the register tree with the flops. Delay cells sit only
+on the two SRAM inputs that missed hold at FF, and logic delay covers the others.
+The controller's figures are not yet measured.
+
 Resets
 ------
 
@@ -260,12 +291,19 @@ Estimates and open figures
      - not yet measured
    * - Hold buffer area (estimate, SRAM hold from abstract views)
      - 5.7 to 6.7% of a bank's cells, limit 10%
-     - not yet measured
+     - 3.4% of the bank's cell area (run R1), controller not yet measured
    * - Setup and hold slack, flat, both corners (estimate, SRAM timing)
      - 0 ps or better
      - not yet measured
    * - Status latency, first beat of a hit
      - 6 and 7 clocks (limits 7 and 12)
-     - not yet measured
+     - status at n+8 to n+11, which misses the limit of 7 (n+8 and n+9 behind
+       two lookup holds). First beat at most n+12 (testbench, commit 7196cfb)
+   * - Lookups, and read and write bytes a clock
+     - 990 per 1,000 clocks, 63.0
+     - 1,000, 64.00 and 64.00 (testbench, commit 7196cfb)
+   * - Fill and writeback bytes a clock
+     - 63.0 each
+     - 34.92 each (testbench, commit 7196cfb)
 
 The block is not signed off.

@@ -270,14 +270,44 @@ The beat times hold while ``xbar_rsp_ready`` stays high and no older beats wait 
 the slice. The data of a read miss returns after its fill, at a time set by the
 memory channel.
 
+The slice can hold its lookups back for a cycle (see Flow control and
+throughput), and every such hold between the acceptance of a request and its
+lookup delays its status record and its beats by one clock. After one hold the
+record is still captured at n+7. After two, it comes at n+8 or later and misses
+the limit. The design does not yet meet the limit in that case, as the
+Dodoma-L2S Specification describes under Lookup pipeline.
+
 Flow control and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``xbar_req_ready`` is low while the main domain is in reset or initializing, while
 fewer than two request slots are free, or while fewer than two response beats can
-be reserved. The slice accepts a request every clock while nothing stalls. It can
-also hold lookups back for a cycle, for a tag write for example, which shows only
-as a lower rate of ``xbar_req_ready``.
+be reserved. The slice accepts a request every clock while nothing stalls.
+
+The slice holds its lookups back for a cycle for a tag write, for the second beat
+of a line read, for a read that would meet an earlier write in its sector group,
+and for its own data moves and repartition walk. To keep these holds from adding
+up, ``xbar_req_ready`` is also low for one edge in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Case
+     - No request accepted at
+   * - A line read is accepted at edge n
+     - n+1
+   * - A request accepted at edge n reads sector g, and a write of sector g (of
+       any address) was accepted at edge n-2
+     - n+1
+   * - The slice held its lookups back in cycle c while a request accepted at edge
+       c-1 or earlier was waiting
+     - c+2
+
+A read sector or a partial write reads its own sector, a line read reads both, and
+a full write or opcode 3 reads none. The third case depends on state inside the
+slice and cannot be predicted at the pins. All of these show only as a lower rate
+of ``xbar_req_ready``, and no request is lost.
 
 With every response taken at once and the channel answering at full rate, these
 streams are sustained:

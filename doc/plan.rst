@@ -105,6 +105,20 @@ The crossbar therefore captures the status record at edge n+6, one clock inside
 the limit of 7, and the first beat of a read hit at edge n+7, against a limit of
 12.
 
+That clock of margin covers one held lookup slot. Each cycle in which the
+controller holds Q (see Tag write slots) delays every lookup that waits in the
+request queue by one clock, so a lookup that meets two holds between its
+acceptance and its issue reports its status at n+8 or later. The top cannot keep
+such a lookup out. A tag write is known only one cycle before its slot, and
+``xbar_req_ready`` comes from a flop, so the top closes acceptance two edges after
+the first hold, and the requests accepted in between take the second hold as
+well. The status limit of 7 clocks is therefore not met for every lookup by this
+pipeline, and it remains an open target. The testbench on the RTL of commit
+7196cfb reports status records at n+8 and n+9 behind two consecutive holds
+(two tag writes, or a tag write and a hold of the data mover), and a few at n+10
+and n+11 that have not been traced yet. The first beat of a hit stayed within its
+limit of 12 clocks in every run, and test=review2 reached it (n+12).
+
 Corrections at the verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -179,6 +193,43 @@ corrections above, so a row is never written from a stale copy. The writes are:
 
 A fill needs no tag write, because the in-flight entry holds off hits on the line
 until its data is in the bank.
+
+Holds and acceptance gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides a tag write, the controller holds Q for a cycle when a lookup would meet
+a crossbar write in its sector group (see Data array), in the cycle after a line
+read, whose second beat takes the next beat slot, and when the data mover or the
+walker asks for the lookup slot. Every hold delays all the lookups waiting in the
+request queue. At one request a clock the queue would never drain again, and each
+hold would add a clock to every later request.
+
+The top therefore closes ``xbar_req_ready`` for one edge in three cases, and so
+gives the slot back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cause
+     - No request accepted at
+   * - A line read accepted at edge n
+     - n+1
+   * - A request accepted at edge n reads sector group g, and a write to group g
+       was accepted at edge n-2
+     - n+1
+   * - No lookup is issued in cycle c, although a request accepted at edge c-1
+       or earlier is waiting
+     - c+2
+
+A request reads group g when it is a read of sector g, a line read (both groups),
+or a partial write of sector g. A full write and opcode 3 read no group. In the
+second case the speculative read at n+4 would meet the data write of the earlier
+write, also at n+4. The top compares only the groups, not the banks, so it also
+closes ready for a read and a write in different banks. The third case compares
+the queue's write and issue slot numbers rather than counting issues, because a
+rewound lookup is issued again from its own slot. The gaps show at the crossbar
+only as a lower rate of ``xbar_req_ready``, and no request is lost.
 
 Data array
 ----------
@@ -283,11 +334,28 @@ Read beats and acknowledges leave through a response buffer of ``RSP_BEATS`` = 1
 beats in the west strip. The top accepts a request only when it can reserve one
 beat (two for a line read) and free a request queue slot. A read that misses
 returns its reservation at C4 (``west_rsp_release``), because it would otherwise
-hold a beat for a whole memory round trip. When its fill is written, the mover
-asks for a beat again and the top grants it (``west_rsp_grant``, up to four
-outstanding) ahead of new requests. The top counts::
+hold a beat for a whole memory round trip. The top grants every released beat back
+to the controller (``west_rsp_grant``, one a cycle) ahead of new requests. When no
+grant is owed, it still tops the controller up to two standing grants, so that a
+replay can start as soon as its fill is written. The mover issues a replay only
+with grants for all its beats in hand, and reports the grants that the command
+spends on ``west_rsp_spent`` (1 for a sector, 2 for a line). The top counts::
 
    free = RSP_BEATS - held - reserved - granted
+
+A grant is counted from the edge at which it is given until its beat enters the
+buffer, and the beat is then held until the crossbar takes it. Every granted beat
+therefore keeps its place in the buffer, and back-pressure cannot lose a replay
+beat. Two further limits bound the grants:
+
+- at most 4 grants are at the controller, counted until ``west_rsp_spent``
+  reports them,
+- at most 8 replay beats are between their grant and their arrival in the
+  buffer.
+
+The standing grants pause while a request waits at the pins for response room,
+so that a long replay backlog cannot starve new requests. Released beats are
+still granted back.
 
 Every beat that enters the buffer uses a reservation, or a grant when it is a
 replay. The top ORs the four banks' beats and the acknowledges of the controller,
@@ -482,6 +550,7 @@ because the controller reads at most one bank a cycle. The other ports are below
    "west_ack_valid, west_ack_id, west_ack_error, west_ack_line", "out", "1, 12, 1, 1", "The top registers a beat of zero data at n+6 (two beats when west_ack_line)"
    "west_rsp_release", "out", "2", "Reserved beats returned by a read that waits for a fill"
    "west_rsp_grant", "in", "1", "One beat granted for a replay"
+   "west_rsp_spent", "out", "2", "Grants spent by a replay command, 1 or 2, a one-cycle pulse from a flop"
    "west_cfg_valid, west_cfg_write, west_cfg_addr, west_cfg_wdata", "in", "1, 1, 12, 32", "Register access, one clk cycle"
    "west_cfg_done, west_cfg_rdata, west_cfg_error", "out", "1, 32, 1", "Answer, two cycles after west_cfg_valid"
    "west_link_up", "out", "1", "Banks initialized and the controller out of reset"
@@ -517,6 +586,35 @@ four byte rates has a goal of 63.0 bytes a clock.
 
 A line read uses two beat slots of the response path, so line reads run at one
 every two clocks, which is again 64 bytes a clock.
+
+The workload run of the testbench on the RTL of commit 7196cfb measured these
+rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Commit 7196cfb
+   * - Lookups per 1,000 clocks
+     - 990
+     - 1,000
+   * - Read bytes a clock
+     - 63.0
+     - 64.00
+   * - Write bytes a clock
+     - 63.0
+     - 64.00
+   * - Fill bytes a clock
+     - 63.0
+     - 34.92
+   * - Writeback bytes a clock
+     - 63.0
+     - 34.92
+
+Fill and writeback reach just over half of their goal, which is about one line
+every 3.7 clocks instead of two. They are open, and the cause has not been
+established.
 
 In-flight table
 ~~~~~~~~~~~~~~~
@@ -564,7 +662,8 @@ beat to wait for its bank behind victim reads and replays.
 The response buffer holds 12 beats. A read hit holds its reservation from
 acceptance at n until its beat is captured at n+7, seven clocks. Because
 ``xbar_req_ready`` comes from a flop and needs room for two beats, about nine
-beats are held at one beat a clock. The other three take the replay grants.
+beats are held at one beat a clock, and the other three carry replay grants.
+Reads that miss release their beats, and the grants can then use up to eight.
 
 The request queue has eight slots in the top (write data and byte enables) and in
 the controller (headers). A slot is used from acceptance at n until the verdict at
@@ -838,6 +937,30 @@ The paths that carry this skew at the fast corner are the one-cycle paths betwee
 the partitions, from the banks' B3 results into the verdict and from the verdict
 back to the banks.
 
+The routed bank of run R1 (bank RTL without clock gates) measured the figures
+below, the insertion at the slow corner. They are estimates, because the SRAM
+clock pins and the SRAM timing come from the abstract views. No flat run across
+the hierarchy has been made yet, and the controller has no clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Run R1
+   * - Mean insertion, bank clock port to sinks
+     - 240 ps
+     - 208 ps
+   * - Skew inside the bank
+     - 30 ps (15 ps either side of the mean)
+     - 21.9 ps
+   * - SRAM clock pins about the mean
+     - within 15 ps
+     - -6 to +12 ps
+
+The SRAM clock pins are left on the register tree with the flops, and they land
+inside the flops' spread, so the bank needs no separate SRAM branch.
+
 Divided clock
 ~~~~~~~~~~~~~
 
@@ -864,13 +987,22 @@ SRAM hold
 
 The SRAM views have one corner, so their 50 ps hold stays 50 ps at the fast
 corner. An early SRAM clock would not provide it and would break the skew plan, so
-each SRAM input gets one delay cell (HB3xp67 or HB4xp67), which the project frees
-from the platform's don't-use list. A bank has 1,644 SRAM inputs (138 on each data
-macro and 264 on the tag macro), so the cells take 1,644 x 0.087 = 144 um2 with
-HB3xp67 and 168 um2 with HB4xp67. That is 5.7 to 6.7% of the bank's 2,520 um2 of
-cells, inside the 10% limit for hold buffers. The controller's 1,136 register-file
-inputs take about 100 um2, or 4%. These figures are estimates, because they rest on
-the abstract SRAM views.
+the hold repair puts delay cells (HB3xp67 or HB4xp67, which the project frees from
+the platform's don't-use list) on the SRAM inputs that miss hold at FF. Hold is
+repaired to a slack of 10 ps at FF, of which about 6 ps covers what flat timing
+loses inside a block and 4 ps covers differences in extraction.
+
+The budget assumes the worst case of one delay cell on every SRAM input. A bank has
+1,644 SRAM inputs (138 on each data macro and 264 on the tag macro), so the cells
+would take 1,644 x 0.087 = 144 um2 with HB3xp67 and 168 um2 with HB4xp67. That is
+5.7 to 6.7% of the bank's 2,520 um2 of cells, inside the 10% limit for hold
+buffers. The controller's 1,136 register-file inputs would take about 100 um2, or
+4%.
+
+In run R1 the logic delay in front of the macros already covered hold on all but
+two SRAM inputs, which got delay cells. All hold cells of the bank together take
+3.4% of its cell area, and the worst hold slack at FF is +10.0 ps. These figures
+are estimates, because they rest on the abstract SRAM views.
 
 Timing budgets
 --------------
@@ -1057,5 +1189,10 @@ as pending with its figure until it is met.
      - at both corners
      - flat timing with extracted parasitics
 
-Only the trial placement has measured any of these so far. It gives a utilization
-of 51.6% in the bank and 54.4% in the controller.
+The figures measured so far are these. The trial placement gives a utilization of
+51.6% in the bank and 54.4% in the controller. In the routed bank of run R1, hold
+cells take 3.4% of the cell area (an estimate), and no flat timing has been run.
+The testbench on the RTL of commit 7196cfb passes its data, status order, way
+mask and isolation checks in all ten runs, and test=errors passes whole. Eight
+runs fail on the status latency (see Lookup pipeline), and the workload run fails
+on the fill and writeback rates (see Throughput).
