@@ -60,7 +60,9 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "l2s_bank",
+    "l2s_ctrl"
   ],
   "bench": {
     "top": "l2s_slice_tb",
