@@ -91,10 +91,20 @@ module ctrl_mover_victim #(
   // Victim read window from the oldest line with reads left
   logic [WINDOW-1:0][LINE_BITS-1:0] window_line;
   logic [WINDOW-1:0][1:0] window_left;
+  logic [WINDOW-1:0] pick_first;
   logic         victim_go;
   logic [LINE_BITS-1:0] chosen_line;
   logic         chosen_sector;
   logic         issue_done;
+
+  // Window of the next cycle
+  logic [LINE_BITS-1:0] issue_next;
+  logic [LINE_BITS:0]   unissued_next;
+  logic [WINDOW-1:0][1:0] left_next;
+  logic [WINDOW-1:0] valid_next;
+  logic [WINDOW-1:0][1:0] bank_next;
+  logic [WINDOW-1:0][1:0] way_next;
+  logic [WINDOW-1:0][5:0] set_next;
 
   // Victim beats on their way back
   logic [3:0]           track_valid;
@@ -146,21 +156,17 @@ module ctrl_mover_victim #(
   assign job_index = job_entry[ENTRY_BITS-1:0];
   assign line_push = job_valid && job_dirty != 2'b00;
 
-  // Present the next lines with reads left, each with its lowest dirty sector
+  // Present the window from its registers, each line with its lowest sector left
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
       window_line[position] = line_issue + LINE_BITS'(position);
-      window_left[position] = line_dirty[window_line[position]] & ~line_issued[window_line[position]];
-      candidate_valid[position] = line_unissued > (LINE_BITS+1)'(position) && window_left[position] != 2'b00;
       candidate_sector[position] = !window_left[position][0];
-      candidate_bank[position] = line_bank[window_line[position]];
-      candidate_way[position] = line_way[window_line[position]];
-      candidate_set[position] = line_set[window_line[position]];
     end
   end
 
   // Follow the chosen read; the issue point moves past a line with no reads left
   always_comb begin
+    pick_first = victim_pick & ~(victim_pick - 1'b1);
     victim_go = |victim_pick;
     chosen_line = window_line[0];
     chosen_sector = candidate_sector[0];
@@ -171,6 +177,40 @@ module ctrl_mover_victim #(
       end
     end
     issue_done = line_unissued != '0 && window_left[0] == 2'b00;
+  end
+
+  // Build the next window from the line queue as this edge leaves it. The window is registered
+  // because the mover's pick depends on it within the same cycle. The late pick only clears the
+  // sector of its own slot.
+  always_comb begin
+    issue_next = rst_n ? line_issue + LINE_BITS'(issue_done) : '0;
+    unissued_next = rst_n ? line_unissued + (LINE_BITS+1)'(line_push) - (LINE_BITS+1)'(issue_done) : '0;
+    for (int position = 0; position < WINDOW; position++) begin
+      logic [LINE_BITS-1:0] line;
+      logic fresh;
+      logic [1:0] issued;
+      line = issue_next + LINE_BITS'(position);
+      fresh = line_push && line_tail == line;
+      issued = fresh ? 2'b00 : line_issued[line];
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (pick_first[slot] && slot == position + int'(issue_done)) begin
+          issued[candidate_sector[slot]] = 1'b1;
+        end
+      end
+      left_next[position] = (fresh ? job_dirty : line_dirty[line]) & ~issued;
+      valid_next[position] = unissued_next > (LINE_BITS+1)'(position) && left_next[position] != 2'b00;
+      bank_next[position] = fresh ? job_bank : line_bank[line];
+      way_next[position] = fresh ? job_way : line_way[line];
+      set_next[position] = fresh ? job_set : line_set[line];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_left <= left_next;
+    candidate_valid <= valid_next;
+    candidate_bank <= bank_next;
+    candidate_way <= way_next;
+    candidate_set <= set_next;
   end
 
   // Step the line queue
@@ -212,15 +252,25 @@ module ctrl_mover_victim #(
     end
   end
 
-  // Mark reads issued and beats arrived; a tag error poisons every beat of the line
+  // Mark reads issued, decoding each slot's line ahead of the pick
   always_ff @(posedge clk) begin
     if (line_push) begin
       line_issued[line_tail] <= 2'b00;
+    end
+    for (int line = 0; line < VICTIM_LINES; line++) begin
+      for (int position = 0; position < WINDOW; position++) begin
+        if (pick_first[position] && window_line[position] == LINE_BITS'(line)) begin
+          line_issued[line][candidate_sector[position]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Mark beats arrived; a tag error poisons every beat of the line
+  always_ff @(posedge clk) begin
+    if (line_push) begin
       line_arrived[line_tail] <= 2'b00;
       line_bad[line_tail] <= {2{job_poison}};
-    end
-    if (victim_go) begin
-      line_issued[chosen_line][chosen_sector] <= 1'b1;
     end
     if (victim_write_valid) begin
       line_arrived[arrive_line][arrive_sector] <= 1'b1;
@@ -461,6 +511,31 @@ module ctrl_mover_victim #(
     job_valid |-> int'(job_entry) < IFT_ENTRIES);
   victim_line_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     line_push |-> int'(line_count) < VICTIM_LINES || line_pop);
+  // Check the registered window against the line queue
+  logic window_agrees;
+
+  always_comb begin
+    window_agrees = 1'b1;
+    for (int position = 0; position < WINDOW; position++) begin
+      logic [LINE_BITS-1:0] line;
+      logic [1:0] left;
+      line = window_line[position];
+      left = line_dirty[line] & ~line_issued[line];
+      if (candidate_valid[position] != (line_unissued > (LINE_BITS+1)'(position) && left != 2'b00)) begin
+        window_agrees = 1'b0;
+      end
+      if (candidate_valid[position]
+          && (window_left[position] != left
+              || candidate_bank[position] != line_bank[line]
+              || candidate_way[position] != line_way[line]
+              || candidate_set[position] != line_set[line])) begin
+        window_agrees = 1'b0;
+      end
+    end
+  end
+
+  victim_window_match: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    window_agrees);
   victim_read_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     read_push |-> int'(read_count) < READ_DEPTH || read_pick);
 `endif

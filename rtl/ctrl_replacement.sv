@@ -16,7 +16,8 @@ module ctrl_replacement (
   logic [15:0] free_ways;
   logic [15:0] lowest_free;
   logic [15:0] touched;
-  logic [3:0]  touched_age;
+  logic [3:0]  hit_age;
+  logic [15:0] promote_touched;
   logic [15:0] promote;
 
   // Rank the corrected ages, since an older lookup's update can reorder ways it did not touch
@@ -61,15 +62,27 @@ module ctrl_replacement (
   assign touched = (hit != '0) ? hit : victim;
 
   always_comb begin
-    touched_age = '0;
+    hit_age = '0;
     for (int way = 0; way < 16; way++) begin
-      touched_age = touched_age | (touched[way] ? ages[4*way +: 4] : 4'd0);
+      hit_age = hit_age | (hit[way] ? ages[4*way +: 4] : 4'd0);
     end
   end
 
+  // Compare a miss against the candidates through the rank matrix instead of the victim's age.
+  // The oldest candidate is the victim, so a way is no older than it exactly when it is no
+  // older than some candidate, and the victim pick then only clears its own age at the end.
   always_comb begin
     for (int way = 0; way < 16; way++) begin
-      promote[way] = fill_mask[way] && ages[4*way +: 4] <= touched_age && ages[4*way +: 4] != 4'hF;
+      if (hit != '0) begin
+        promote_touched[way] = ages[4*way +: 4] <= hit_age;
+      end else if (free_ways != '0) begin
+        promote_touched[way] = (not_older[way] & lowest_free) != '0;
+      end else if (candidates != '0) begin
+        promote_touched[way] = (not_older[way] & candidates) != '0;
+      end else begin
+        promote_touched[way] = ages[4*way +: 4] == 4'd0;
+      end
+      promote[way] = fill_mask[way] && promote_touched[way] && ages[4*way +: 4] != 4'hF;
     end
   end
 
