@@ -1,0 +1,67 @@
+Bank to GDS and its first whole sign-off
+========================================
+
+Run R1 of ``l2s_bank``, 2026-12-20 16:06 to 16:41: the P1 placement (commit
+579775a RTL, no clock gates) taken through clock tree, routing, a post-route
+repair, fill and GDS, then a whole ``signoff run``. The sign-off's ``rtl``
+check compared the netlist with the bank RTL of commit 359fb01, whose changes
+to the bank touch assertions only, and passed.
+
+The first routing stopped with DRT-0073 on 2,979 SRAM pins: the floorplan had
+placed every macro off the M4 track grid. The routing stage now moves the data
+macros up 36 nm and the tag macro up 6 nm with their supply vias; the floorplan
+itself should put each macro's y on a multiple of 0.048 um.
+
+The first sign-off (16:06, before the post-route repair and with the old 713 ps
+output budget) missed setup by 16.7 ps on 26 of 1,226 output ends
+(``west_rd_data[493]``). With the 688 ps budget and a post-route repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - 16:06
+     - 16:41
+   * - setup at SS, worst
+     - -16.7 ps
+     - +9.7 ps
+   * - hold at FF, worst
+     - +2.3 ps
+     - +10.0 ps
+   * - clock latency at SS (mean)
+     - 
+     - 208 ps (budget 240)
+   * - clock skew / port skew
+     - 
+     - 21.9 ps / 13.0 ps
+   * - clock slew at TT
+     - 
+     - 29.3 ps (limit 60)
+   * - router and deck violations
+     - 0
+     - 0
+   * - utilization
+     - 
+     - 52.3%
+   * - placed cells / hold cells
+     - 
+     - 36,748 / 2,190 (3.4% of cell area)
+
+Every timing and layout check passed in the 16:41 run: size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions. The
+verdict was FAIL because bench, coverage, mutants, gatesim, power and ir stop
+on the partition's testbench file list (it lacked the controller's register
+file model, since added to ``designs/l2s_bank.json``), and ``record`` has no
+row yet. Power and IR drop are therefore not measured. ``runs/l2s_bank-signoff.txt``
+holds the check list and figures of the 16:41 run.
+
+Departures from the plan, to be reviewed: the SRAM clock pins stay on the
+register tree (they land within the flops' spread, -6 to +12 ps about the
+mean), and delay cells went only on the two SRAM inputs that missed hold at
+FF after the tree, not on every input, because logic delay already covers the
+others. The hold margin is 10 ps (6 ps that flat timing loses inside a block,
+4 ps for extraction differences).
+
+Not done: flat timing across the hierarchy, the controller through these
+stages, and any run of these stages on the clock-gated netlist.
