@@ -82,6 +82,7 @@ module bank_data (
   logic         v5_group;
   logic [511:0] w5_data;
   logic [63:0]  w5_strb;
+  logic [63:0]  w5_keep;
 
   logic         command_valid;
   logic         command_write;
@@ -226,12 +227,14 @@ module bank_data (
     if (ctrl_vb_valid && ctrl_vb_write) begin
       w5_data <= west_wd_data;
       w5_strb <= west_wd_strb;
+      w5_keep <= {64{ctrl_vb_partial}} & ~west_wd_strb;
     end
   end
 
   // Merge a partial write into the row it read
+  // The byte selects are registered with the data, so the verdict's partial flag no longer fans out to 512 muxes.
   for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_merge
-    assign xbar_data[8*byte_index +: 8] = (v5_partial && !w5_strb[byte_index]) ? hold_data[8*byte_index +: 8] : w5_data[8*byte_index +: 8];
+    assign xbar_data[8*byte_index +: 8] = w5_keep[byte_index] ? hold_data[8*byte_index +: 8] : w5_data[8*byte_index +: 8];
   end
 
   // Keep an unreadable codeword poisoned unless it is wholly written
