@@ -356,7 +356,6 @@ module ctrl_lookup #(
   logic [63:0]  new_ages;
   logic [3:0]   victim_way;
   logic [1:0]   victim_dirty;
-  logic         victim_valid;
   logic [3:0]   hit_way;
   logic [15:0]  departing;
   logic [15:0]  depart_pick;
@@ -390,6 +389,15 @@ module ctrl_lookup #(
   verdict_t     verdict;
   logic         fix_valid;
   logic [15:0]  fix_onehot;
+  logic         known_pick;
+  logic [15:0]  known_onehot;
+  logic [35:0]  known_row;
+  logic [35:0]  victim_row;
+  logic [15:0]  dirty_ways;
+  logic [15:0]  victim_dirty_ways;
+  logic [1:0]   known_dirty;
+  logic         walk_flush;
+  logic         new_dirty_known;
   logic [35:0]  fix_row;
   logic [1:0]   fix_way;
   logic [35:0]  fix_entry;
@@ -907,30 +915,51 @@ module ctrl_lookup #(
   assign depart_pick = lowest(departing);
 
   // Choose the way that the verdict changes
+  assign known_pick = c3.walker || match || hit_any;
+
   always_comb begin
     if (c3.walker) begin
-      fix_onehot = depart_pick;
+      known_onehot = depart_pick;
     end else if (match) begin
-      fix_onehot = match_onehot;
-    end else if (hit_any) begin
-      fix_onehot = hits;
+      known_onehot = match_onehot;
     end else begin
-      fix_onehot = victim;
+      known_onehot = hits;
     end
   end
 
-  // Read its entry once. It serves as the victim on an allocation, the departing line of a
-  // walk, and the hit or joined line otherwise.
+  assign fix_onehot = known_pick ? known_onehot : victim;
+
+  // Read the departing, hit or joined entry apart from the victim's. The victim comes out of
+  // the age ranking late, so it selects only at the last gate.
   always_comb begin
-    fix_row = '0;
+    known_row = '0;
+    victim_row = '0;
     for (int way = 0; way < 16; way++) begin
-      fix_row = fix_row | (fix_onehot[way] ? row_view[way] : 36'd0);
+      known_row = known_row | (known_onehot[way] ? row_view[way] : 36'd0);
+      victim_row = victim_row | (victim[way] ? row_view[way] : 36'd0);
+    end
+  end
+
+  assign fix_row = known_pick ? known_row : victim_row;
+
+  // Find the dirty sectors of a valid victim per way, since the victim is one-hot or zero
+  always_comb begin
+    for (int way = 0; way < 16; way++) begin
+      dirty_ways[way] = !known_pick && row_view[way][3:2] != 2'b00 && !ue_seen[way];
+      victim_dirty_ways[way] = dirty_ways[way] && row_view[way][1:0] != 2'b00;
+    end
+  end
+
+  assign known_dirty = (known_pick && known_row[3:2] != 2'b00 && (known_onehot & ue_seen) == '0) ? known_row[1:0] : 2'b00;
+
+  always_comb begin
+    victim_dirty = known_dirty;
+    for (int way = 0; way < 16; way++) begin
+      victim_dirty = victim_dirty | ((victim[way] && dirty_ways[way]) ? row_view[way][1:0] : 2'b00);
     end
   end
 
   assign victim_way = encode(victim);
-  assign victim_valid = fix_row[3:2] != 2'b00 && (fix_onehot & ue_seen) == '0;
-  assign victim_dirty = victim_valid ? fix_row[1:0] : 2'b00;
   assign hit_way = encode(hits);
   assign depart_way = encode(depart_pick);
 
@@ -997,7 +1026,7 @@ module ctrl_lookup #(
     if (c3.walker) begin
       fix_entry = '0;
     end else if (match || hit_any) begin
-      fix_entry = with_dirty(fix_row, c3.sector);
+      fix_entry = with_dirty(known_row, c3.sector);
     end else begin
       fix_entry = alloc_entry_new;
     end
@@ -1007,8 +1036,8 @@ module ctrl_lookup #(
     case (verdict)
       V_ALLOC: fix_valid = 1'b1;
       V_WALK_FLUSH: fix_valid = 1'b1;
-      V_HIT: fix_valid = is_write && !is_dirty(fix_row[1:0], c3.sector);
-      V_PARK: fix_valid = !is_dirty(fix_row[1:0], c3.sector);
+      V_HIT: fix_valid = is_write && !is_dirty(known_row[1:0], c3.sector);
+      V_PARK: fix_valid = !is_dirty(known_row[1:0], c3.sector);
       default: fix_valid = 1'b0;
     endcase
   end
@@ -1045,6 +1074,9 @@ module ctrl_lookup #(
 
   assign scrub_way = 2'(encode(lowest(error_ways)));
 
+  // Gate the dirty ways before the victim pick, which then only enables the last OR
+  assign walk_flush = verdict == V_WALK_FLUSH;
+  assign new_dirty_known = walk_flush ? known_row[1:0] != 2'b00 : known_dirty != 2'b00;
 
   // Register the verdict
   always_ff @(posedge clk) begin
@@ -1166,14 +1198,9 @@ module ctrl_lookup #(
     v_taken_ways <= c3.walker ? depart_pick : victim;
     v_new_index <= free_index;
     v_new_inst <= c3.inst;
-    v_new_flush <= verdict == V_WALK_FLUSH;
-    if (verdict == V_WALK_FLUSH) begin
-      v_new_line <= {fix_row[35:7], c3.set[3:0]};
-      v_new_victim_dirty <= fix_row[1:0] != 2'b00;
-    end else begin
-      v_new_line <= c3.line;
-      v_new_victim_dirty <= victim_dirty != 2'b00;
-    end
+    v_new_flush <= walk_flush;
+    v_new_line <= walk_flush ? {known_row[35:7], c3.set[3:0]} : c3.line;
+    v_new_victim_dirty <= new_dirty_known || (victim & victim_dirty_ways & {16{!walk_flush}}) != '0;
     v_new_reader <= is_read;
     v_new_waiter <= {final_error, c3.op == OP_LINE, c3.sector, c3.id};
     v_join_index <= match_index;
