@@ -45,7 +45,7 @@ Every level comes with the views below, built by the Makefile from a clean check
 Outline and pins
 ----------------
 
-The outline is open. The trial placement gives 317.2 x 817.6 um, which is 2.6:1
+The outline is open. The trial placement (run P3) gives 317.2 x 793.3 um, which is 2.5:1
 against the required 2:1, because the controller holds more than twice the cells
 first estimated. The outline becomes final at RTL freeze, and you should plan the
 slice's site from that figure, not from the trial.
@@ -285,7 +285,7 @@ Estimates and open figures
      - 51.6%, 54.4% (trial placement)
    * - Outline
      - about 2:1
-     - 317.2 x 817.6 um, 2.6:1 (trial placement)
+     - 317.2 x 793.3 um, 2.5:1 (run P3)
    * - SLVT share of cells
      - at most 35%
      - not yet measured

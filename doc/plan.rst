@@ -684,19 +684,19 @@ The figures below are those of the trial synthesis, against the plan's estimates
      - Sign-off ceiling
    * - ``l2s_bank``
      - 21,000 cells
-     - 28,213 cells, 4,287 registers
+     - 23,607 cells with clock gating, 4,351 registers (run S3; 28,213 without gating, run S1)
      - 42,000
    * - ``l2s_ctrl``
      - 21,000 cells
-     - 55,479 cells with clock gating, about 18,300 registers before gating
+     - 57,254 cells with clock gating, 18,351 registers (run S3)
      - 42,000
    * - ``l2s_slice`` own logic
      - 12,000 cells
-     - 21,735 cells
+     - 21,732 cells (run S3)
      - 24,000
    * - whole slice
      - 117,000 cells, 52 macros
-     - 190,066 cells, 52 macros
+     - 173,414 cells, 52 macros (run S3)
      -
 
 The controller exceeds both its estimate and its ceiling, mainly because of the
@@ -713,7 +713,7 @@ Outline
 ~~~~~~~
 
 The slice was planned at about 315 um wide and 660 um tall, near the required 2:1.
-The trial placement makes it 317.2 x 817.6 um (see Partition sizes). The five
+The trial placement makes it 317.2 x 793.3 um (run P3, see Partition sizes). The five
 partitions form one column between a west strip of 40 um and an east strip of 25
 um, so 40 + 251.1 + 25 plus the core margins gives 317.2 um. Every bank touches
 both strips. All traffic between partitions runs north and south, because a
@@ -782,7 +782,7 @@ wide. The trial placement gave these sizes:
      - 54.4%
 
 The stack is then 4 x 159.3 + 112.9 + 4 x 12 = 797.1 um. With the end margins and
-the core margins, the outline is 317.2 x 817.6 um, which is 2.6:1 against the
+the core margins, the trial outline was 317.2 x 817.6 um (run P1), and 317.2 x 793.3 um (2.5:1) in run P3 against the
 required 2:1. The outline is open. It is set before RTL freeze from the final
 synthesis, keeping the utilization limits and the 12 um channels, and the
 controller's size will decide it.

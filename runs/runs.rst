@@ -120,6 +120,54 @@ the paths, causes and fixes.
      - 
      - 66,643
      - 11,607
+   * - S3
+     - 12-20 17:50
+     - all
+     - 07c5b65 (bank), 3635ca9 (controller), 7196cfb (slice)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23,607 / 57,254 / 21,732
+     - 
+   * - P3
+     - 12-20 17:55
+     - bank
+     - 07c5b65
+     - placement
+     - -1.9
+     - -1.9
+     - 23.6
+     - 0
+     - 
+     - 35,109
+     - 4,484
+   * - P3
+     - 12-20 18:04
+     - controller
+     - 3635ca9
+     - placement
+     - +9.2
+     - 0
+     - 22.4
+     - 0
+     - 
+     - 68,090
+     - 11,806
+   * - P3
+     - 12-20 18:12
+     - slice
+     - 3635ca9
+     - placement
+     - -127.7
+     - -3,394
+     - 38.3
+     - 163,825
+     - 
+     - 59,573
+     - 8,335
 
 Bench runs (Verilator, ten runs of ``design.json``):
 
@@ -135,7 +183,15 @@ Bench runs (Verilator, ten runs of ``design.json``):
    * - B2
      - 7196cfb, bench dda0d3a
      - errors passes; data checks pass in all runs; eight runs fail on hit status later than n+7; workload: 1,000 lookups per 1,000 cycles, read 64.00, write 64.00, fill 34.92, writeback 34.92 bytes a clock
+   * - B3
+     - 3635ca9, in CI's clean checkout
+     - errors passes; no data, order, isolation or review error in any run; eight runs fail on hit status later than n+7 (1 to 35 hits a run, worst n+11; first read beat at most n+9); workload as B2
 
-Records: ``first-synthesis.rst`` (S1, S2), ``bank-placement.rst`` (P0, P1),
+Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1, with
 ``l2s_bank-signoff.txt``).
+
+P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
+-1.9 ps once clock gates were in) and the controller's victim window and age
+ranking (-45.4 and -60.9 to +9.2 ps); the commit messages of 07c5b65, 3a38216
+and 3635ca9 give the paths.
