@@ -5,10 +5,10 @@ backend_env = $(call stage_env,$(1)) FAST_LIBS="$(CELL_LIBS_FF) $(MACRO_LIBS_$(1
 BACKEND_COMMON := flow/backend_load.tcl flow/backend_settings.tcl
 
 # Stream out with the kit's cell layouts
-# The fakeram macros have no layout in the kit, so their cells stay empty in the GDS.
+# The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty in the GDS.
 GDS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_CELLS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-GDS_ALLOW_EMPTY := fakeram.*
+GDS_ALLOW_EMPTY := fake.*
 
 define backend_rules
 $$($(1)_DIR)/cts.sig: FORCE

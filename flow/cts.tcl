@@ -54,9 +54,11 @@ proc report_tree {file} {
     }
     puts $file "latest SRAM clock arrival over both corners"
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set pin [get_pins [$inst getName]/clk]
-            puts $file [format "%-64s %6.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+        if {![[$inst getMaster] isBlock]} continue
+        foreach clock_pin {clk wclk rclk} {
+            if {[$inst findITerm $clock_pin] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/$clock_pin]
+            puts $file [format "%-64s %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
         }
     }
 }
@@ -71,7 +73,8 @@ set delayed 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} continue
         set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
         set slack [get_property [get_pins $pin_name] slack_min]
         if {$slack eq "INF" || $slack >= $hold_margin} continue

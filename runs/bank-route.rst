@@ -65,3 +65,41 @@ others. The hold margin is 10 ps (6 ps that flat timing loses inside a block,
 
 Not done: flat timing across the hierarchy, the controller through these
 stages, and any run of these stages on the clock-gated netlist.
+
+Second run on the clock-gated netlist
+-------------------------------------
+
+Run R2 of ``l2s_bank``, 2026-12-20 18:03 to 18:35: the netlist of commit
+07c5b65 (clock gates, registered merge selects) through synthesis, placement
+(P3), tree, routing, ECO and GDS, then a whole ``signoff run --record``, which
+wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - R1
+     - R2
+   * - setup at SS, worst
+     - +9.7 ps
+     - +15.2 ps
+   * - hold at FF, worst
+     - +10.0 ps
+     - +6.8 ps
+   * - clock latency at SS (mean)
+     - 208 ps
+     - 249 ps (budget 240)
+   * - clock skew / port skew
+     - 21.9 / 13.0 ps
+     - 26.9 / 13.9 ps
+   * - placed cells / hold cells
+     - 36,748 / 2,190 (3.4%)
+     - 33,829 / 3,363 (5.5%)
+
+Twenty-one checks pass, routing, DRC, LVS, slack, electrical, clocks and
+crossings among them. bench is open on its pending rows; coverage, mutants,
+power and ir stop because bench runs fail (coverage and mutants need every run
+to pass, power and ir need the workload run), and gatesim fails in the same
+way on the synthesized and final netlists, with the same first errors as the
+RTL. The clock gates add about 40 ps of insertion, which puts the bank over its
+240 ps budget; the budget or the tree has to be revisited with the top's trunk.

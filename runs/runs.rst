@@ -168,6 +168,30 @@ the paths, causes and fixes.
      - 
      - 59,573
      - 8,335
+   * - R2
+     - 12-20 18:23
+     - bank
+     - 07c5b65
+     - routed, ECO
+     - -20.4 (sign-off +15.2)
+     - -3,921
+     - 2.9 (sign-off 6.8)
+     - 0
+     - 0
+     - 33,829
+     - 4,828
+   * - R2
+     - 12-20 18:41
+     - controller
+     - 3635ca9
+     - routed, ECO
+     - -33.9
+     - -15,902
+     - 1.9
+     - 0
+     - 0
+     - 74,269
+     - 12,922
 
 Bench runs (Verilator, ten runs of ``design.json``):
 
@@ -188,8 +212,8 @@ Bench runs (Verilator, ten runs of ``design.json``):
      - errors passes; no data, order, isolation or review error in any run; eight runs fail on hit status later than n+7 (1 to 35 hits a run, worst n+11; first read beat at most n+9); workload as B2
 
 Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
-``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1, with
-``l2s_bank-signoff.txt``).
+``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with
+``l2s_bank-signoff.txt`` from R2).
 
 P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
 -1.9 ps once clock gates were in) and the controller's victim window and age
