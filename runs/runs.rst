@@ -185,7 +185,7 @@ the paths, causes and fixes.
      - controller
      - 3635ca9
      - routed, ECO
-     - -33.9
+     - -33.9 (sign-off -7.2)
      - -15,902
      - 1.9
      - 0
@@ -213,7 +213,7 @@ Bench runs (Verilator, ten runs of ``design.json``):
 
 Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with
-``l2s_bank-signoff.txt`` from R2).
+``l2s_bank-signoff.txt`` from R2), ``ctrl-route.rst`` (R2 of the controller).
 
 P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
 -1.9 ps once clock gates were in) and the controller's victim window and age

@@ -1,0 +1,44 @@
+Controller to GDS and its first whole sign-off
+==============================================
+
+Run R2 of ``l2s_ctrl``, 2026-12-20 18:35 to 19:40: the netlist of commit
+3635ca9 (57,254 cells with clock gates) placed in P3 at +9.2 ps, then taken
+through the tree, routing, a post-route repair and GDS, and through a whole
+``signoff run``.
+
+The tree stage first stopped at its report of SRAM clock arrivals, because the
+register files have ``wclk`` and ``rclk`` and no ``clk``; the stage now looks
+for all three. The GDS merge stopped on the empty register-file cell, which the
+merge now allows as it does the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R2
+   * - flow WNS / TNS at SS after the post-route repair
+     - -33.9 ps / -15,902 ps
+   * - sign-off setup at SS
+     - -7.2 ps, 8 of 40,252 endpoints, worst ``u_mover.u_fill.slot_valid[2]`` to ``u_mover.bank_dc_set[8]``
+   * - flow hold at FF
+     - +1.9 ps
+   * - router DRC
+     - 0
+   * - placed cells / hold cells
+     - 74,269 / 3,855 (2.3% of cell area)
+
+Checks that pass: lock, design, placement, size, grid, macros, equiv, rtl,
+crossings, parasitics, electrical, corners, lvs, drc, routing. Checks that fail:
+
+* slack: -7.2 ps at SS on eight endpoints of the mover's fill pick into the bank
+  data command register. The same path family was fixed in the victim unit for
+  P3; the fill unit's pick needs the same treatment (register the candidate
+  window a cycle ahead).
+* structure: 19 partition inputs are read by nothing in the netlist, among
+  them ``bank_tr_valid[3:0]`` (only an assertion reads it) and ``bank_vd_beat``
+  (the mover tracks the beat order itself); the run's report lists the other
+  14. Each needs either a use or an ``[[allow]]`` entry with its reason.
+* bench open on its pending rows; coverage, mutants, gatesim, power and ir
+  stop or fail because bench runs fail, as at the bank.
+
+The register-file timing is an estimate: its view is typical only.
