@@ -1,10 +1,11 @@
 Controller to GDS and its first whole sign-off
 ==============================================
 
-Run R2 of ``l2s_ctrl``, 2026-12-20 18:35 to 19:40: the netlist of commit
+Run R2 of ``l2s_ctrl``, 2026-12-20 18:35 to 19:30: the netlist of commit
 3635ca9 (57,254 cells with clock gates) placed in P3 at +9.2 ps, then taken
 through the tree, routing, a post-route repair and GDS, and through a whole
-``signoff run``.
+``signoff run`` whose last checks (clocks, sdc, constrained, exceptions) had
+not reported when this record was written.
 
 The tree stage first stopped at its report of SRAM clock arrivals, because the
 register files have ``wclk`` and ``rclk`` and no ``clk``; the stage now looks
