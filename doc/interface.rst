@@ -270,12 +270,12 @@ The beat times hold while ``xbar_rsp_ready`` stays high and no older beats wait 
 the slice. The data of a read miss returns after its fill, at a time set by the
 memory channel.
 
-The slice can hold its lookups back for a cycle (see Flow control and
-throughput), and every such hold between the acceptance of a request and its
-lookup delays its status record and its beats by one clock. After one hold the
-record is still captured at n+7. After two, it comes at n+8 or later and misses
-the limit. The design does not yet meet the limit in that case, as the
-Dodoma-L2S Specification describes under Lookup pipeline.
+The slice can hold a request's lookup back for a cycle (see Flow control and
+throughput), which delays its status record and its beats by one clock, so the
+record is then captured at n+7. It holds a request that is not retried at most
+once, unless an internal queue is about to overflow, as the Dodoma-L2S
+Specification describes under Lookup pipeline. A retry also delays the requests
+accepted after the retried one, because they are issued again behind it.
 
 Flow control and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,10 +284,13 @@ Flow control and throughput
 fewer than two request slots are free, or while fewer than two response beats can
 be reserved. The slice accepts a request every clock while nothing stalls.
 
-The slice holds its lookups back for a cycle for a tag write, for the second beat
-of a line read, for a read that would meet an earlier write in its sector group,
-and for its own data moves and repartition walk. To keep these holds from adding
-up, ``xbar_req_ready`` is also low for one edge in these cases:
+The slice takes the lookup slots that it needs for itself (a tag write, a data
+move, a repartition lookup, or a request issued again after a retry) without
+delaying accepted requests. Each such slot shows at the pins as an edge at which
+``xbar_req_ready`` is low. The slice also holds a lookup back for a cycle for the
+second beat of a line read and for a read that would meet an earlier write in its
+sector group. To keep these holds from adding up, ``xbar_req_ready`` is also low
+for one edge in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -300,12 +303,20 @@ up, ``xbar_req_ready`` is also low for one edge in these cases:
    * - A request accepted at edge n reads sector g, and a write of sector g (of
        any address) was accepted at edge n-2
      - n+1
+   * - As above, and a write of a sector that the request reads was also
+       accepted at edge n-1
+     - n+1 and n+2
+   * - A partial write of sector g is accepted at edge n, and a write of sector g
+       was accepted at edge n-1
+     - n+1
    * - The slice held its lookups back in cycle c while a request accepted at edge
        c-1 or earlier was waiting
      - c+2
+   * - The slice needs a slot for itself in cycle c
+     - c+2 or later, one edge for each slot
 
 A read sector or a partial write reads its own sector, a line read reads both, and
-a full write or opcode 3 reads none. The third case depends on state inside the
+a full write or opcode 3 reads none. The last two cases depend on state inside the
 slice and cannot be predicted at the pins. All of these show only as a lower rate
 of ``xbar_req_ready``, and no request is lost.
 

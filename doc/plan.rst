@@ -105,29 +105,26 @@ The crossbar therefore captures the status record at edge n+6, one clock inside
 the limit of 7, and the first beat of a read hit at edge n+7, against a limit of
 12.
 
-That clock of margin covers one held lookup slot. Each cycle in which the
-controller holds Q (see Tag write slots) delays every lookup that waits in the
-request queue by one clock, so a lookup that meets two holds between its
-acceptance and its issue reports its status at n+8 or later. The top cannot keep
-such a lookup out. A tag write is known only one cycle before its slot, and
-``xbar_req_ready`` comes from a flop, so the top closes acceptance two edges after
-the first hold, and the requests accepted in between take the second hold as
-well. The status limit of 7 clocks is therefore not met for every lookup by this
-pipeline, and it remains an open target. The testbench on the RTL of commit
-7196cfb reports status records at n+8 and n+9 behind two consecutive holds
-(two tag writes, or a tag write and a hold of the data mover), and a few at n+10
-and n+11 that have not been traced yet. The first beat of a hit stayed within its
-limit of 12 clocks in every run, and test=review2 reached it (n+12).
+That clock of margin covers one held lookup slot. Each cycle in which Q issues
+nothing, or issues something else, while a request waits delays that request by
+one clock, and a request delayed twice reports its status at n+8. The slice
+therefore takes no lookup slot from a request it has already accepted. The
+slots it needs for its own work (tag writes, data moves, walker lookups) start as
+gaps that the top leaves at the pins, and the few holds that remain are matched
+by such a gap (see Acceptance gaps and holds). A request that is not retried is
+then delayed at most once and reports its status by n+7. A retried request and
+the younger requests that are issued again with it report later.
 
 Corrections at the verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lookup reads the tags at n+2 and the ages during cycle n+2, but the three
-lookups ahead of it write their tag rows and ages at n+3, n+4 and n+5. The verdict
-stage therefore keeps the decided but unwritten updates of those three lookups and
-applies them before it decides. They are the tag rows, the ages, the ways reserved
-for misses, the in-flight allocations and retirements, the victims waiting for
-their writeback and the grants of buffer rows. Note that the C2 search at n+2 is
+lookups ahead of it decide at n+1, n+2 and n+3, and their tag rows and ages reach
+the bank too late for that read (see Tag row writes). The verdict stage therefore
+keeps the decided updates of those three lookups and applies them before it
+decides. They are the tag rows, the ages, the ways reserved for misses, the
+in-flight allocations and retirements, the victims waiting for their writeback
+and the grants of buffer rows. Note that the C2 search at n+2 is
 also too early to see an allocation made at C4 by one of the three older lookups,
 so the same corrections cover it.
 
@@ -170,18 +167,18 @@ changes no state. The causes are:
 - a write to a line whose in-flight entry holds a waiting read,
 - a miss in a set with an unsent dirty victim or flushed line,
 - a line whose in-flight entry is closed,
+- a miss while the mover's queue of memory reads holds ten or more reads,
 - a tag check-bit error (the scrub write is made before the rewind).
 
 The request queue holds eight headers, so a rewind never needs the crossbar to
 send a request again.
 
-Tag write slots
-~~~~~~~~~~~~~~~
+Tag row writes
+~~~~~~~~~~~~~~
 
-The tag macro has one port and no write mask. A tag write at edge t uses the
-macro, so no lookup is captured at t, and the controller holds Q for that cycle.
-Every tag write completes an access that read the same row at B3, merged with the
-corrections above, so a row is never written from a stale copy. The writes are:
+The tag macro has one port and no write mask. Every tag write completes an access
+that read the same row at B3, merged with the corrections above, so a row is
+never written from a stale copy. The writes are:
 
 - the allocation of a miss, which writes the new tag with both sectors valid and
   removes the victim at the same time,
@@ -194,18 +191,66 @@ corrections above, so a row is never written from a stale copy. The writes are:
 A fill needs no tag write, because the in-flight entry holds off hits on the line
 until its data is in the bank.
 
-Holds and acceptance gaps
+The controller sends the row at C4 to each bank whose ways it changes. The bank
+adds the check bits, applies any injected flips, and keeps the row in a ring of
+four pending rows. It writes the oldest pending row into the macro at the first
+edge at which no lookup is captured and the bank is not initializing. A lookup
+captured at edge t reads the newest row of its set that is pending in cycle t-1,
+in place of the macro's output. The bank registers that row at the capture edge,
+and a single gate ahead of the check-bit decoder selects it. A row that arrives
+at the capture edge itself belongs to one of the three older verdicts, which the
+corrections cover, so each lookup sees each tag write exactly once, either in the
+bank or at the verdict.
+
+A row waits for a free slot. The controller asks for one gap at the pins for
+every tag write (see below), and the free slot of that gap reaches the macro
+three edges after the row arrives in the bank. The rows of three verdicts in a
+row can therefore be pending together. A walker lookup that takes a free slot
+first can add a fourth, and scrubs and flushes are verdicts like the others. The
+ring thus holds four rows. The controller counts each bank's pending rows
+exactly, one in for every row it sends and one out for every edge without a
+lookup, and holds Q for a cycle only if a bank would otherwise receive a fifth. A
+main reset empties the ring, and the banks' init then writes every row.
+
+Acceptance gaps and holds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Besides a tag write, the controller holds Q for a cycle when a lookup would meet
-a crossbar write in its sector group (see Data array), in the cycle after a line
-read, whose second beat takes the next beat slot, and when the data mover or the
-walker asks for the lookup slot. Every hold delays all the lookups waiting in the
-request queue. At one request a clock the queue would never drain again, and each
-hold would add a clock to every later request.
+Each slot that the slice takes for itself starts as a gap at the pins. The
+controller asks the top for gaps on ``west_req_gaps``, and the top keeps a count
+of the gaps it owes. It closes ``xbar_req_ready`` for one edge for each, on edges
+that the holds below do not close already. A gap asked for in cycle c leaves no
+request accepted at edge c+2, so Q issues nothing at c+3 unless requests wait.
+That free slot serves the tag macro, the data macros and the beat slot at the
+same time. When requests wait, the gap shortens the queue by one instead.
 
-The top therefore closes ``xbar_req_ready`` for one edge in three cases, and so
-gives the slot back:
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Need
+     - Gaps asked for
+   * - A tag write
+     - One, at the verdict
+   * - A rewind
+     - One for each request that is issued again
+   * - A data move of the mover that has found no slot for three clocks
+     - Two in a row, and two more if it still waits six clocks later
+   * - A walker lookup
+     - One when the walker starts to wait, and one more six clocks later
+   * - Pending tag rows that have found no free slot for four clocks
+     - One
+   * - A write issued again (see below)
+     - One
+
+The walker and the mover take only free slots, or the slot of a lookup that a
+rewind issues again, because that lookup reports late in any case. The mover
+needs two free slots in a row for a line replay, whose two beats take two beat
+slots. When Q has issued nothing at an edge because no request was waiting, and
+the top accepted no request at that edge, the controller keeps the next slot for
+the replay as well, which delays no request.
+
+The controller still holds Q for a cycle in the cases below, and the top leaves
+gaps to match:
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +258,16 @@ gives the slot back:
 
    * - Cause
      - No request accepted at
-   * - A line read accepted at edge n
+   * - A line read accepted at edge n keeps the next slot for its second beat
      - n+1
    * - A request accepted at edge n reads sector group g, and a write to group g
        was accepted at edge n-2
+     - n+1
+   * - As above, and a write to a group that the request reads was also accepted
+       at edge n-1
+     - n+1 and n+2
+   * - A partial write of sector g accepted at edge n follows a write of sector g
+       accepted at edge n-1
      - n+1
    * - No lookup is issued in cycle c, although a request accepted at edge c-1
        or earlier is waiting
@@ -226,10 +277,24 @@ A request reads group g when it is a read of sector g, a line read (both groups)
 or a partial write of sector g. A full write and opcode 3 read no group. In the
 second case the speculative read at n+4 would meet the data write of the earlier
 write, also at n+4. The top compares only the groups, not the banks, so it also
-closes ready for a read and a write in different banks. The third case compares
-the queue's write and issue slot numbers rather than counting issues, because a
-rewound lookup is issued again from its own slot. The gaps show at the crossbar
-only as a lower rate of ``xbar_req_ready``, and no request is lost.
+closes ready for a read and a write in different banks.
+
+A read that would meet the data writes of both the lookup in C2 and the write in
+Q would be held twice. The controller then issues the write in Q once more, one
+slot later, and discards its first copy before it changes any state. The read is
+held once, and the second gap gives the extra slot back. This works only for a
+write that reads no group that C2 writes, so the top leaves a gap after a partial
+write that follows a write of its own sector.
+
+The last case compares the queue's write and issue slot numbers rather than
+counting issues, because a rewound lookup is issued again from its own slot. The
+gaps show at the crossbar only as a lower rate of ``xbar_req_ready``, and no
+request is lost.
+
+Three backstops remain for cases that the gaps do not cover in time. The
+controller holds Q when a bank's pending tag rows are full, and when a unit of
+the mover has found no free slot for twelve clocks. Once the walker has waited
+twelve clocks, the controller issues it ahead of requests.
 
 Data array
 ----------
@@ -264,7 +329,7 @@ At each edge a group serves one access. A crossbar write has priority over a
 controller data command, and the controller never issues both to one group at
 one edge. The controller also never lets a speculative read of group g meet a
 crossbar write of group g at the same edge. It holds Q for a cycle when that
-would happen.
+would happen, or issues the earlier write again (see Acceptance gaps and holds).
 
 Misses, fills and writebacks
 ----------------------------
@@ -393,8 +458,8 @@ A repartition of instance i with departing ways D runs in the controller:
 #. FILL_MASK_i loses D at once, so no new miss of i can allocate in D.
 #. The walker waits until no pipeline stage and no in-flight entry holds a way of
    D for instance i.
-#. It walks sets 0 to 63 with tag-only lookups, which take lookup slots between
-   requests. Each line of i in D is entered in the in-flight table while it moves,
+#. It walks sets 0 to 63 with tag-only lookups, which take free lookup slots
+   (see Acceptance gaps and holds). Each line of i in D is entered in the in-flight table while it moves,
    its dirty sectors are read into the buffer and written back, and its way is
    invalidated.
 #. It clears the ages of D in every set.
@@ -494,7 +559,7 @@ Bank ports
    "ctrl_vb_write", "in", "1", "Write W5 at edge c+2 into way ctrl_vb_way"
    "ctrl_vb_way", "in", "2", "Way in the bank"
    "ctrl_vb_partial", "in", "1", "Merge W5 into D5 by byte enables"
-   "ctrl_tw_valid", "in", "1", "Tag row write. The bank registers it in cycle c+1 and the macro writes at edge c+2"
+   "ctrl_tw_valid", "in", "1", "Tag row write. The row is pending from edge c+1 and is written at the first later edge without a lookup"
    "ctrl_tw_set", "in", "6", "Row"
    "ctrl_tw_row", "in", "144", "New row, layout of ctrl_tr_row. The bank adds the check bits"
    "ctrl_tw_flip", "in", "2", "Invert stored bit A, bit B"
@@ -543,6 +608,8 @@ because the controller reads at most one bank a cycle. The other ports are below
    :widths: 24 6 7 63
 
    "west_req_valid, west_req_header", "in", "1, 64", "Accepted request from the pin register, cycle n. The top sets bit 63 for a write with all 64 byte enables"
+   "west_req_open", "in", "1", "The top's registered xbar_req_ready, before its reset gating. Low in cycle c means no request is accepted at edge c+1"
+   "west_req_gaps", "out", "2", "Each bit set asks for one gap at the pins, bit 0 for a tag write and bit 1 for the other needs"
    "west_req_retire", "out", "1", "The oldest queue slot is free"
    "west_wq_valid, west_wq_index", "out", "1, 3", "The lookup of queue slot west_wq_index issued, cycle n+1"
    "west_wd_data, west_wd_strb", "in", "512, 64", "W bus copy, for parking"

@@ -35,9 +35,9 @@ Results of the last run, on four threads:
 .. csv-table::
    :header: "Model", "States", "Rules fired", "Time (s)", "Result"
 
-   "messages", "2,656,591", "9,188,418", "90", "no error"
-   "messages_repartition", "358,001", "1,292,367", "13", "no error"
-   "pipeline", "550,985", "2,174,840", "35", "no error"
+   "messages", "2,656,591", "9,188,418", "80", "no error"
+   "messages_repartition", "358,001", "1,292,367", "12", "no error"
+   "pipeline", "826,351", "3,083,046", "50", "no error"
 
 Most of the time goes into the liveness pass that follows the search.
 
@@ -134,9 +134,9 @@ Pipeline model
 --------------
 
 One rule is one rising edge of ``clk``. It decides the verdict of the oldest
-lookup, retires entries, commits a tag write, ages the table entries, shifts the
-verdict history, and then rewinds or advances the younger lookups and takes a new
-request at the pins.
+lookup, retires entries, writes a pending tag row into the macro or takes a new
+one, ages the table entries, shifts the verdict history, and then rewinds or
+advances the younger lookups and takes a new request at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +150,27 @@ request at the pins.
    * - Search (C2, B2)
      - n+2
      - in-flight match and victim block from the table as it stood before the
-       edge, and the tag row read by the macro
+       edge, and the tag row as the bank gives it: the newest pending row, else
+       the macro's row
    * - Tag read (B3)
      - n+3
      - the row, and whether it met a check-bit error
    * - Verdict (C4)
      - n+4
      - the tag row written by the verdict, kept for three edges
-   * - Tag write
-     - n+6
-     - the row enters the tag macro
+   * - Pending row
+     - n+5
+     - the row waits in the bank, and enters the tag macro at an edge that
+       captures no lookup
 
 The verdict uses the row of the newest older verdict that wrote the tags, and
 falls back to the row read at B2 only when none of the three did. It sees an
-entry allocated within the last three edges even though the C2 search did not. A
-tag write at an edge holds Q at that edge. A retry discards the oldest lookup and
-all younger ones, and they are issued again in order from the next edge. A
-corrected tag error scrubs the row with the merged row and then retries.
+entry allocated within the last three edges even though the C2 search did not.
+Lookups are never held for a tag write. A pending row enters the macro only at an
+edge at which no lookup moves from Issue to Search, and the lookup in Issue waits
+only while the pending rows are full. A retry discards the oldest lookup and all
+younger ones, and they are issued again in order from the next edge. A corrected
+tag error scrubs the row with the merged row and then retries.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +184,8 @@ corrected tag error scrubs the row with the merged row and then retries.
    * - In-flight entries
      - 2
    * - Buffer rows
+     - 2
+   * - Pending tag rows
      - 2
    * - Request queue
      - 3 (enough to fill Q, C2 and B3 on three edges in a row)
@@ -233,8 +239,9 @@ the hang during the search.
        that same edge.
      - ``RETIRE_WAITS_FOR_ISSUE``
      - 5
-   * - A tag write at edge t holds Q, so no lookup is captured at t.
-     - ``TAG_WRITE_HOLDS_ISSUE``
+   * - A lookup reads the newest pending tag row of its set in place of the
+       macro's row.
+     - ``PENDING_ROW_BYPASS``
      - 6
 
 These rules were also needed to write the models, and they hold in all runs:
@@ -301,13 +308,14 @@ Case 5, entry retired at the edge of a search
    X joins Y's miss at its verdict. The design must keep E until read X has
    passed C4, so read X retries and returns the data of write X.
 
-Case 6, tag read at a tag write edge
-   Write X misses and its verdict writes the tag two edges later. Read X,
-   accepted at the edge of that verdict, would have its tag captured at the edge
-   of the write. Without the hold it reads the old row, and the write lies four
-   verdicts back, outside the corrections, so the verdict sees no valid X while
-   the table holds X in flight. The design must hold Q at the write edge. The
-   testbench checks that read X joins the miss and returns the written data.
+Case 6, tag read while the tag write is pending
+   Write X misses, and its verdict sends the new row to the bank. Read X,
+   accepted at the edge of that verdict, has its tag captured while the row still
+   waits for a free slot. Read from the macro alone, it sees the old row, and the
+   write lies four verdicts back, outside the corrections, so the verdict sees no
+   valid X while the table holds X in flight. The design must give the lookup the
+   pending row. The testbench checks that read X joins the miss and returns the
+   written data.
 
 What the models leave out
 -------------------------
@@ -322,6 +330,10 @@ The models leave out the following, which the testbench must cover:
   the pipeline model has one way.
 * Response beat reservations, grants and the response buffer. Crossbar, memory
   and credit delays are free, so withheld credits appear only as delays.
+* The acceptance gaps at the pins and the other holds of Q. A lookup waits in
+  Issue only while the pending tag rows are full, and a pending row enters the
+  macro at any edge without a capture, so every order of tag writes and lookups
+  is reached.
 * Resets, ``mem_link_up``, and credit counts after reset.
 * Uncorrectable tag errors, data check bits and poison. The pipeline model
   injects one corrected tag error.

@@ -36,18 +36,34 @@ module bank_tag (
   // Hsiao (43,36): the 35 weight-3 columns in ascending order, then 7'h1F
   localparam logic [251:0] COLUMNS = 252'h3fc3464c586c54a54664a931a2c370d193158a94a64a8ce1a3258a931c34587;
 
+  // Pending row writes. A row waits at most three edges for the free slot of the gap that
+  // its own verdict asks for, so the rows of three verdicts in a row can wait together, and a
+  // walker lookup that takes a free slot first adds a fourth. Scrubs and flushes are verdicts
+  // as well. The controller counts the rows with the same depth and holds its lookups before
+  // a fifth arrives.
+  localparam int PENDING_ROWS = 4;
+  localparam int PENDING_BITS = $clog2(PENDING_ROWS + 1);
+  localparam int INDEX_BITS = $clog2(PENDING_ROWS);
+
   logic [28:0]  lookup_tag;
   logic [2:0]   lookup_inst;
   logic [3:0]   lookup_hit_mask;
   logic [1:0]   lookup_sectors;
 
-  logic         write_valid;
-  logic [5:0]   write_set;
-  logic [143:0] write_row;
-  logic [1:0]   write_flip;
-  logic [1:0]   write_flip_way;
-  logic [5:0]   write_flip_a;
-  logic [5:0]   write_flip_b;
+  logic [171:0] incoming_row;
+  logic [PENDING_ROWS-1:0][5:0]   pending_set;
+  logic [PENDING_ROWS-1:0][171:0] pending_row;
+  logic [PENDING_BITS-1:0] pending_count;
+  logic [INDEX_BITS-1:0]   pending_head;
+  logic [INDEX_BITS-1:0]   pending_tail;
+  logic [PENDING_ROWS-1:0] pending_valid;
+  logic [PENDING_ROWS-1:0] pending_match;
+  logic [PENDING_ROWS-1:0] newest_match;
+  logic         drain;
+  logic         bypass_found;
+  logic [171:0] bypass_next;
+  logic [3:0]   macro_keep;
+  logic [171:0] bypass_row;
 
   logic         macro_enable;
   logic         macro_write;
@@ -56,7 +72,7 @@ module bank_tag (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] macro_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [255:0] encoded_row;
+  logic [171:0] read_row;
 
   logic [143:0] corrected_row;
   logic [3:0]   correctable;
@@ -97,53 +113,103 @@ module bank_tag (
     end
   end
 
-  // Register the tag row write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= ctrl_tw_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ctrl_tw_valid) begin
-      write_set <= ctrl_tw_set;
-      write_row <= ctrl_tw_row;
-      write_flip <= ctrl_tw_flip;
-      write_flip_way <= ctrl_tw_flip_way;
-      write_flip_a <= ctrl_tw_flip_a;
-      write_flip_b <= ctrl_tw_flip_b;
-    end
-  end
-
-  // Encode the four way entries
+  // Encode the four way entries as they arrive
+  // Bits 43 to 63 of a way entry are never read, so they are written as zero, and a flip
+  // aimed at them is dropped.
   for (genvar way = 0; way < 4; way++) begin : g_encode
     logic [6:0]  check;
-    logic [63:0] entry;
-    logic [63:0] flip_a;
-    logic [63:0] flip_b;
+    logic [42:0] flip_a;
+    logic [42:0] flip_b;
 
     secded_encode #(
       .DATA_BITS  (36),
       .CHECK_BITS (7),
       .COLUMNS    (COLUMNS)
     ) u_encode (
-      .data  (write_row[36*way +: 36]),
+      .data  (ctrl_tw_row[36*way +: 36]),
       .check (check)
     );
 
-    assign entry = {21'b0, check, write_row[36*way +: 36]};
-    assign flip_a = (write_flip[0] && write_flip_way == way) ? (64'd1 << write_flip_a) : '0;
-    assign flip_b = (write_flip[1] && write_flip_way == way) ? (64'd1 << write_flip_b) : '0;
-    assign encoded_row[64*way +: 64] = entry ^ flip_a ^ flip_b;
+    assign flip_a = (ctrl_tw_flip[0] && ctrl_tw_flip_way == way) ? 43'(64'd1 << ctrl_tw_flip_a) : '0;
+    assign flip_b = (ctrl_tw_flip[1] && ctrl_tw_flip_way == way) ? 43'(64'd1 << ctrl_tw_flip_b) : '0;
+    assign incoming_row[43*way +: 43] = {check, ctrl_tw_row[36*way +: 36]} ^ flip_a ^ flip_b;
+  end
+
+  // Write the oldest pending row whenever no lookup takes the macro
+  assign drain = pending_count != '0 && !ctrl_lk_valid && !init_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+      pending_head <= '0;
+    end else begin
+      pending_count <= pending_count + PENDING_BITS'(ctrl_tw_valid) - PENDING_BITS'(drain);
+      if (drain) begin
+        pending_head <= pending_head + 1'b1;
+      end
+    end
+  end
+
+  // Keep the pending rows in a ring, oldest at the head
+  // A row is written only where it arrives, so the lookup valid, which comes late, enables
+  // only the head pointer and never the row registers.
+  assign pending_tail = pending_head + INDEX_BITS'(pending_count);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < PENDING_ROWS; index++) begin
+      if (ctrl_tw_valid && pending_tail == INDEX_BITS'(index)) begin
+        pending_set[index] <= ctrl_tw_set;
+        pending_row[index] <= incoming_row;
+      end
+    end
+  end
+
+  // Find the newest pending row of the lookup's set
+  always_comb begin
+    for (int index = 0; index < PENDING_ROWS; index++) begin
+      pending_valid[index] = PENDING_BITS'(INDEX_BITS'(index - pending_head)) < pending_count;
+      pending_match[index] = pending_valid[index] && pending_set[index] == ctrl_lk_set;
+    end
+    for (int index = 0; index < PENDING_ROWS; index++) begin
+      newest_match[index] = pending_match[index];
+      for (int other = 0; other < PENDING_ROWS; other++) begin
+        if (INDEX_BITS'(other - pending_head) > INDEX_BITS'(index - pending_head) && pending_match[other]) begin
+          newest_match[index] = 1'b0;
+        end
+      end
+    end
+    bypass_found = pending_match != '0;
+    bypass_next = '0;
+    for (int index = 0; index < PENDING_ROWS; index++) begin
+      bypass_next = bypass_next | (newest_match[index] ? pending_row[index] : 172'd0);
+    end
+  end
+
+  // Register the row at the capture edge, as zero when none is pending for the set.
+  // Each way has its own copy of the macro select, which keeps the mux on the macro path
+  // a single gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_keep <= '1;
+    end else if (ctrl_lk_valid) begin
+      macro_keep <= {4{!bypass_found}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctrl_lk_valid) begin
+      bypass_row <= bypass_next;
+    end
   end
 
   // Share the macro between init, row writes and lookups
-  assign macro_enable = init_busy || write_valid || ctrl_lk_valid;
-  assign macro_write = init_busy || write_valid;
-  assign macro_address = init_busy ? init_set : (write_valid ? write_set : ctrl_lk_set);
-  assign macro_write_data = init_busy ? '0 : encoded_row;
+  assign macro_enable = init_busy || drain || ctrl_lk_valid;
+  assign macro_write = init_busy || drain;
+  assign macro_address = ctrl_lk_valid ? ctrl_lk_set : (init_busy ? init_set : pending_set[pending_head]);
+
+  for (genvar way = 0; way < 4; way++) begin : g_write
+    assign macro_write_data[64*way +: 64] = init_busy ? 64'd0 : {21'b0, pending_row[pending_head][43*way +: 43]};
+  end
 
   sram_tag_64x256 u_tag_ram (
     .clk        (clk),
@@ -154,6 +220,11 @@ module bank_tag (
     .read_data  (macro_read_data)
   );
 
+  // Take the pending row in place of the macro's, one gate ahead of the check
+  for (genvar way = 0; way < 4; way++) begin : g_read
+    assign read_row[43*way +: 43] = (macro_read_data[64*way +: 43] & {43{macro_keep[way]}}) | bypass_row[43*way +: 43];
+  end
+
   // Correct each way, and compare the stored bits directly.
   // A way with any check-bit error never hits, because the controller replays every lookup that reports one.
   for (genvar way = 0; way < 4; way++) begin : g_way
@@ -163,7 +234,7 @@ module bank_tag (
     logic        tag_equal;
     logic        sectors_valid;
 
-    assign stored = macro_read_data[64*way +: 36];
+    assign stored = read_row[43*way +: 36];
 
     secded_decode #(
       .DATA_BITS  (36),
@@ -171,7 +242,7 @@ module bank_tag (
       .COLUMNS    (COLUMNS)
     ) u_decode (
       .data          (stored),
-      .check         (macro_read_data[64*way+36 +: 7]),
+      .check         (read_row[43*way+36 +: 7]),
       .corrected     (entry),
       .correctable   (correctable[way]),
       .uncorrectable (uncorrectable[way])
@@ -216,9 +287,9 @@ module bank_tag (
       reset_seen <= 1'b1;
   end
 
-  // The controller never looks up while the macro is written
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) ctrl_lk_valid |-> !(init_busy || write_valid));
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write_valid |-> !init_busy);
+  // The controller never overfills the pending rows, and never writes or looks up during init
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (ctrl_tw_valid && !drain) |-> pending_count < PENDING_BITS'(PENDING_ROWS));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) init_busy |-> !(ctrl_lk_valid || ctrl_tw_valid || pending_count != '0));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lookup_valid |-> ((hit & (hit - 1'b1)) == '0));
 `endif
 

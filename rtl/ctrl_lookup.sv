@@ -8,6 +8,7 @@ module ctrl_lookup #(
 
   input  logic         west_req_valid,
   input  logic [63:0]  west_req_header,
+  input  logic         west_req_open,
   output logic         west_req_retire,
   output logic         west_wq_valid,
   output logic [2:0]   west_wq_index,
@@ -22,6 +23,7 @@ module ctrl_lookup #(
   output logic         west_ack_error,
   output logic         west_ack_line,
   output logic [1:0]   west_rsp_release,
+  output logic [1:0]   west_req_gaps,
 
   input  logic         west_cfg_valid,
   input  logic         west_cfg_write,
@@ -81,7 +83,11 @@ module ctrl_lookup #(
   output logic         iss_write_group_valid,
   output logic         iss_write_group,
   output logic [1:0]   iss_beats,
+  output logic         issue_starved,
   input  logic         hold_issue,
+  input  logic         mover_pair,
+  input  logic         mover_gap,
+  input  logic         mover_wants,
 
   output logic         alloc_valid,
   output logic [6:0]   alloc_entry,
@@ -117,6 +123,7 @@ module ctrl_lookup #(
   input  logic         replay_issued,
 
   input  logic [6:0]   rows_free,
+  input  logic         read_room,
   input  logic [6:0]   buffer_free,
   input  logic         filled_valid,
   input  logic [6:0]   filled_entry,
@@ -133,6 +140,12 @@ module ctrl_lookup #(
 
   // Tag bits that the in-flight table compares, above the two that the set group can remap
   localparam int IFT_TAG_BITS = 6;
+
+  // Pending tag row writes that a bank can hold (bank_tag keeps the same depth)
+  localparam int TAG_PENDING_ROWS = 4;
+
+  // Cycles without a free tag macro slot, while rows wait, before another gap is asked for
+  localparam int DRAIN_RETRY = 4;
 
   localparam logic [1:0] OP_READ = 2'd0;
   localparam logic [1:0] OP_LINE = 2'd1;
@@ -226,6 +239,7 @@ module ctrl_lookup #(
   // Decision register (C4)
   logic         v_live;
   logic         v_kill;
+  logic         v_request;
   logic [5:0]   v_set;
   logic         v_fix_valid;
   logic [15:0]  v_fix_ways;
@@ -260,7 +274,7 @@ module ctrl_lookup #(
   logic [15:0]  v_lines_dec;
   logic [47:0]  v_lines_dec_inst;
   logic         v_tag_flip_used;
-  logic         v_tag_write;
+  logic         v_tag_gap;
   logic         v_retire;
   logic [15:0]  v_age_mask;
   logic [63:0]  v_age_value;
@@ -290,10 +304,28 @@ module ctrl_lookup #(
   logic         beat_conflict;
   logic         request_go;
   logic         walker_go;
+  logic         repeat_go;
   logic         walker_killed;
+
+  // Acceptance gaps and pending tag rows
+  logic [3:0][2:0] tag_pending;
+  logic [3:0][2:0] tag_pending_next;
+  logic         tag_rows_full;
+  logic         tag_rows_waiting;
+  logic [2:0]   drain_wait;
+  logic         drain_gap;
+  logic [2:0]   rewind_requests;
+  logic [3:0]   reissues_left;
+  logic         candidate_reissue;
+  logic         reissue_hold;
+  logic [2:0]   gaps_waiting;
+  logic [3:0]   gaps_asked;
+  logic         other_gap;
 
   // Walker
   logic         walk_request;
+  logic         walk_gap;
+  logic         walk_urgent;
   logic         walk_busy;
   logic [5:0]   walk_set;
   logic [2:0]   walk_inst;
@@ -483,6 +515,8 @@ module ctrl_lookup #(
     .ways          (walk_ways),
     .close_hits    (walk_close),
     .request       (walk_request),
+    .slot_gap      (walk_gap),
+    .urgent        (walk_urgent),
     .grant         (walker_go),
     .error_pass    (walk_error_pass),
     .verdict_done  (v_walk_done),
@@ -516,10 +550,16 @@ module ctrl_lookup #(
     .read_error_flag (queue_error_flag)
   );
 
-  // Choose the next lookup: rewinds, then the walker, then requests
+  // Choose the next lookup: rewinds, then requests, then the walker in a free slot.
+  // The walker and the mover may also take the slot of a lookup that a rewind issues again,
+  // because it reports late anyway. The walker goes ahead of new requests only once it has
+  // waited too long for a gap.
   assign request_available = queue_pending || west_req_valid;
-  assign choose_walker = walk_request && !(rewind && queue_unretired);
-  assign issue_blocked = v_tag_write || hold_issue;
+  assign candidate_reissue = rewind || reissues_left != '0;
+  assign choose_walker = walk_request && (walk_urgent ? !(rewind && queue_unretired)
+                                                      : (!request_available || (candidate_reissue && !rewind)));
+  assign reissue_hold = candidate_reissue && (mover_wants || tag_rows_waiting);
+  assign issue_blocked = tag_rows_full || hold_issue || (mover_pair && issue_starved) || reissue_hold;
 
   assign candidate_header = queue_pending ? queue_header : {west_req_header[63], west_req_header[50:0]};
   assign candidate_op = candidate_header[1:0];
@@ -543,7 +583,7 @@ module ctrl_lookup #(
   assign candidate_rd_groups = candidate_full ? 2'b00 : candidate_groups;
 
   // Keep a speculative read off the edge where an older xbar write lands
-  assign group_conflict = c2.sent && !c2.walker && c2.op == OP_WRITE && candidate_rd_groups[c2.sector];
+  assign group_conflict = c2.live && !c2.walker && c2.op == OP_WRITE && candidate_rd_groups[c2.sector];
 
   // Keep the first beat off the second beat of the line read just issued
   assign beat_conflict = q.sent && !q.walker && q.op == OP_LINE;
@@ -551,7 +591,91 @@ module ctrl_lookup #(
   assign request_go = !choose_walker && request_available && !issue_blocked && !group_conflict && !beat_conflict;
   assign walker_go = choose_walker && !issue_blocked;
 
+  // Issue the write in Q once more when the waiting request would meet the data writes of
+  // both C2 and Q. The first copy is discarded before it changes anything, so the request is
+  // held once instead of twice. The write must not read the group that C2 writes.
+  assign repeat_go = !choose_walker && request_available && !issue_blocked && !rewind && group_conflict
+                     && q.live && !q.walker && q.op == OP_WRITE && candidate_rd_groups[q.sector]
+                     && !bank_lk_rd_groups[c2.sector];
+
   assign walker_killed = rewind && ((q.live && q.walker) || (c2.live && c2.walker) || (c3.live && c3.walker));
+
+  // Track the queued lookups that a rewind issues again
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reissues_left <= '0;
+    end else if (rewind) begin
+      reissues_left <= reissues_left + 4'(rewind_requests) - 4'(request_go);
+    end else if (request_go && reissues_left != '0) begin
+      reissues_left <= reissues_left - 4'd1;
+    end
+  end
+
+  // Tell the mover when a slot went free and the next one can be kept without delaying a new
+  // request, because none waits and the top accepts none at this edge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_starved <= 1'b0;
+    end else begin
+      issue_starved <= !request_go && !walker_go && !repeat_go && (!request_available || candidate_reissue)
+                       && !west_req_open;
+    end
+  end
+
+  // Count each bank's pending tag rows exactly as the bank keeps them. A row enters the
+  // edge after its write command and leaves at an edge at which no lookup takes the macro.
+  always_comb begin
+    tag_rows_full = 1'b0;
+    tag_rows_waiting = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      tag_pending_next[bank] = tag_pending[bank] + 3'(bank_tw_valid[bank])
+                               - 3'(!bank_lk_valid && tag_pending[bank] != '0);
+      tag_rows_full = tag_rows_full || tag_pending_next[bank] >= 3'(TAG_PENDING_ROWS);
+      tag_rows_waiting = tag_rows_waiting || tag_pending_next[bank] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_pending <= '0;
+    end else begin
+      tag_pending <= tag_pending_next;
+    end
+  end
+
+  // Ask again for a gap when rows wait and the gaps went to a backlog of requests
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_wait <= '0;
+    end else if (!tag_rows_waiting || !bank_lk_valid || drain_gap) begin
+      drain_wait <= '0;
+    end else begin
+      drain_wait <= drain_wait + 3'd1;
+    end
+  end
+
+  assign drain_gap = drain_wait == 3'(DRAIN_RETRY);
+
+  // Count the requests that a rewind issues again, since each takes one more lookup slot
+  assign rewind_requests = rewind ? 3'(v_request) + 3'(q.live && !q.walker) + 3'(c2.live && !c2.walker)
+                                    + 3'(c3.live && !c3.walker) : 3'd0;
+
+  // Pass on one gap a cycle for rewinds, repeated writes, the walker, the mover and the pending rows
+  assign gaps_asked = 4'(gaps_waiting) + 4'(rewind_requests) + 4'(repeat_go) + 4'(walk_gap) + 4'(mover_gap)
+                      + 4'(drain_gap);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gaps_waiting <= '0;
+      other_gap <= 1'b0;
+    end else begin
+      gaps_waiting <= (gaps_asked > 4'd7) ? 3'd7 : ((gaps_asked == '0) ? 3'd0 : 3'(gaps_asked - 4'd1));
+      other_gap <= gaps_asked != '0;
+    end
+  end
+
+  // Ask the top for one acceptance gap per tag write and per other slot need
+  assign west_req_gaps = {other_gap, v_tag_gap};
 
   // Issue register (Q)
   always_ff @(posedge clk) begin
@@ -568,11 +692,13 @@ module ctrl_lookup #(
       west_wq_valid <= 1'b0;
       iss_write_group_valid <= 1'b0;
     end else begin
-      q.live <= request_go || walker_go;
-      q.sent <= request_go || walker_go;
+      q.live <= request_go || walker_go || repeat_go;
+      q.sent <= request_go || walker_go || repeat_go;
       q.walker <= walker_go;
-      west_wq_valid <= request_go;
-      if (walker_go) begin
+      west_wq_valid <= request_go || repeat_go;
+      if (repeat_go) begin
+        iss_write_group_valid <= 1'b1;
+      end else if (walker_go) begin
         q.op <= OP_NONE;
         q.full <= 1'b0;
         bank_lk_sectors <= 2'b00;
@@ -613,8 +739,14 @@ module ctrl_lookup #(
       q.set <= candidate_set;
       q.hit_mask <= hit_masks[16*candidate_inst +: 16];
       q.fill_mask <= fill_masks[16*candidate_inst +: 16];
-      q.error_pass <= queue_pending ? queue_error_pass : 2'd0;
-      q.error_flag <= queue_pending && queue_error_flag;
+      // A scrub rewinds in the cycle that writes its pass to the queue, so take it directly
+      if (v_error_update) begin
+        q.error_pass <= v_error_pass;
+        q.error_flag <= v_error_flag;
+      end else begin
+        q.error_pass <= queue_pending ? queue_error_pass : 2'd0;
+        q.error_flag <= queue_pending && queue_error_flag;
+      end
     end
   end
 
@@ -624,8 +756,8 @@ module ctrl_lookup #(
       bank_lk_valid <= 1'b0;
       iss_valid <= 1'b0;
     end else begin
-      bank_lk_valid <= request_go || walker_go;
-      iss_valid <= request_go || walker_go;
+      bank_lk_valid <= request_go || walker_go || repeat_go;
+      iss_valid <= request_go || walker_go || repeat_go;
     end
   end
 
@@ -717,7 +849,7 @@ module ctrl_lookup #(
       c2.live <= 1'b0;
       c2.sent <= 1'b0;
     end else begin
-      c2.live <= q.live && !rewind;
+      c2.live <= q.live && !rewind && !repeat_go;
       c2.sent <= q.sent;
     end
   end
@@ -1011,7 +1143,7 @@ module ctrl_lookup #(
       verdict = V_RETRY;
     end else if (c3.fill_mask == '0) begin
       verdict = V_EMPTY;
-    end else if (!victim_any || !free_any || !(is_write ? rows_three : rows_two)) begin
+    end else if (!victim_any || !free_any || !(is_write ? rows_three : rows_two) || !read_room) begin
       verdict = V_RETRY;
     end else begin
       verdict = V_ALLOC;
@@ -1083,6 +1215,7 @@ module ctrl_lookup #(
     if (!reset_n) begin
       v_live <= 1'b0;
       v_kill <= 1'b0;
+      v_request <= 1'b0;
       v_fix_valid <= 1'b0;
       v_taken <= 1'b0;
       v_age_any <= 1'b0;
@@ -1098,7 +1231,7 @@ module ctrl_lookup #(
       v_tag_ue <= 1'b0;
       v_lines_inc <= 1'b0;
       v_lines_dec <= '0;
-      v_tag_write <= 1'b0;
+      v_tag_gap <= 1'b0;
       v_retire <= 1'b0;
       west_req_retire <= 1'b0;
       west_sts_valid <= 1'b0;
@@ -1115,6 +1248,7 @@ module ctrl_lookup #(
       flush_valid <= 1'b0;
     end else begin
       v_live <= c3.live && !rewind;
+      v_request <= c3.live && !c3.walker && !rewind;
       v_kill <= verdict == V_RETRY || verdict == V_SCRUB;
       v_fix_valid <= fix_valid && !rewind;
       v_taken <= !rewind && (verdict == V_ALLOC || verdict == V_WALK_FLUSH);
@@ -1168,7 +1302,7 @@ module ctrl_lookup #(
       end
 
       bank_tw_valid <= rewind ? 4'b0000 : tw_banks;
-      v_tag_write <= !rewind && tw_banks != '0;
+      v_tag_gap <= !rewind && tw_banks != '0;
       v_retire <= !rewind && c3.live && !c3.walker && (verdict == V_EMPTY || verdict == V_JOIN || verdict == V_PARK || verdict == V_HIT || verdict == V_ALLOC);
       bank_tw_flip <= (inject_tag_arm && (inject_sticky || !v_tag_flip_used)) ? {4{inject_two_bits, 1'b1}} : 8'd0;
 
@@ -1290,6 +1424,10 @@ module ctrl_lookup #(
   // Check that every bank answers each lookup
   bank_answer: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     c3.sent |-> bank_tr_valid == 4'b1111);
+
+  // Check that the lookups counted as issued again are waiting in the queue
+  reissue_count: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    reissues_left != '0 |-> queue_pending && reissues_left <= 4'd8);
 `endif
 
 endmodule

@@ -13,7 +13,12 @@ module ctrl_mover #(
   input  logic          iss_write_group_valid,
   input  logic          iss_write_group,
   input  logic [1:0]    iss_beats,
+  input  logic          issue_starved,
   output logic          hold_issue,
+  output logic          pair_ready,
+  output logic          slot_wanted,
+  output logic          slot_gap,
+  output logic          read_room,
 
   // allocation
   input  logic          alloc_valid,
@@ -170,6 +175,9 @@ module ctrl_mover #(
   logic [1:0] victim_blocked;
   logic [1:0] filled_starved;
   logic       replay_blocked;
+  logic       slot_starved;
+  logic [3:0] starve_wait;
+  logic       hold_pair;
 
   // Unit connections
   logic          job_valid;
@@ -299,7 +307,7 @@ module ctrl_mover #(
                       && !(history1_valid && history1_second_beat)
                       && !line_replay_last;
     second_slot_free = !(iss_valid && iss_beats[1])
-                       && (hold_issue || alloc_valid);
+                       && (hold_issue || hold_pair);
   end
 
   // Hold completion while a write lookup could still park to the entry
@@ -433,15 +441,29 @@ module ctrl_mover #(
     end
   end
 
-  // Ask for lookup slots when a queue or a finished fill has starved for three cycles, a line
-  // replay needs the slot after its own, or the read queue nears full
+  // Find a queue or a finished fill that has starved for three cycles, or a replay that
+  // waits for its beat slots
+  assign slot_starved = (write_waiting && !write_pick && fill_blocked == 2'd3)
+                        || (candidate_valid[0] && !victim_go && victim_blocked == 2'd3)
+                        || ((filled_stalled || (refetch_request && !refetch_go)) && filled_starved == 2'd3)
+                        || (replay_full && !replay_go && grant_count >= replay_beats
+                            && (replay_held_line || replay_blocked));
+
+  // Ask the top for two acceptance gaps in a row when starving begins, since most moves also
+  // need the slot before to be free of writes, and two more if waiting requests took them.
+  // The lookup side also gives up the slots of lookups that a rewind issues again while a
+  // unit starves. Hold every lookup only when all that fails.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_blocked <= '0;
       victim_blocked <= '0;
       filled_starved <= '0;
       replay_blocked <= 1'b0;
+      starve_wait <= '0;
+      slot_wanted <= 1'b0;
+      slot_gap <= 1'b0;
       hold_issue <= 1'b0;
+      read_room <= 1'b0;
     end else begin
       if (write_waiting && !write_pick) begin
         fill_blocked <= fill_blocked + 2'(fill_blocked != 2'd3);
@@ -459,14 +481,37 @@ module ctrl_mover #(
         filled_starved <= '0;
       end
       replay_blocked <= replay_full && !replay_go && grant_count >= replay_beats;
-      hold_issue <= (write_waiting && !write_pick && fill_blocked == 2'd3)
-                    || (candidate_valid[0] && !victim_go && victim_blocked == 2'd3)
-                    || ((filled_stalled || (refetch_request && !refetch_go)) && filled_starved == 2'd3)
-                    || (replay_full && !replay_go && grant_count >= replay_beats
-                        && (replay_held_line || replay_blocked))
-                    || read_count >= 5'(READ_DEPTH - 6);
+      if (slot_starved) begin
+        starve_wait <= starve_wait + 4'(starve_wait != 4'hF);
+      end else begin
+        starve_wait <= '0;
+      end
+      slot_wanted <= slot_starved;
+      slot_gap <= slot_starved && (starve_wait <= 4'd1 || starve_wait == 4'd6 || starve_wait == 4'd7);
+      hold_issue <= slot_starved && starve_wait >= 4'd12;
+
+      // Let misses retry while the read queue nears full. The flag reaches the verdict a cycle
+      // late, and a miss pushes its read in the cycle after its verdict, so a margin of six
+      // reads covers the misses on their way.
+      read_room <= read_count < 5'(READ_DEPTH - 6);
     end
   end
+
+  // Find a line replay that could go in the next cycle if that slot and the one after it
+  // are free. The lookup side keeps the second slot when the first one went free without a
+  // request waiting or arriving, so the pair costs no request a cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_ready <= 1'b0;
+    end else begin
+      pair_ready <= replay_full_next && (replay_take ? replay_line : replay_held_line)
+                    && grant_count_next >= 3'd2
+                    && !(iss_valid && iss_beats[1])
+                    && !(history1_valid && history1_write);
+    end
+  end
+
+  assign hold_pair = pair_ready && issue_starved;
 
   // Take rows for victims and new parked sectors
   always_comb begin
@@ -755,8 +800,10 @@ module ctrl_mover #(
   // Check the lookup side against the rules the scheduler relies on
   one_job_source: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(alloc_valid && flush_valid));
-  tag_write_gap: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
-    alloc_valid |=> !iss_valid);
+  held_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    (hold_issue || hold_pair) |=> !iss_valid);
+  pair_replay_goes: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    hold_pair |-> replay_go);
   buffer_write_single: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     $onehot0({park_write_valid, victim_write_valid, refetch_write_valid}));
   victim_beat_expected: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)

@@ -15,6 +15,8 @@ module ctrl_walker (
   output logic        close_hits,
 
   output logic        request,
+  output logic        slot_gap,
+  output logic        urgent,
   input  logic        grant,
   output logic [1:0]  error_pass,
 
@@ -38,12 +40,33 @@ module ctrl_walker (
   // Lookups issued before the fill mask changed leave C4 within this many cycles
   localparam int DRAIN_CYCLES = 8;
 
+  // A gap asked for at the first cycle of a wait reaches Q about five cycles later
+  localparam int GAP_RETRY = 6;
+  localparam int URGENT_WAIT = 12;
+
   state_t     state;
   logic [3:0] drain_count;
+  logic [3:0] issue_wait;
 
   // Stay busy until the hit mask has been closed
   assign busy = state != IDLE || close_hits;
   assign request = state == ISSUE;
+  assign urgent = issue_wait >= 4'(URGENT_WAIT);
+
+  // Ask for a gap when a wait for the lookup slot starts, and once more if a backlog took it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_wait <= '0;
+      slot_gap <= 1'b0;
+    end else begin
+      slot_gap <= state == ISSUE && !grant && (issue_wait == '0 || issue_wait == 4'(GAP_RETRY));
+      if (state != ISSUE || grant) begin
+        issue_wait <= '0;
+      end else if (issue_wait != 4'hF) begin
+        issue_wait <= issue_wait + 4'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

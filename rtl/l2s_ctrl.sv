@@ -15,6 +15,7 @@ module l2s_ctrl #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  west_req_header,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         west_req_open,
   output logic         west_req_retire,
   output logic         west_wq_valid,
   output logic [2:0]   west_wq_index,
@@ -31,6 +32,7 @@ module l2s_ctrl #(
   output logic         west_ack_error,
   output logic         west_ack_line,
   output logic [1:0]   west_rsp_release,
+  output logic [1:0]   west_req_gaps,
   input  logic         west_rsp_grant,
   output logic [1:0]   west_rsp_spent,
 
@@ -129,7 +131,12 @@ module l2s_ctrl #(
   logic        iss_write_group_valid;
   logic        iss_write_group;
   logic [1:0]  iss_beats;
+  logic        issue_starved;
   logic        hold_issue;
+  logic        mover_gap;
+  logic        mover_pair;
+  logic        mover_wants;
+  logic        read_room;
 
   logic        alloc_valid;
   logic [6:0]  alloc_entry;
@@ -189,6 +196,7 @@ module l2s_ctrl #(
     .rst_n                 (rst_n),
     .west_req_valid        (west_req_valid),
     .west_req_header       (west_req_header),
+    .west_req_open         (west_req_open),
     .west_req_retire       (west_req_retire),
     .west_wq_valid         (west_wq_valid),
     .west_wq_index         (west_wq_index),
@@ -201,6 +209,7 @@ module l2s_ctrl #(
     .west_ack_error        (west_ack_error),
     .west_ack_line         (west_ack_line),
     .west_rsp_release      (west_rsp_release),
+    .west_req_gaps         (west_req_gaps),
     .west_cfg_valid        (west_cfg_valid),
     .west_cfg_write        (west_cfg_write),
     .west_cfg_addr         (west_cfg_addr),
@@ -252,7 +261,11 @@ module l2s_ctrl #(
     .iss_write_group_valid (iss_write_group_valid),
     .iss_write_group       (iss_write_group),
     .iss_beats             (iss_beats),
+    .issue_starved         (issue_starved),
     .hold_issue            (hold_issue),
+    .mover_pair            (mover_pair),
+    .mover_gap             (mover_gap),
+    .mover_wants           (mover_wants),
     .alloc_valid           (alloc_valid),
     .alloc_entry           (alloc_entry),
     .alloc_bank            (alloc_bank),
@@ -283,6 +296,7 @@ module l2s_ctrl #(
     .replay_ready          (replay_ready),
     .replay_issued         (replay_issued),
     .rows_free             (rows_free),
+    .read_room             (read_room),
     .buffer_free           (buffer_free),
     .filled_valid          (filled_valid),
     .filled_entry          (filled_entry),
@@ -344,7 +358,11 @@ module l2s_ctrl #(
     .iss_write_group_valid (iss_write_group_valid),
     .iss_write_group       (iss_write_group),
     .iss_beats             (iss_beats),
+    .issue_starved         (issue_starved),
     .hold_issue            (hold_issue),
+    .pair_ready            (mover_pair),
+    .slot_wanted           (mover_wants),
+    .slot_gap              (mover_gap),
     .alloc_valid           (alloc_valid),
     .alloc_entry           (alloc_entry),
     .alloc_bank            (alloc_bank),
@@ -375,6 +393,7 @@ module l2s_ctrl #(
     .replay_ready          (replay_ready),
     .replay_issued         (replay_issued),
     .rows_free             (rows_free),
+    .read_room             (read_room),
     .buffer_free           (buffer_free),
     .filled_valid          (filled_valid),
     .filled_entry          (filled_entry),

@@ -99,6 +99,7 @@ module l2s_slice #(
   logic          west_ack_error;
   logic          west_ack_line;
   logic [1:0]    west_rsp_release;
+  logic [1:0]    west_req_gaps;
   logic          west_rsp_grant;
   logic [1:0]    west_rsp_spent;
   logic          west_cfg_valid;
@@ -235,6 +236,7 @@ module l2s_slice #(
     .west_req_retire (west_req_retire),
     .west_wq_valid   (west_wq_valid),
     .west_wq_index   (west_wq_index),
+    .west_req_gaps   (west_req_gaps),
     .west_wd_data    (west_wd_data),
     .west_wd_strb    (west_wd_strb),
     .request_beats   (request_beats),
@@ -377,6 +379,7 @@ module l2s_slice #(
     .scan_out          (),
     .west_req_valid    (west_req_valid),
     .west_req_header   (west_req_header),
+    .west_req_open     (request_open),
     .west_req_retire   (west_req_retire),
     .west_wq_valid     (west_wq_valid),
     .west_wq_index     (west_wq_index),
@@ -391,6 +394,7 @@ module l2s_slice #(
     .west_ack_error    (west_ack_error),
     .west_ack_line     (west_ack_line),
     .west_rsp_release  (west_rsp_release),
+    .west_req_gaps     (west_req_gaps),
     .west_rsp_grant    (west_rsp_grant),
     .west_rsp_spent    (west_rsp_spent),
     .west_cfg_valid    (west_cfg_valid),

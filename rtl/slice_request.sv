@@ -22,6 +22,7 @@ module slice_request #(
   input  logic         west_req_retire,
   input  logic         west_wq_valid,
   input  logic [$clog2(SLOTS)-1:0] west_wq_index,
+  input  logic [1:0]   west_req_gaps,
   output logic [511:0] west_wd_data,
   output logic [63:0]  west_wd_strb,
 
@@ -53,10 +54,16 @@ module slice_request #(
   logic [1:0]             pin_read_groups;
   logic                   line_gap;
   logic                   group_gap;
+  logic                   partial_gap;
+  logic                   double_gap;
+  logic                   double_gap_q;
   logic [INDEX_WIDTH-1:0] issue_index;
   logic [INDEX_WIDTH-1:0] issue_next;
   logic                   waiting;
   logic                   issue_missed;
+  logic [3:0]             gaps_owed;
+  logic [3:0]             gaps_total;
+  logic                   gap_due;
 
   logic [SLOTS-1:0][511:0] slot_data;
   logic [SLOTS-1:0][63:0]  slot_strb;
@@ -188,6 +195,25 @@ module slice_request #(
   assign line_gap = accept & (pin_op == OP_READ_LINE);
   assign group_gap = accept & p1_write & pin_read_groups[p1_sector];
 
+  // Leave a gap after a partial write that follows a write of its own sector
+  // A read of that sector accepted next would meet both data writes and be
+  // held twice. The controller avoids this for a full write by issuing it
+  // again one slot later, but a partial write would then meet the first.
+  assign partial_gap = accept & (pin_op == OP_WRITE) & ~pin_full & p0_valid & p0_write
+                       & (p0_sector == xbar_req_header[17]);
+
+  // Leave a second gap after a read that meets the writes accepted one and two edges earlier
+  // The controller issues the later write once more to hold the read only once, which
+  // takes the slot after the first gap.
+  assign double_gap = group_gap & p0_valid & p0_write & pin_read_groups[p0_sector];
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      double_gap_q <= 1'b0;
+    else
+      double_gap_q <= double_gap;
+  end
+
   // Track the slot that the controller issues next
   always_ff @(posedge clk) begin
     if (!main_reset_n)
@@ -199,9 +225,9 @@ module slice_request #(
   assign issue_next = west_wq_valid ? west_wq_index + 1'b1 : issue_index;
 
   // Flag a cycle in which a request waited and none was issued
-  // A tag write, a mover hold or the walker can take the lookup slot. The
-  // flag compares slot indices instead of counting issues, because a
-  // rewound lookup is issued again from its own slot.
+  // The controller holds a waiting request only in rare cases, and the gap
+  // gives the slot back. The flag compares slot indices instead of counting
+  // issues, because a rewound lookup is issued again from its own slot.
   always_ff @(posedge clk) begin
     if (!main_reset_n)
       waiting <= 1'b0;
@@ -210,6 +236,23 @@ module slice_request #(
   end
 
   assign issue_missed = waiting & ~west_wq_valid;
+
+  // Leave one gap for each slot that the controller asks for
+  // The controller takes a slot for every tag write, data move and walker lookup. A gap
+  // here reaches its lookup slot three edges later, where it is free unless requests wait.
+  // An edge that is already closed for a line read, a group conflict or a held lookup does
+  // not count, because the controller uses that slot itself.
+  assign gaps_total = gaps_owed + 4'(west_req_gaps[0]) + 4'(west_req_gaps[1]);
+  assign gap_due = gaps_total != '0 & ~line_gap & ~group_gap & ~double_gap_q & ~issue_missed;
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      gaps_owed <= '0;
+    else if (gaps_total > 4'd14)
+      gaps_owed <= 4'd14;
+    else
+      gaps_owed <= gaps_total - 4'(gap_due);
+  end
 
   // Decide ready for the next edge
   // The counts do not hold yet the request that the pins hand over at this
@@ -230,7 +273,8 @@ module slice_request #(
     if (!main_reset_n)
       ready_q <= 1'b0;
     else
-      ready_q <= link_up & slots_ok & beats_ok & ~line_gap & ~group_gap & ~issue_missed;
+      ready_q <= link_up & slots_ok & beats_ok & ~line_gap & ~group_gap & ~partial_gap & ~double_gap_q
+                 & ~issue_missed & ~gap_due;
   end
 
   // Report a request that waits at the pins for response room

@@ -8,11 +8,12 @@ const
   QUEUE: 3;
   VALUES: 2;
   TAG_ERRORS: 1;
+  PENDING: 2;
 
   -- Each switch is true for a rule of the design. Setting one to false drops
   -- the rule, and the checker then finds its counterexample.
   RETIRE_WAITS_FOR_ISSUE: true;
-  TAG_WRITE_HOLDS_ISSUE: true;
+  PENDING_ROW_BYPASS: true;
 
 type
   Way: 0..WAYS-1;
@@ -73,6 +74,8 @@ var
   queue: array [Slot] of Lookup;
   queued: 0..QUEUE;
   history: array [0..2] of Verdict;
+  pending: array [0..PENDING-1] of Row;
+  pending_count: 0..PENDING;
   memory: array [Line] of Value;
   latest: array [Line] of Value;
   errors_left: 0..TAG_ERRORS;
@@ -167,8 +170,18 @@ begin
   error "stage empty";
 end;
 
+-- Tag row in the bank: the newest pending row write, else the macro's row
+function bank_row(): Row;
+begin
+  if pending_count > 0 then
+    return pending[pending_count - 1];
+  end;
+  return tags;
+end;
+
 -- Tag row as the verdict sees it: the newest write of the three older
--- verdicts, else the row read at the tag stage.
+-- verdicts, else the row read at the tag stage. The write of the oldest of
+-- them is the newest row in the bank by now.
 function corrected_row(snapshot: Row): Row;
 begin
   if history[0].tag_write then
@@ -178,21 +191,18 @@ begin
     return history[1].row;
   end;
   if history[2].tag_write then
-    return tags;
+    return bank_row();
   end;
   return snapshot;
 end;
 
--- Tag row with the pending writes applied
+-- Tag row with every decided write applied
 function newest_row(): Row;
 begin
   if history[0].tag_write then
     return history[0].row;
   end;
-  if history[1].tag_write then
-    return history[1].row;
-  end;
-  return tags;
+  return bank_row();
 end;
 
 function places(l: Line): 0..WAYS+2*ENTRIES;
@@ -246,6 +256,8 @@ begin
   for h: 0..2 do
     clear_verdict(h);
   end;
+  undefine pending;
+  pending_count := 0;
   for l: Line do
     memory[l] := 0;
     latest[l] := 0;
@@ -272,7 +284,6 @@ var head: Slot;
     rows_needed: 0..2;
     join_entry: Entry;
     joining: boolean;
-    commit: boolean;
     issue_moves: boolean;
     s: Slot;
     new_entry: boolean;
@@ -285,7 +296,11 @@ begin
   -- Search the table and read the tags as they stand before the edge
   search_found := false;
   search_blocked := false;
-  search_row := tags;
+  if PENDING_ROW_BYPASS then
+    search_row := bank_row();
+  else
+    search_row := tags;
+  end;
   if stage_of(Issue) then
     s := slot_of(Issue);
     for f: Entry do
@@ -479,10 +494,24 @@ begin
     end;
   end;
 
-  -- Commit the tag write of the verdict two edges back
-  commit := history[1].tag_write;
-  if commit then
-    tags := history[1].row;
+  -- Write the oldest pending row into the macro at an edge that captures no
+  -- lookup, and hold the lookup instead while the pending rows are full
+  issue_moves := stage_of(Issue) & pending_count < PENDING;
+  if !issue_moves & pending_count > 0 then
+    tags := pending[0];
+    for p: 0..PENDING-1 do
+      if p < PENDING - 1 then
+        pending[p] := pending[p + 1];
+      end;
+    end;
+    undefine pending[PENDING - 1];
+    pending_count := pending_count - 1;
+  end;
+
+  -- Take the tag write of the verdict one edge back into the pending rows
+  if history[0].tag_write then
+    pending[pending_count] := history[0].row;
+    pending_count := pending_count + 1;
   end;
 
   -- Age the entries
@@ -517,8 +546,6 @@ begin
       end;
     end;
   else
-    -- The tag read stage moves on unless its tag macro is busy
-    issue_moves := !(TAG_WRITE_HOLDS_ISSUE & commit);
     if stage_of(Search) then
       s := slot_of(Search);
       queue[s].stage := TagRead;
