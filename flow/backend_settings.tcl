@@ -1,9 +1,11 @@
 # Settings after placement
 
 # Clock tree
-# LVT buffers keep the bank's insertion inside its 240 ps budget at the slow corner.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx12f_ASAP7_75t_L
+# SLVT buffers and gates keep the bank's insertion inside its 240 ps budget at the slow corner; with LVT and the
+# smallest RVT gate it was 249 ps.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_gate_cell ICGx2_ASAP7_75t_SL
 set cts_max_skew 25
 
 # Hold

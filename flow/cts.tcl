@@ -2,6 +2,7 @@
 
 set input_db 6_place
 source flow/backend_load.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -22,6 +23,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "flow: $gates clock gates, $retied test enables tied to scan_en"
+
+# Give the clock gates the tree's fast flavour
+# Synthesis maps enables to the smallest gate, whose delay into a large gated group added about 40 ps of insertion.
+set gate_master [$db findMaster $cts_gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
 
 # Build one tree for flops and SRAMs
 # The tree builder takes the SRAM clock pins as plain sinks of the register tree and balances them with the flops,

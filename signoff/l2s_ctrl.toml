@@ -39,3 +39,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["bank_tr_valid", "bank_vd_valid", "bank_vd_beat"]
+reason = "the controller issues every lookup and victim read itself and knows the cycle of each result and beat from its own pipeline, so the banks' valid and beat flags are read only by simulation assertions that check the two agree"
+
+[[allow]]
+what = "unread_input"
+names = ["west_req_header[51]", "west_req_header[52]", "west_req_header[53]", "west_req_header[54]", "west_req_header[55]", "west_req_header[56]", "west_req_header[57]", "west_req_header[58]", "west_req_header[59]", "west_req_header[60]", "west_req_header[61]", "west_req_header[62]"]
+reason = "header bits 62 to 51 are reserved and ignored (Dodoma-L2S Interface, Requests); the port keeps the whole header so that bit 63, the top's full-sector flag, rides with it"
+
+[[allow]]
+what = "unread_input"
+names = ["east_fill_id[6]"]
+reason = "read IDs name in-flight entries, and with 64 entries bit 6 of an issued read ID is always zero; the port keeps the channel's seven-bit ID so that the table can grow to 96 entries"
