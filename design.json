@@ -86,7 +86,8 @@
       "+test=repart",
       "+test=isolation",
       "+test=review",
-      "+test=review2"
+      "+test=review2",
+      "+test=tagwrite"
     ]
   },
   "flow": {

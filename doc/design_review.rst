@@ -42,9 +42,12 @@ abstract SRAM views.
        to a line just allocated joins it, reserved ways and ways with a fill in
        flight are never picked, and an entry retires only after every lookup that
        saw it has passed the verdict.
-     - bench test=review, protocol model (pipeline)
+     - bench test=review and test=tagwrite (every distance from 1 to 8 clocks in
+       each bank), protocol model (pipeline)
      - model passes. 7196cfb: data checks pass in test=review, run fails on hit
-       latency (n+9)
+       latency (n+9). test=tagwrite on 6beb3db: no data, way or writeback error;
+       the run fails only on late hit statuses (worst n+10). It caught each of
+       three seeded faults that drop the correction from one older lookup
    * - R2
      - The tag macro writes whole rows. Dirty-bit writes to two ways of one set on
        consecutive clocks lose the first, and a fill that writes the row from the
@@ -54,7 +57,7 @@ abstract SRAM views.
      - Every tag write completes an access that read the same row, merged with the
        pending updates. A miss writes its tag once at allocation, and a fill writes
        no tag.
-     - bench test=review, bench test=workload (fill rate)
+     - bench test=review, test=tagwrite, test=workload (fill rate)
      - 7196cfb: data checks pass in test=review, run fails on hit latency
        (n+9). test=workload fails, fill 34.92 bytes a clock (goal 63.0)
    * - R3

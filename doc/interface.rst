@@ -765,6 +765,47 @@ its ready is high after ``rst_axil_n`` is served normally. While the main domain
 initializing, the AXI4-Lite slave already answers, and STATUS[0] shows when
 initialization is done.
 
+Power-up
+~~~~~~~~
+
+At power-up, hold ``rst_n`` and ``rst_axil_n`` low from the start, with ``clk``
+running and ``clk_phase`` alternating. Until the synchronizers have taken the
+resets in, the output flops hold whatever they powered up with, so the receivers
+must ignore the outputs at the first edges. Edges are counted from power-up, and
+an output is taken as the value sampled at the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outputs
+     - Ignored at
+     - Low from
+   * - ``xbar_`` and ``mem_`` outputs
+     - The first two rising edges of ``clk``
+     - The third rising edge of ``clk``
+   * - ``axil_`` outputs
+     - The first three rising edges of the 600 MHz clock
+     - The fourth rising edge of the 600 MHz clock (the seventh or eighth of
+       ``clk``)
+
+Before those edges the crossbar, the memory channel and the configuration master
+count no transfer, credit or change of ``mem_link_up``. From those edges on the
+outputs stay low until the resets end, and the rules above apply as after any
+other reset.
+
+The edges follow from the synchronizer depth. ``rst_n`` reaches the second flop of
+its synchronizer at the second rising edge of ``clk``, and the synchronized reset
+then holds every ready, valid and credit output low. The clock divider is never
+reset, so ``clk_axil`` can rise at any of the first three edges of ``clk``, and it
+rises together with the 600 MHz clock from the fourth edge on. The AXI4-Lite
+readies fall at the first rising edge of ``clk_axil``, through the flop that
+samples ``rst_n`` on that clock. ``axil_bvalid`` and ``axil_rvalid`` fall at the
+second, once ``rst_axil_n`` has passed its own synchronizer, and that edge comes
+by the sixth edge of ``clk`` at the latest. If ``clk_phase`` starts to alternate
+only after ``clk`` has started, count the 600 MHz edges from the first edge at
+which it alternates, because the divider follows ``clk_phase``.
+
 Clocks
 ------
 

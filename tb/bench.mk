@@ -15,7 +15,7 @@ BENCH_FILES := $(shell cat tb/files.f)
 
 # List one word per run, with its plusargs joined by commas
 BENCH_RUNS ?= test=random,seed=1 test=random,seed=2 test=workload test=reset,phase=1 test=stress \
-              test=errors test=repart test=isolation test=review test=review2
+              test=errors test=repart test=isolation test=review test=review2 test=tagwrite
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -23,7 +23,7 @@ ifndef SIM_TOOL
 include tools/tools.mk
 endif
 
-.PHONY: bench-cases bench-model bench-build bench bench-sim
+.PHONY: bench-cases bench-model bench-build bench bench-sim bench-init
 
 bench-cases:
 	python3 tests/cases/gen_cases.py --out $(BENCH_CASES)
@@ -67,3 +67,28 @@ bench-sim:
 	    "$$( (grep -m1 '^\[[0-9]*\] ERROR' $$log || grep -m1 '^BENCH' $$log || grep -m1 -i 'error' $$log) | cut -c1-110)"; \
 	    status=1; fi; \
 	done; exit $$status
+
+# Build the bench as gate-level simulation does, with every flop and memory starting at random or all ones
+BENCH_INIT_BINARY := $(BENCH_DIR)/init/obj/V$(BENCH_TOP)
+BENCH_INIT_STARTS ?= ones seed1 seed2 seed3
+
+$(BENCH_INIT_BINARY): $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/init/obj
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/init/obj \
+	  $(BENCH_FILES) $(MACRO_MODELS) $(RTL_FILES) -v $(CELL_LIBRARY) > $(BENCH_DIR)/init/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/init/build.log; exit 1; }
+
+# Run every case from each start state
+bench-init: $(BENCH_INIT_BINARY)
+	mkdir -p $(BENCH_DIR)/init/logs
+	@status=0; for run in $(BENCH_RUNS); do for start in $(BENCH_INIT_STARTS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); log=$(BENCH_DIR)/init/logs/$$(echo $$run | tr '=,' '_-').$$start.log; \
+	  case $$start in ones) init="+verilator+rand+reset+1";; *) init="+verilator+rand+reset+2 +verilator+seed+$${start#seed}";; esac; \
+	  $(BENCH_INIT_BINARY) $$args +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) $$init > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "%Error" $$log; then \
+	    printf "%-24s %-6s pass\n" $$run $$start; \
+	  else \
+	    printf "%-24s %-6s FAIL  %s\n" $$run $$start "$$(grep -m1 'ERROR\|%Error' $$log | cut -c1-110)"; status=1; \
+	  fi; \
+	done; done; exit $$status

@@ -118,6 +118,8 @@ module l2s_channel_model
     int candidates [$];
     int pick;
     int beat;
+    bit defined;
+    bit link;
 
     now++;
     mem_rd_credit <= 1'b0;
@@ -126,15 +128,19 @@ module l2s_channel_model
 
     if (poison_valid) memory_poison[{poison_line, poison_sector}] = 1'b1;
 
+    // Treat the link as down until the slice's outputs are defined after power-up
+    defined = now > POWER_UP_CLK_EDGES;
+    link = defined && mem_link_up === 1'b1;
+
     // Report the link and the fill credits that the slice gave after it came up
-    if (mem_link_up === 1'b1 && !link_seen) $display("[%0d] channel: mem_link_up rises", now);
-    if (mem_link_up !== 1'b1 && link_seen) $display("[%0d] channel: mem_link_up falls", now);
-    link_seen = (mem_link_up === 1'b1);
+    if (link && !link_seen) $display("[%0d] channel: mem_link_up rises", now);
+    if (!link && link_seen) $display("[%0d] channel: mem_link_up falls", now);
+    link_seen = link;
 
     // Drop everything while the link is down
-    if (mem_link_up !== 1'b1) begin
-      if (mem_rd_valid === 1'b1) fail("mem_rd_valid while mem_link_up is low");
-      if (mem_wb_valid === 1'b1) fail("mem_wb_valid while mem_link_up is low");
+    if (!link) begin
+      if (defined && mem_rd_valid === 1'b1) fail("mem_rd_valid while mem_link_up is low");
+      if (defined && mem_wb_valid === 1'b1) fail("mem_wb_valid while mem_link_up is low");
       foreach (read_busy[id]) read_busy[id] = 1'b0;
       read_queue.delete();
       wb_buffered = 0;

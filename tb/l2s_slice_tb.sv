@@ -264,6 +264,10 @@ module l2s_slice_tb;
   longint window_writebacks [$];
 
   // Reset state
+  int power_clk_edges = 0;
+  int power_master_edges = 0;
+  bit main_defined = 1'b0;
+  bit axil_defined = 1'b0;
   bit main_quiet;
   int main_reset_edges = 0;
   int axil_reset_edges = 0;
@@ -603,7 +607,13 @@ module l2s_slice_tb;
   endtask
 
   always @(posedge clk) begin
-    if (xbar_req_valid && xbar_req_ready === 1'b1) begin
+    // Count edges from power-up, because outputs sampled before them can hold any value
+    if (power_clk_edges <= POWER_UP_CLK_EDGES) power_clk_edges++;
+    if (master_edge && power_master_edges <= POWER_UP_MASTER_EDGES) power_master_edges++;
+    main_defined = power_clk_edges > POWER_UP_CLK_EDGES;
+    axil_defined = power_master_edges > POWER_UP_MASTER_EDGES;
+
+    if (main_defined && xbar_req_valid && xbar_req_ready === 1'b1) begin
       logic [11:0] id;
       id = xbar_req_header[16:5];
       if (main_quiet) fail("request accepted while rst_n is asserted");
@@ -620,12 +630,12 @@ module l2s_slice_tb;
         if (xbar_req_header[1:0] == 2'd2) window_writes.push_back(cycle);
       end
     end
-    if (xbar_sts_valid === 1'b1) begin
+    if (main_defined && xbar_sts_valid === 1'b1) begin
       if (verbose) $display("[%0d] status ID %h hit %0d way %0d", cycle, xbar_sts_id, xbar_sts_hit, xbar_sts_way);
       check_status(xbar_sts_id, xbar_sts_hit, xbar_sts_way);
       last_progress = cycle;
     end
-    if (xbar_rsp_valid === 1'b1 && xbar_rsp_ready) begin
+    if (main_defined && xbar_rsp_valid === 1'b1 && xbar_rsp_ready) begin
       if (window_on && exp_op[xbar_rsp_id] < 2'd2) window_reads.push_back(cycle);
       if (verbose) $display("[%0d] beat ID %h last %0d error %0d data %h", cycle, xbar_rsp_id, xbar_rsp_last,
                             xbar_rsp_error, xbar_rsp_data[63:0]);
@@ -635,13 +645,13 @@ module l2s_slice_tb;
     if (verbose && mem_rd_valid === 1'b1) $display("[%0d] mem_rd id %0d line %h", cycle, mem_rd_id, mem_rd_addr);
     if (verbose && mem_fill_valid) $display("[%0d] mem_fill id %0d beat %0d", cycle, mem_fill_id, mem_fill_beat);
     if (verbose && mem_wb_valid === 1'b1) $display("[%0d] mem_wb line %h beat %0d", cycle, mem_wb_addr, mem_wb_beat);
-    if (mem_link_up === 1'b1 && mem_rd_valid === 1'b1) begin
+    if (main_defined && mem_link_up === 1'b1 && mem_rd_valid === 1'b1) begin
       fetch_line[mem_rd_id] = mem_rd_addr;
       fetch_open[mem_rd_addr] = 1'b1;
       fetch_beat_seen[mem_rd_id][0] = 1'b0;
       fetch_beat_seen[mem_rd_id][1] = 1'b0;
     end
-    if (mem_link_up === 1'b1 && mem_fill_valid) begin
+    if (main_defined && mem_link_up === 1'b1 && mem_fill_valid) begin
       fetch_beat_seen[mem_fill_id][mem_fill_beat] = 1'b1;
       if (fetch_beat_seen[mem_fill_id][0] && fetch_beat_seen[mem_fill_id][1]) begin
         fetch_open[fetch_line[mem_fill_id]] = 1'b0;
@@ -669,14 +679,15 @@ module l2s_slice_tb;
       if (mem_wb_valid !== 1'b0) loud = {loud, " mem_wb_valid"};
       if (mem_fill_credit !== 1'b0) loud = {loud, " mem_fill_credit"};
       if (mem_link_up !== 1'b0) loud = {loud, " mem_link_up"};
-      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) loud = {loud, " axil_*ready"};
+      if (axil_defined && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+        loud = {loud, " axil_*ready"};
       if (loud != "" && !main_loud_reported) begin
         fail($sformatf("%0d edges after rst_n fell, still high:%s", main_reset_edges, loud));
         main_loud_reported = 1'b1;
       end
     end
     if (rst_n === 1'b1) main_loud_reported = 1'b0;
-    if (axil_quiet && axil_reset_edges >= 3) begin
+    if (axil_quiet && axil_defined && axil_reset_edges >= 3) begin
       string loud;
       loud = "";
       if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) loud = {loud, " axil_*ready"};
@@ -1094,11 +1105,10 @@ module l2s_slice_tb;
       finish_run();
     end
 
-    // Reset both domains at power-on
-    repeat (4) @(posedge clk);
+    // Hold both domains in reset from power-up, with the port checks on from the start
     main_quiet = 1'b1;
     axil_quiet = 1'b1;
-    repeat (12) @(posedge clk);
+    repeat (16) @(posedge clk);
     @(negedge clk);
     main_quiet = 1'b0;
     axil_quiet = 1'b0;

@@ -347,6 +347,74 @@ def exact(predictor, case, inst, pa):
     return dict(way=way, status=m.STS_HIT if hit else m.STS_MISS)
 
 
+class BurstWays(m.WayPredictor):
+    """Ways of a set while the misses of a burst still hold theirs, until the next quiesce."""
+
+    def __init__(self):
+        super().__init__()
+        self.busy = set()
+        self.dirty = set()
+        self.blocked = set()
+        self.ages_unknown = set()
+        self.owners_unknown = set()
+
+    def settle(self, case):
+        case.quiesce()
+        self.busy.clear()
+        self.blocked.clear()
+
+    def resident(self, case, inst, pa):
+        set_index = m.remap_set(pa, case.model.set_group[inst])
+        if (set_index, inst) in self.owners_unknown:
+            return None
+        return (inst, m.line_of(pa)) in self.owner[set_index]
+
+    def access(self, case, inst, pa, write):
+        """Status and way checks of one request, empty where a retry can move its way."""
+        set_index = m.remap_set(pa, case.model.set_group[inst])
+        hit_mask = case.model.hit_mask[inst]
+        fill_mask = case.model.fill_mask[inst]
+        if (set_index, inst) in self.owners_unknown:
+            return {}
+        key = (inst, m.line_of(pa))
+        owners = self.owner[set_index]
+        for way in range(m.WAYS):
+            if not ((hit_mask >> way) & 1 and owners[way] == key):
+                continue
+            # Joining a fetch is neither a hit nor an allocation, so the ages are left unpredicted after it
+            if (set_index, way) in self.busy:
+                self.ages_unknown.add((set_index, inst))
+                return dict(same_way=True)
+            self._touch(set_index, way, fill_mask)
+            if write:
+                self.dirty.add((set_index, way))
+            return dict(status=m.STS_HIT, way=way)
+
+        # Stop predicting where a fill of the instance can complete while the miss retries
+        mine = [w for w in range(m.WAYS) if (fill_mask >> w) & 1]
+        free = [w for w in mine if (set_index, w) not in self.busy]
+        invalid = [w for w in free if owners[w] is None]
+        if (not free or set_index in self.blocked) and len(free) < len(mine):
+            self.owners_unknown.add((set_index, inst))
+            return {}
+        if invalid or len(free) == 1:
+            victim = (invalid or free)[0]
+        elif (set_index, inst) in self.ages_unknown:
+            self.owners_unknown.add((set_index, inst))
+            return {}
+        else:
+            victim = max(free, key=lambda w: (self.age[set_index][w], -w))
+        self._touch(set_index, victim, fill_mask)
+        owners[victim] = key
+        self.busy.add((set_index, victim))
+        if (set_index, victim) in self.dirty:
+            self.blocked.add(set_index)
+        self.dirty.discard((set_index, victim))
+        if write:
+            self.dirty.add((set_index, victim))
+        return dict(status=m.STS_MISS, way=victim)
+
+
 def read_back(case, inst, lines):
     for pa in lines:
         case.read(inst, pa, line=True)
@@ -1278,6 +1346,104 @@ def case_review2():
     return case
 
 
+def case_tagwrite():
+    case = Case("tagwrite", 37)
+    ways = {}
+    groups = {}
+    for bank in range(4):
+        ways[2 * bank] = 0x3 << (4 * bank)
+        ways[2 * bank + 1] = 0xC << (4 * bank)
+        groups[2 * bank + 1] = 0x22
+    case.label("setup, two instances a bank")
+    case.setup(ways, groups)
+    case.channel(CHANNEL_LATENCY, 40)
+    case.track(True)
+
+    leaders = ("miss", "clean write", "other group")
+    followers = ("read", "write", "miss", "leader line", "other instance")
+    ways_seen = None
+
+    def send(inst, pa, op, delay=0, wstrb=FULL, status=0):
+        expect = ways_seen.access(case, inst, pa, op == "write")
+        expect["status"] = expect.get("status", 0) | status
+        if op == "write":
+            case.write(inst, pa, wstrb=wstrb, delay=delay, **expect)
+        else:
+            case.read(inst, pa, line=(op == "line"), delay=delay, **expect)
+
+    for bank in range(4):
+        # The second instance of each bank uses set group 2, so its raw set differs from the row it shares
+        first = 2 * bank
+        second = 2 * bank + 1
+        ways_seen = BurstWays()
+
+        for kind, leader in enumerate(leaders):
+            case.label("bank %d, %s, distances 1 to 8" % (bank, leader))
+            for distance in range(1, 9):
+                round_index = 8 * kind + distance - 1
+                set_index = 32 + round_index
+                base = 0x40 * (round_index + 1)
+
+                # Keep PA[18:13] apart, so the in-flight search never pairs two lines of the round
+                own = [address(first, set_index, base + j) for j in range(6)]
+                other = [address(second, set_index - 32, base + 6 + j) for j in range(4)]
+
+                # Fill two clean lines of each instance into the row
+                for pa in own[:2]:
+                    send(first, pa, "read")
+                for pa in other[:2]:
+                    send(second, pa, "read")
+                ways_seen.settle(case)
+
+                # Write the tag row once, then follow at the distance
+                if leader == "miss":
+                    send(first, own[2], "read")
+                elif leader == "clean write":
+                    send(first, own[0], "write")
+                else:
+                    send(second, other[0], "write", wstrb=strobe(8, 47))
+                start = (distance + kind + bank) % len(followers)
+                for step in range(len(followers)):
+                    follower = followers[(start + step) % len(followers)]
+                    delay = distance - 1
+                    if follower == "read":
+                        send(first, own[1], "read", delay)
+                    elif follower == "write":
+                        send(first, own[1] | 64, "write", delay)
+                    elif follower == "miss":
+                        send(first, own[3] | 64, "read", delay)
+                    elif follower == "other instance" and leader == "other group":
+                        send(first, own[0] | 64, "write", delay)
+                    elif follower == "other instance":
+                        send(second, other[1], "write", delay, wstrb=strobe(0, 31))
+                    elif leader == "miss":
+                        send(first, own[2] | 64, "read", delay)
+                    elif leader == "clean write":
+                        send(first, own[0], "read", delay)
+                    else:
+                        send(second, other[0], "read", delay)
+                ways_seen.settle(case)
+
+                # Read the lines that should still hit
+                for inst, pa in [(first, pa) for pa in own[:4]] + [(second, pa) for pa in other[:2]]:
+                    if ways_seen.resident(case, inst, pa):
+                        send(inst, pa, "line")
+                ways_seen.settle(case)
+
+                # Evict every line of the row, then read all of them back from memory
+                for pa in own[4:]:
+                    send(first, pa, "read")
+                for pa in other[2:]:
+                    send(second, pa, "read")
+                ways_seen.settle(case)
+                for pa in own[:4]:
+                    send(first, pa, "line", status=m.STS_MISS)
+                for pa in other[:2]:
+                    send(second, pa, "line", status=m.STS_MISS)
+                ways_seen.settle(case)
+    return case
+
+
 BUILDERS = {
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
@@ -1289,6 +1455,7 @@ BUILDERS = {
     "isolation": case_isolation,
     "review": case_review,
     "review2": case_review2,
+    "tagwrite": case_tagwrite,
 }
 
 
