@@ -184,3 +184,30 @@ ci-signoff:
 ci: ci-signoff ci-flow ci-early
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS=l2s_bank
 FORCE:
+# Sign-off
+# Each level is built to GDS and judged in turn, partitions first, and then the project's own checks and their
+# self-tests run. A level whose build fails is not judged, but every other step still runs, so one run lists every
+# miss. Only SIGNOFF PASS counts for a level, because the command also exits 0 on SIGNOFF OPEN.
+SIGNOFF_CHECKS := check-floorplan-final check-cells check-flat-timing check-reset-x check-reset-x-netlist \
+  check-scan-shift
+SIGNOFF_SELFTESTS := check-floorplan-selftest check-cells-selftest check-flat-timing-selftest \
+  check-reset-x-selftest check-scan-shift-selftest
+
+.PHONY: signoff
+signoff:
+	@failed=""; built=""; \
+	for level in $(LEVELS); do \
+	  echo "signoff: building $$level to GDS"; \
+	  if $(MAKE) final-$$level gds-$$level; then built="$$built $$level"; else failed="$$failed build-$$level"; fi; \
+	done; \
+	for level in $$built; do \
+	  echo "signoff: judging $$level, log $(BUILD)/signoff_$$level.log"; \
+	  signoff run signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff_$$level.log; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_SELFTESTS); do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passes"

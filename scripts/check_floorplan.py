@@ -11,9 +11,11 @@ PARTITIONS = ("l2s_bank", "l2s_ctrl")
 TOP = "l2s_slice"
 
 # Targets
-# Utilization may drift two points from its target, because repair and the scan swap add cells after the
-# floorplan has sized the core. A chain is taken as about 600 flops within 20%, because a partition's chain
-# count is fixed and its flop count comes from synthesis.
+# Utilization may lie two points either side of its target. The floorplan sizes each core from the synthesized cell
+# area at the target, and the scan swap, the clock tree and hold repair add cells afterwards. In the bank the scan
+# swap adds about 0.8 points (4,351 flops, 0.073 um2 each) and the plan's hold budget up to 0.5 points.
+# A chain is taken as about 600 flops within 20%, because a partition's chain count is fixed and its flop count
+# comes from synthesis.
 UTILIZATION_TARGET = {"l2s_bank": 52.0, "l2s_ctrl": 54.0}
 UTILIZATION_TOLERANCE = 2.0
 CHAIN_COUNT = {"l2s_bank": 8, "l2s_ctrl": 8, "l2s_slice": 48}
@@ -396,7 +398,14 @@ def library_views(paths):
     return LIBRARY_CACHE[paths]
 
 
+# Sign-off reads the routed layouts, and the placed one of a level that is not routed yet
+FINAL_STAGE = {"wanted": False}
+
+
 def latest_layout(build, level):
+    final = os.path.join(build, level, "final.def")
+    if FINAL_STAGE["wanted"] and os.path.exists(final):
+        return final
     found = [os.path.join(build, level, name) for name in ("6_place.def", "5_gplace.def")]
     found = [path for path in found if os.path.exists(path)]
     if not found:
@@ -885,7 +894,9 @@ def check_level(level, build, config_dir, lefs, report, partition_data, override
     except (ParseError, OSError) as error:
         fail_all(f"no layout ({error})", 0)
         return None
-    report.line(level, "layout", True, f"{layout_path}, {len(layout.components)} components, {len(layout.pins)} pins")
+    routed = not FINAL_STAGE["wanted"] or os.path.basename(layout_path) == "final.def"
+    report.line(level, "layout", routed, f"{layout_path}, {len(layout.components)} components, {len(layout.pins)} pins"
+                + ("" if routed else f", {level} not routed yet, placed layout checked"))
 
     try:
         settings = read_settings(settings_path)
@@ -1109,7 +1120,9 @@ def main():
     parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=FILE",
                         help="check this layout instead of the latest one")
     parser.add_argument("--selftest", metavar="DIR", help="check damaged copies in DIR instead")
+    parser.add_argument("--final", action="store_true", help="check the routed layouts")
     args = parser.parse_args()
+    FINAL_STAGE["wanted"] = args.final
 
     if not args.lef:
         print("check: no library views given FAIL")
@@ -1130,6 +1143,10 @@ def main():
     failed = report.failed()
     checked = sum(1 for level, check in report.results if level in args.levels)
     failed = [key for key in failed if key[0] in args.levels]
+    if failed:
+        print("pending rows:")
+        for level, check in failed:
+            print(f"{'floorplan/' + level + '/' + check.replace(' ', '-'):<34} {report.figures[(level, check)]}")
     print(f"check: floorplan {checked - len(failed)} of {checked} checks pass {'PASS' if not failed else 'FAIL'}")
     return 0 if not failed else 1
 

@@ -79,7 +79,14 @@ module reset_x_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // Netlists carry no parameter, and their divided clock is the gate's output pin
+`ifdef RESET_X_NETLIST
+  l2s_slice dut (.*);
+  wire clk_axil = dut.\u_clock_reset.u_axil_clock_gate.u_icg .GCLK;
+`else
   l2s_slice #(.SCAN_CHAINS(SCAN_CHAINS)) dut (.*);
+  wire clk_axil = dut.clk_axil;
+`endif
 
   // Clock and spine phase marker
   always #(HALF_PERIOD) clk = ~clk;
@@ -198,11 +205,11 @@ module reset_x_tb;
 
   // Read the ID register through AXI4-Lite
   task automatic read_register();
-    @(negedge dut.clk_axil);
+    @(negedge clk_axil);
     axil_araddr = 12'h000;
     axil_arvalid = 1'b1;
-    do @(posedge dut.clk_axil); while (axil_arready !== 1'b1);
-    @(negedge dut.clk_axil);
+    do @(posedge clk_axil); while (axil_arready !== 1'b1);
+    @(negedge clk_axil);
     axil_arvalid = 1'b0;
     $display("reset-x: register read accepted at cycle %0d", cycle);
   endtask
@@ -217,7 +224,7 @@ module reset_x_tb;
                xbar_sts_way, cycle);
   end
 
-  always @(posedge dut.clk_axil) begin
+  always @(posedge clk_axil) begin
     if (checking && axil_rvalid === 1'b1 && axil_rready === 1'b1)
       $display("reset-x: register data %h resp %0d at cycle %0d", axil_rdata, axil_rresp, cycle);
   end

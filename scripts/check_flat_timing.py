@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+# Flat timing and clock targets
+
+import argparse
+import os
+import re
+import sys
+
+SESSIONS = [("func", "ss", "setup"), ("shift", "ss", "setup"), ("func", "ff", "hold"), ("shift", "ff", "hold")]
+INSERTION_LIMIT = {"clk": 595.0, "clk_axil": 714.0}
+SKEW_LIMIT = 100.0
+CORNER_NAMES = {"ss": "SS", "ff": "FF"}
+
+
+class SummaryError(Exception):
+    pass
+
+
+def read_summary(path):
+    if not os.path.exists(path):
+        raise SummaryError(f"no summary {path}")
+    values = {}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if ended:
+                raise SummaryError(f"{path} line {number}: text after the end")
+            if words == ["end"]:
+                ended = True
+                continue
+            if len(words) < 2:
+                raise SummaryError(f"{path} line {number}: cannot parse '{line.strip()}'")
+            values[words[0]] = words[1:]
+    if not ended:
+        raise SummaryError(f"{path}: cut short, the session did not finish")
+    return values
+
+
+def number(values, key, path):
+    if key not in values:
+        raise SummaryError(f"{path}: no {key}")
+    try:
+        return float(values[key][0])
+    except ValueError:
+        raise SummaryError(f"{path}: {key} is not a number")
+
+
+class Verdict:
+    def __init__(self, quiet=False):
+        self.failed = []
+        self.checked = 0
+        self.quiet = quiet
+
+    def line(self, key, passed, figure):
+        self.checked += 1
+        if not self.quiet:
+            print(f"check: {key} {figure} {'PASS' if passed else 'FAIL'}", flush=True)
+        if not passed:
+            self.failed.append((key, figure))
+
+
+def judge(report_dir, quiet=False):
+    verdict = Verdict(quiet)
+    slow_func = None
+    for mode, corner, check in SESSIONS:
+        key = f"flat-timing/{check}/{mode}/{CORNER_NAMES[corner]}"
+        path = os.path.join(report_dir, f"{mode}_{corner}.txt")
+        try:
+            values = read_summary(path)
+            wns = number(values, f"{check}_wns", path)
+            tns = number(values, f"{check}_tns", path)
+            crossings = {name[len("crossing_"):]: words for name, words in values.items()
+                         if name.startswith("crossing_")}
+            if len(crossings) != 6:
+                raise SummaryError(f"{path}: {len(crossings)} owners with crossing paths, 6 expected")
+        except SummaryError as error:
+            verdict.line(key, False, f"cannot check ({error})")
+            continue
+        if mode == "func" and corner == "ss":
+            slow_func = (values, path)
+        placed_only = values.get("top_spef") == ["none"]
+        timed = [(float(words[0]), owner, words[1], words[2]) for owner, words in crossings.items() if words != ["none"]]
+        worst = min(timed) if timed else None
+        figure = f"WNS {wns:.1f} ps, TNS {tns:.1f} ps"
+        if worst:
+            figure += f", worst crossing {worst[0]:.1f} ps from {worst[1]} ({worst[2]} to {worst[3]})"
+        inside = [(float(words[0]), name[len("inside_"):]) for name, words in values.items()
+                  if name.startswith("inside_") and words != ["none"]]
+        if inside:
+            figure += f", worst inside a copy {min(inside)[0]:.1f} ps in {min(inside)[1]}"
+        if placed_only:
+            figure += f", top only placed ({values['top_netlist'][0]}, no top parasitics)"
+        verdict.line(key, wns >= 0.0 and not placed_only, figure)
+
+    # Clock targets at the slow corner
+    clock_keys = ["flat-clock/insertion/clk", "flat-clock/insertion/clk_axil", "flat-clock/skew"]
+    if slow_func is None:
+        for key in clock_keys:
+            verdict.line(key, False, "cannot check (no func/ss session)")
+        return verdict
+    values, path = slow_func
+    placed_only = values.get("top_spef") == ["none"]
+    note = ", top only placed" if placed_only else ""
+    for clock, limit in INSERTION_LIMIT.items():
+        key = f"flat-clock/insertion/{clock}"
+        try:
+            latest = number(values, f"insertion_{clock}", path)
+            sinks = values.get(f"sinks_{clock}", ["0", "0"])
+        except SummaryError as error:
+            verdict.line(key, False, f"cannot check ({error})")
+            continue
+        pin = values[f"insertion_{clock}"][1]
+        verdict.line(key, latest <= limit and not placed_only,
+                     f"{latest:.1f} ps at {pin}, limit {limit:.0f}, {sinks[0]} sinks with {sinks[1]} macro pins{note}")
+    try:
+        skew = number(values, "skew_clk", path)
+        means = {name[len("mean_clk_"):]: float(words[0]) for name, words in values.items()
+                 if name.startswith("mean_clk_") and not name.startswith("mean_clk_axil")}
+        spread = ", ".join(f"{owner} {mean:.1f}" for owner, mean in sorted(means.items()))
+        verdict.line("flat-clock/skew", skew <= SKEW_LIMIT and not placed_only,
+                     f"{skew:.1f} ps latest late less earliest early, limit {SKEW_LIMIT:.0f}; mean arrivals {spread}{note}")
+    except SummaryError as error:
+        verdict.line("flat-clock/skew", False, f"cannot check ({error})")
+    return verdict
+
+
+# Self-test on made-up summaries
+
+def good_summary(mode, corner, check):
+    lines = [f"session {mode} {corner}", "top_netlist build/l2s_slice/final.v", "top_spef build/l2s_slice/final.spef",
+             f"{check}_wns 12.0", f"{check}_tns 0.0"]
+    for owner in ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_ctrl", "top"):
+        lines.append(f"crossing_{owner} 30.0 {owner}/a/QN b/D")
+    lines += ["insertion_clk 580.0 u_bank3/r/CLK", "earliest_clk 500.0 top/r/CLK", "skew_clk 80.0",
+              "sinks_clk 48000 52", "mean_clk_u_bank0 545.0 4373", "insertion_clk_axil 600.0 a/CLK",
+              "earliest_clk_axil 560.0 b/CLK", "skew_clk_axil 40.0", "sinks_clk_axil 167 0", "end"]
+    return lines
+
+
+SELFTEST_CASES = [
+    ("undamaged", None, None),
+    ("insertion of 600 ps", ("func", "ss"), lambda lines: [re.sub(r"^insertion_clk \S+", "insertion_clk 600.0", line)
+                                                          for line in lines]),
+    ("shift setup missed", ("shift", "ss"), lambda lines: [line.replace("setup_wns 12.0", "setup_wns -5.0")
+                                                          for line in lines]),
+    ("hold session cut short", ("func", "ff"), lambda lines: lines[:-3]),
+    ("top without parasitics", ("shift", "ff"), lambda lines: [line.replace("top_spef build/l2s_slice/final.spef",
+                                                                            "top_spef none") for line in lines]),
+    ("unparsed line", ("func", "ss"), lambda lines: lines[:4] + ["skew_clk"] + lines[4:]),
+]
+
+
+def selftest(work):
+    failures = 0
+    for description, target, damage in SELFTEST_CASES:
+        folder = os.path.join(work, re.sub(r"\W+", "_", description))
+        os.makedirs(folder, exist_ok=True)
+        for mode, corner, check in SESSIONS:
+            lines = good_summary(mode, corner, check)
+            if target == (mode, corner):
+                lines = damage(lines)
+            with open(os.path.join(folder, f"{mode}_{corner}.txt"), "w") as out:
+                out.write("\n".join(lines) + "\n")
+        verdict = judge(folder, quiet=True)
+        expected = damage is not None
+        correct = bool(verdict.failed) == expected
+        result = (f"{len(verdict.failed)} checks fail, first {verdict.failed[0][0]}" if verdict.failed
+                  else "every check passes")
+        print(f"selftest: flat timing {description}: {result} {'PASS' if correct else 'FAIL'}", flush=True)
+        failures += 0 if correct else 1
+    print(f"selftest: {len(SELFTEST_CASES) - failures} of {len(SELFTEST_CASES)} cases judged right "
+          f"{'PASS' if not failures else 'FAIL'}")
+    return failures == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the flat timing sessions of the slice.")
+    parser.add_argument("reports", help="folder with one summary a session")
+    parser.add_argument("--selftest", action="store_true", help="judge made-up summaries written to the folder")
+    args = parser.parse_args()
+    if args.selftest:
+        return 0 if selftest(args.reports) else 1
+    verdict = judge(args.reports)
+    if verdict.failed:
+        print("pending rows:")
+        for key, figure in verdict.failed:
+            print(f"{key:<34} {figure}")
+    passed = verdict.checked - len(verdict.failed)
+    print(f"check: flat timing {passed} of {verdict.checked} checks pass {'PASS' if not verdict.failed else 'FAIL'}")
+    return 1 if verdict.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
