@@ -85,6 +85,8 @@ module slice_response #(
   logic                   pop;
   logic                   output_clock;
   logic [511:0]           output_data_n;
+  logic                   output_last;
+  logic                   output_error;
 
   logic [COUNT_WIDTH-1:0] committed;
   logic [COUNT_WIDTH-1:0] committed_kept;
@@ -239,17 +241,22 @@ module slice_response #(
     if (stored_any) begin
       output_data_n <= ~head_data;
       xbar_rsp_id <= head_id;
-      xbar_rsp_last <= head_last;
-      xbar_rsp_error <= head_error;
+      output_last <= head_last;
+      output_error <= head_error;
     end else begin
       output_data_n <= ~beat_data;
       xbar_rsp_id <= beat_id;
-      xbar_rsp_last <= beat_last;
-      xbar_rsp_error <= beat_error;
+      output_last <= beat_last;
+      output_error <= beat_error;
     end
   end
 
   assign xbar_rsp_data = ~output_data_n;
+
+  // Qualify the beat flags with valid
+  // Their flops have no reset, so this keeps them known from the first edge of a reset.
+  assign xbar_rsp_last = output_last & xbar_rsp_valid;
+  assign xbar_rsp_error = output_error & xbar_rsp_valid;
 
   always_ff @(posedge clk) begin
     if (!main_reset_n)
