@@ -292,6 +292,9 @@ Each entry then moves through these steps in order:
 
 #. The victim's dirty sectors are read from the bank into buffer rows, corrected,
    with a poison bit per row for a sector that held an uncorrectable codeword.
+   The mover chooses among the four oldest victim lines, and a line with both
+   sectors left offers the sector whose group the lookup of that cycle leaves
+   free.
 #. Once every dirty sector of the victim is in the buffer, the line read is sent
    on ``mem_rd`` with one read credit. Line reads leave in allocation order.
 #. Both fill beats arrive on ``mem_fill`` (in either order) and enter the fill
@@ -337,9 +340,11 @@ returns its reservation at C4 (``west_rsp_release``), because it would otherwise
 hold a beat for a whole memory round trip. The top grants every released beat back
 to the controller (``west_rsp_grant``, one a cycle) ahead of new requests. When no
 grant is owed, it still tops the controller up to two standing grants, so that a
-replay can start as soon as its fill is written. The mover issues a replay only
-with grants for all its beats in hand, and reports the grants that the command
-spends on ``west_rsp_spent`` (1 for a sector, 2 for a line). The top counts::
+replay can start as soon as its fill is written. The mover holds two replays in
+order, so that one can go in every cycle that no lookup takes. It issues a replay
+only with grants for all its beats in hand, and reports the grants that the
+command spends on ``west_rsp_spent`` (1 for a sector, 2 for a line). The top
+counts::
 
    free = RSP_BEATS - held - reserved - granted
 
@@ -587,8 +592,7 @@ four byte rates has a goal of 63.0 bytes a clock.
 A line read uses two beat slots of the response path, so line reads run at one
 every two clocks, which is again 64 bytes a clock.
 
-The workload run of the testbench on the RTL of commit 7196cfb measured these
-rates:
+The workload run of the testbench measured these rates:
 
 .. list-table::
    :header-rows: 1
@@ -596,25 +600,48 @@ rates:
    * - Figure
      - Goal
      - Commit 7196cfb
+     - Run B4
    * - Lookups per 1,000 clocks
      - 990
+     - 1,000
      - 1,000
    * - Read bytes a clock
      - 63.0
      - 64.00
+     - 64.00
    * - Write bytes a clock
      - 63.0
+     - 64.00
      - 64.00
    * - Fill bytes a clock
      - 63.0
      - 34.92
+     - 54.32
    * - Writeback bytes a clock
      - 63.0
      - 34.92
+     - 54.55
 
-Fill and writeback reach just over half of their goal, which is about one line
-every 3.7 clocks instead of two. They are open, and the cause has not been
-established.
+Fill and writeback are still open, at one miss every 2.36 clocks against two.
+
+A replay needs a cycle in which no lookup is issued, and a stream of misses
+gives exactly one such cycle per miss, the slot of its tag write. The tag writes
+of a run of allocations follow the run a few clocks later, so the free cycles
+come in runs too. The mover therefore holds two replays, and the second can go in
+the cycle after the first. With one, it used at most every second free cycle,
+filled entries waited for their replays, and the in-flight table filled up,
+which made about half the misses retry.
+
+At full rate the victim read path must also be busy every clock. A line with both
+sectors left offers the sector that the lookup of the cycle leaves free, and in
+cycles without a lookup the lines with one sector left go first, because a
+lookup cycle can only serve them when it holds the other group.
+
+The rest of the gap is lost to lookup slots that the mover still takes: for a
+replay that finds no free cycle, for a full memory read queue when victim reads
+fall behind, and for a victim read blocked by a fill write or a replay in the
+same bank. The top closes acceptance after a hold, and the request queue can then
+run empty.
 
 In-flight table
 ~~~~~~~~~~~~~~~

@@ -158,7 +158,18 @@ module ctrl_mover #(
   logic [11:0] replay_held_id;
   logic        replay_held_line;
   logic        replay_held_error;
+  logic        replay_spare;
+  logic [1:0]  replay_spare_bank;
+  logic [1:0]  replay_spare_way;
+  logic [5:0]  replay_spare_set;
+  logic [1:0]  replay_spare_groups;
+  logic [11:0] replay_spare_id;
+  logic        replay_spare_line;
+  logic        replay_spare_error;
   logic        replay_take;
+  logic        replay_to_head;
+  logic        replay_to_spare;
+  logic        replay_spare_next;
   logic        replay_go;
   logic [2:0]  replay_beats;
   logic [2:0]  grant_count;
@@ -221,9 +232,10 @@ module ctrl_mover #(
   logic [WINDOW-1:0][1:0] candidate_way;
   logic [WINDOW-1:0][5:0] candidate_set;
   logic [WINDOW-1:0] candidate_sector;
-  logic [WINDOW-1:0] candidate_ok;
-  logic [WINDOW-1:0] candidate_first;
-  logic [WINDOW-1:0] candidate_choice;
+  logic [WINDOW-1:0] candidate_single;
+  logic [WINDOW-1:0] candidate_free;
+  logic [4:0][WINDOW-1:0] victim_option;
+  logic          refetch_ready;
   logic [WINDOW-1:0] victim_pick;
   logic          victim_go;
   logic [1:0]    victim_bank;
@@ -323,31 +335,43 @@ module ctrl_mover #(
   assign avoid_bank = candidate_bank[0];
 
   // Repair a sector that a late park changed ahead of any victim read
-  assign refetch_go = refetch_request
-                      && group_free[refetch_sector]
-                      && buffer_write_free
-                      && data_stage_free
-                      && !(line_replay_last && line_replay_bank == refetch_bank)
-                      && !(replay_go && replay_held_bank == refetch_bank)
-                      && !(write_pick && write_bank == refetch_bank);
+  assign refetch_ready = refetch_request
+                         && group_free[refetch_sector]
+                         && buffer_write_free
+                         && data_stage_free
+                         && !(line_replay_last && line_replay_bank == refetch_bank)
+                         && !(replay_go && replay_held_bank == refetch_bank);
+  assign refetch_go = refetch_ready && !(write_pick && write_bank == refetch_bank);
 
-  // Choose the victim read, oldest line first, in a bank that the fill write leaves free; while
-  // both groups are free, sector 0 reads go first so that sector 1 reads are left for cycles in
-  // which a lookup holds group 0
+  // Choose the victim read, oldest line first, in a bank that the fill write leaves free. While
+  // both groups are free, lines with one sector left go first, because a lookup cycle can only
+  // serve them when it holds the other group. The choice is made ahead for each bank that the
+  // fill write may take (options 0 to 3) and for no fill write (option 4), so that the late
+  // fill pick only selects one.
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
-      candidate_ok[position] = candidate_valid[position]
-                               && !refetch_go
-                               && group_free[candidate_sector[position]]
-                               && buffer_write_free
-                               && data_stage_free
-                               && !(line_replay_last && line_replay_bank == candidate_bank[position])
-                               && !(replay_go && replay_held_bank == candidate_bank[position])
-                               && !(write_pick && write_bank == candidate_bank[position]);
+      candidate_free[position] = candidate_valid[position]
+                                 && group_free[candidate_sector[position]]
+                                 && buffer_write_free
+                                 && data_stage_free
+                                 && !(line_replay_last && line_replay_bank == candidate_bank[position])
+                                 && !(replay_go && replay_held_bank == candidate_bank[position]);
     end
-    candidate_first = candidate_ok & ~candidate_sector;
-    candidate_choice = (group_free == 2'b11 && |candidate_first) ? candidate_first : candidate_ok;
-    victim_pick = candidate_choice & ~(candidate_choice - 1'b1);
+    for (int option = 0; option < 5; option++) begin
+      logic [WINDOW-1:0] usable;
+      logic [WINDOW-1:0] preferred;
+      logic [WINDOW-1:0] choice;
+      for (int position = 0; position < WINDOW; position++) begin
+        usable[position] = candidate_free[position] && !(option < 4 && candidate_bank[position] == 2'(option));
+      end
+      if (refetch_ready && !(option < 4 && refetch_bank == 2'(option))) begin
+        usable = '0;
+      end
+      preferred = usable & candidate_single;
+      choice = (group_free == 2'b11 && |preferred) ? preferred : usable;
+      victim_option[option] = choice & ~(choice - 1'b1);
+    end
+    victim_pick = write_pick ? victim_option[write_bank] : victim_option[4];
     victim_go = |victim_pick;
     victim_bank = candidate_bank[0];
     victim_way = candidate_way[0];
@@ -363,26 +387,34 @@ module ctrl_mover #(
     end
   end
 
-  // Take one replay at a time, and only with grants for a line in hand. It then waits only
-  // for lookups already issued, which the lookup side covers by closing the entry for three
-  // cycles, so no younger write to the line reaches the bank before the replay reads it.
+  // Hold up to two replays in order, and take one only with grants for a line in hand. A
+  // replay then waits only for lookups already issued, which the lookup side covers by closing
+  // the entry for three cycles, so no younger write to the line reaches the bank before the
+  // replay reads it. The spare lets the next replay go in the cycle after the head, because
+  // the lookup side only learns of room a cycle later.
   always_comb begin
-    replay_full_next = (replay_full && !replay_go) || replay_take;
+    replay_to_head = replay_take && (!replay_full || (replay_go && !replay_spare));
+    replay_to_spare = replay_take && !replay_to_head;
+    replay_full_next = (replay_full && !replay_go) || replay_spare || replay_take;
+    replay_spare_next = (replay_spare && !replay_go) || replay_to_spare;
     grant_count_next = grant_count + 3'(west_rsp_grant) - (replay_go ? replay_beats : 3'd0);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       replay_full <= 1'b0;
+      replay_spare <= 1'b0;
       replay_ready <= 1'b0;
     end else begin
       replay_full <= replay_full_next;
-      replay_ready <= !replay_full_next && grant_count_next >= 3'd2;
+      replay_spare <= replay_spare_next;
+      replay_ready <= !replay_spare_next && grant_count_next >= 3'd2;
     end
   end
 
+  // Move the spare up when the head goes
   always_ff @(posedge clk) begin
-    if (replay_take) begin
+    if (replay_to_head) begin
       replay_held_bank <= replay_bank;
       replay_held_way <= replay_way;
       replay_held_set <= replay_set;
@@ -390,6 +422,26 @@ module ctrl_mover #(
       replay_held_id <= replay_id;
       replay_held_line <= replay_line;
       replay_held_error <= replay_error;
+    end else if (replay_go && replay_spare) begin
+      replay_held_bank <= replay_spare_bank;
+      replay_held_way <= replay_spare_way;
+      replay_held_set <= replay_spare_set;
+      replay_held_groups <= replay_spare_groups;
+      replay_held_id <= replay_spare_id;
+      replay_held_line <= replay_spare_line;
+      replay_held_error <= replay_spare_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_to_spare) begin
+      replay_spare_bank <= replay_bank;
+      replay_spare_way <= replay_way;
+      replay_spare_set <= replay_set;
+      replay_spare_groups <= replay_groups;
+      replay_spare_id <= replay_id;
+      replay_spare_line <= replay_line;
+      replay_spare_error <= replay_error;
     end
   end
 
@@ -635,11 +687,13 @@ module ctrl_mover #(
     .job_read_addr      (alloc_addr),
     .lines_free_next    (lines_free_next),
     .read_count         (read_count),
+    .group_free         (group_free),
     .candidate_valid    (candidate_valid),
     .candidate_bank     (candidate_bank),
     .candidate_way      (candidate_way),
     .candidate_set      (candidate_set),
     .candidate_sector   (candidate_sector),
+    .candidate_single   (candidate_single),
     .victim_pick        (victim_pick),
     .bank_vd_valid      (bank_vd_valid),
     .bank_vd_beat       (bank_vd_beat),

@@ -26,11 +26,13 @@ module ctrl_mover_victim #(
   output logic [4:0]    read_count,
 
   // victim read candidates, the oldest lines first
+  input  logic [1:0]    group_free,
   output logic [WINDOW-1:0] candidate_valid,
   output logic [WINDOW-1:0][1:0] candidate_bank,
   output logic [WINDOW-1:0][1:0] candidate_way,
   output logic [WINDOW-1:0][5:0] candidate_set,
   output logic [WINDOW-1:0] candidate_sector,
+  output logic [WINDOW-1:0] candidate_single,
   input  logic [WINDOW-1:0] victim_pick,
 
   // victim data from the banks
@@ -156,11 +158,13 @@ module ctrl_mover_victim #(
   assign job_index = job_entry[ENTRY_BITS-1:0];
   assign line_push = job_valid && job_dirty != 2'b00;
 
-  // Present the window from its registers, each line with its lowest sector left
+  // Present the window from its registers. A line with both sectors left offers sector 0, or
+  // sector 1 while a lookup holds group 0, so that it can be read in any cycle.
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
       window_line[position] = line_issue + LINE_BITS'(position);
-      candidate_sector[position] = !window_left[position][0];
+      candidate_sector[position] = !(window_left[position][0] && (group_free[0] || !window_left[position][1]));
+      candidate_single[position] = window_left[position] != 2'b11;
     end
   end
 
