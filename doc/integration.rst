@@ -304,6 +304,6 @@ Estimates and open figures
      - 1,000, 64.00 and 64.00 (testbench, commit 7196cfb)
    * - Fill and writeback bytes a clock
      - 63.0 each
-     - 34.92 each (testbench, commit 7196cfb)
+     - 54.32 and 54.55 (testbench, this revision), 34.92 each at commit 7196cfb
 
 The block is not signed off.
