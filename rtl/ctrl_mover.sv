@@ -189,6 +189,7 @@ module ctrl_mover #(
   logic       slot_starved;
   logic [3:0] starve_wait;
   logic       hold_pair;
+  logic       next_head_line;
 
   // Unit connections
   logic          job_valid;
@@ -549,6 +550,11 @@ module ctrl_mover #(
     end
   end
 
+  // Find the replay that heads the queue in the next cycle
+  // A line replay that goes now keeps the next slot for its second beat, so none follows it at once.
+  assign next_head_line = (replay_go && replay_spare) ? replay_spare_line
+                          : (replay_to_head ? replay_line : replay_held_line);
+
   // Find a line replay that could go in the next cycle if that slot and the one after it
   // are free. The lookup side keeps the second slot when the first one went free without a
   // request waiting or arriving, so the pair costs no request a cycle.
@@ -556,7 +562,8 @@ module ctrl_mover #(
     if (!reset_n) begin
       pair_ready <= 1'b0;
     end else begin
-      pair_ready <= replay_full_next && (replay_take ? replay_line : replay_held_line)
+      pair_ready <= replay_full_next && next_head_line
+                    && !(replay_go && replay_held_line)
                     && grant_count_next >= 3'd2
                     && !(iss_valid && iss_beats[1])
                     && !(history1_valid && history1_write);
