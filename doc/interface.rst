@@ -28,8 +28,8 @@ Clocks, resets and test
    "rst_n", "in", "1", "Main domain reset, active low, asynchronous"
    "rst_axil_n", "in", "1", "AXI4-Lite domain reset, active low, asynchronous"
    "scan_en", "in", "1", "1 in scan shift only, 0 in functional operation"
-   "scan_in", "in", "48", "Scan chain inputs (parameter SCAN_CHAINS)"
-   "scan_out", "out", "48", "Scan chain outputs, 0 in the RTL until the chains are stitched"
+   "scan_in", "in", "81", "Scan chain inputs (parameter SCAN_CHAINS)"
+   "scan_out", "out", "81", "Scan chain outputs, 0 in the RTL until the chains are stitched"
 
 Crossbar
 ~~~~~~~~

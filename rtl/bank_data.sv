@@ -492,9 +492,17 @@ module bank_data (
   // Flops may start at any value, so the checks wait for the first reset.
   bit reset_seen = 1'b0;
 
+  // Arm the checks once the reset is seen low at two edges in a row
+  // At power-up a synchronized reset can be low for one random edge before it settles.
+  logic reset_low;
+
+  initial reset_low = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
+    reset_low <= rst_n === 1'b0;
+    if (reset_low && rst_n === 1'b0) begin
       reset_seen <= 1'b1;
+    end
   end
 
   // The controller keeps the macros and the return buses free of collisions

@@ -852,8 +852,15 @@ module ctrl_mover #(
 
   initial reset_seen = 1'b0;
 
+  // Arm the checks once the reset is seen low at two edges in a row
+  // At power-up a synchronized reset can be low for one random edge before it settles.
+  logic reset_low;
+
+  initial reset_low = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n === 1'b0) begin
+    reset_low <= reset_n === 1'b0;
+    if (reset_low && reset_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
   end

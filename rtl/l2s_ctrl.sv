@@ -7,9 +7,9 @@ module l2s_ctrl #(
   input  logic         rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
+  input  logic [31:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out,
+  output logic [31:0]  scan_out,
 
   input  logic         west_req_valid,
   /* verilator lint_off UNUSEDSIGNAL */

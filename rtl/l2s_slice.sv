@@ -1,7 +1,7 @@
 // Dodoma-L2S slice top level
 
 module l2s_slice #(
-  parameter int SCAN_CHAINS = 48
+  parameter int SCAN_CHAINS = 81
 ) (
   input  logic                   clk,
   input  logic                   clk_phase,
@@ -375,7 +375,7 @@ module l2s_slice #(
     .clk               (clk),
     .rst_n             (main_reset_n),
     .scan_en           (scan_en),
-    .scan_in           (8'b0),
+    .scan_in           (32'b0),
     .scan_out          (),
     .west_req_valid    (west_req_valid),
     .west_req_header   (west_req_header),
