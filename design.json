@@ -87,7 +87,8 @@
       "+test=isolation",
       "+test=review",
       "+test=review2",
-      "+test=tagwrite"
+      "+test=tagwrite",
+      "+test=review3"
     ]
   },
   "flow": {

@@ -265,3 +265,139 @@ abstract SRAM views.
      - bench test=review2, protocol models (messages, pipeline)
      - models pass. 7196cfb: data checks pass in test=review2, run fails on hit
        latency (n+8)
+
+Lookup-slot change
+------------------
+
+The change keeps every lookup's status within 7 clocks by taking the slots that
+the slice needs for itself as gaps at the pins instead of from accepted requests.
+Tag row writes wait in a ring of four pending rows in each bank, a lookup reads the
+newest pending row of its set, and backstop holds remain. It was reviewed in the
+same way, from the requirements, the Dodoma-L2S Specification and the Dodoma-L2S
+Interface only, and rows L1 to L8 hold its findings. Each is covered by a sequence
+of test=review3. The testbench also checks in every run that ``xbar_req_ready`` is
+low at each edge that the first four cases of the Interface's acceptance table
+close.
+
+The Result column gives the state of the testbench on the RTL of commit e85df9e,
+in Verilator and in the four-state simulator, which print the same results.
+test=review3 fails in case 6. Verilator stops at the bank's assertion there, and
+the four-state simulator goes on until the error limit ends the run, so the
+sequences after case 6 are not reached. The figures named in the table are printed by the run and are
+not held to a goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 14 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - The documents said that every crossbar input goes straight into a flop, so a
+       request accepted at n could close ready at n+2 at the earliest. A read
+       accepted at n+1 behind a line read held for a group conflict, or behind a
+       write and a partial write of its sector, would then be held twice and
+       report at n+8.
+     - high
+     - The top decodes the opcode, PA[6] and the byte enables from the pins into
+       its ready flop, so the first four cases close n+1 (and n+2). The documents
+       now say so and name these gates as the one timed exception inside the
+       415 ps input budget.
+     - bench test=review3, cases 1A and 1B, every status held to n+7, and the
+       ready check in every run
+     - e85df9e: pass. Every status of 1A and 1B by n+7, and ready low at every
+       closed edge in all twelve runs
+   * - L2
+     - Read hits L, A, B, C, D and E on consecutive edges, and L retried. C, D and
+       E are neither retried nor issued again, yet they report late, which the
+       documents did not allow for.
+     - high
+     - None in the design. The documents now say which requests report late (the
+       retried one and those accepted at the five edges after it) and keep their
+       latency as an open item against the requirement.
+     - bench test=review3, case 2, which prints the status latency of each
+       request and whether the bench excuses it
+     - e85df9e: L, retried once for a corrected tag error, and the reads accepted
+       at the five edges after it each report at n+11, later reads at n+6. The
+       bench excuses all six, because a tag arm was written and, for A to E,
+       because an older status was late. Open
+   * - L3
+     - A stream of hits that repeats a full write of sector 0, a read of sector 1
+       and a read of sector 0 writes no tag, but every read of sector 0 that
+       follows the write by two edges is held.
+     - medium
+     - None in the design yet. Pending crossbar writes per group, written at the
+       next edge at which their group is free, would remove the hold. The
+       documents give the rate as an open item.
+     - bench test=review3, case 3, figure mixed_lookups_per_kcycle
+     - e85df9e: 750 lookups per 1,000 clocks, every status by n+7. Open
+   * - L4
+     - Misses whose fill ways all lie in one bank, every victim dirty in both
+       sectors, need five data accesses a miss in that bank, which serves four
+       every two clocks. One line every two clocks cannot be reached.
+     - medium
+     - The documents state that the rate of one line every two clocks needs
+       allocations in two or more banks, give the bound of 2.5 clocks (3 clocks
+       for reads of one sector) for one bank, and keep it as an open item.
+     - bench test=review3, case 4, figures one_bank_fill_bytes_per_cycle and
+       one_bank_sector0_fill_bytes_per_cycle
+     - e85df9e: 24.91 and 23.80 bytes a clock of fill, writeback 24.81 and
+       23.80, against bounds of 51.2 and 42.7. Open
+   * - L5
+     - Four tag-writing requests to one bank on consecutive edges and a line read
+       held twice fill the ring without a walker, and the walker can take free
+       slots back to back. An exact backstop would need the verdict in progress.
+     - medium
+     - The backstop counts each bank's rows from registers, including the row
+       that the verdict register sends, and stops Q for a cycle when the count
+       reaches four, so no fifth row arrives. The documents derive the fourth place
+       from the write issued again and the walker.
+     - bench test=review3, case 5, both sequences with every status held to n+7,
+       and the bank's assertion on its count
+     - e85df9e: pass, no status after n+7 and no overflow. A probe of the count
+       outside the testbench showed four rows pending and the backstop holding Q
+       in both sequences
+   * - L6
+     - A double tag error in a way that a younger verdict rewrites within three
+       lookups is still flagged by the bank to a lookup that reads the older row.
+       Acting on it would invalidate the newer entry and count the error twice.
+     - medium
+     - The verdict ignores the bank's CE and UE flags for every way that one of
+       the three older verdicts rewrote and decides on the corrected entry. The
+       documents now say so.
+     - bench test=review3, case 6: an allocation with a double flip, a miss four
+       lookups later and a read of its line, then a double flip in a way that a
+       second write of the same way rewrites before a read
+     - e85df9e: the first sequence passes (TAG_UE_COUNT 1, the new line hits).
+       The second fails at cycle 21505: the read four lookups after the flip (ID
+       ea1) misses, a second copy of the line is allocated in way 13 with old
+       data, and the bank's one-hit assertion fails at the next lookup of the
+       line. The rewrite three lookups after the flip (ID ea6) fails the same way
+       at cycle 21919. The bank reports no hit in a way with a check error, and
+       the verdict takes hits only from the bank. Open
+   * - L7
+     - An injected tag flip is lost when another tag row write of the same bank
+       and set follows within three lookups, because that row is built from the
+       row as sent.
+     - low
+     - The Interface states the outcome under Error injection.
+     - bench test=review3, case 7, with the second write 1 to 4 lookups after
+       the armed one, and in the same way
+     - e85df9e: the flip is lost at 1 to 3 lookups (TAG_CE_COUNT 0) and found
+       at 4 (1), as stated. The same-way sequence comes after case 6 and is not
+       reached
+   * - L8
+     - The catch-all closure adds a second closed edge after a hold that a pin
+       case already matched, so each group hold costs two slots. Adding three
+       reads of sector 1 to each group of L3 gives 750 lookups per 1,000 clocks
+       instead of 857.
+     - low
+     - None in the design yet. Applying the catch-all only to holds that no pin
+       case matched would remove it. The documents give the cost and the rate as
+       an open item.
+     - bench test=review3, case 8, figure mixed_hold_lookups_per_kcycle
+     - e85df9e: 750 lookups per 1,000 clocks, every status by n+7. Open

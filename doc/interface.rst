@@ -96,7 +96,10 @@ and no protection signals.
    "Read data", "axil_rvalid (out), axil_rready (in), axil_rdata[31:0] (out), axil_rresp[1:0] (out)"
 
 Every ``xbar_``, ``mem_`` and ``axil_`` input is registered at the pin, and every
-output comes from a flop, gated only by the reset (see Resets).
+output comes from a flop, gated only by the reset (see Resets). The opcode, PA[6]
+and the byte enables of a request also pass a few gates on their way into the
+flop of ``xbar_req_ready`` (see Flow control and throughput). These paths are
+timed within the crossbar input delay of 415 ps.
 
 Requests
 --------
@@ -104,8 +107,10 @@ Requests
 A request is accepted at a rising edge of ``clk`` at which ``xbar_req_valid`` and
 ``xbar_req_ready`` are both high. This edge is called edge n below. The crossbar
 holds the request unchanged until it is accepted, as usual for a valid and ready
-handshake. ``xbar_req_ready`` comes from a flop and does not depend on
-``xbar_req_valid``.
+handshake. ``xbar_req_ready`` comes from a flop, so it never depends on
+``xbar_req_valid`` in the same cycle. The flop is loaded at each edge from the
+slice's state and from the request accepted at that edge, which lets a request
+accepted at edge n close acceptance at edge n+1.
 
 .. list-table:: Request header
    :header-rows: 1
@@ -274,8 +279,21 @@ The slice can hold a request's lookup back for a cycle (see Flow control and
 throughput), which delays its status record and its beats by one clock, so the
 record is then captured at n+7. It holds a request that is not retried at most
 once, unless an internal queue is about to overflow, as the Dodoma-L2S
-Specification describes under Lookup pipeline. A retry also delays the requests
-accepted after the retried one, because they are issued again behind it.
+Specification describes under Acceptance gaps and holds.
+
+A retry delays more requests than the retried one. Status records leave in
+acceptance order, and the slice asks for the acceptance gaps that make up for a
+retry only when the retried lookup reaches its verdict, four edges after it was
+accepted. Every request accepted in the five edges after a retried request that
+was not held is therefore late as well, whether or not it was issued before the
+retry. When a read hit is retried once for a corrected tag error and a request is
+accepted at every edge, the retried request and each of these five requests
+report their status at their own n+11, and later requests report at n+6 again.
+
+The requirement allows no exception to the limit of 7 clocks for the status. The
+latency of retried requests, of the requests delayed behind them, and of requests
+held by an internal queue that is about to overflow is therefore an open item, to
+be settled with the customer.
 
 Flow control and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,9 +334,16 @@ for one edge in these cases:
      - c+2 or later, one edge for each slot
 
 A read sector or a partial write reads its own sector, a line read reads both, and
-a full write or opcode 3 reads none. The last two cases depend on state inside the
-slice and cannot be predicted at the pins. All of these show only as a lower rate
-of ``xbar_req_ready``, and no request is lost.
+a full write or opcode 3 reads none. The slice decides the first four cases from
+the request at the pins and the two requests before it, so that ``xbar_req_ready``
+is already low at the edge after the acceptance. The last two cases depend on
+state inside the slice and cannot be predicted at the pins. All of these show only
+as a lower rate of ``xbar_req_ready``, and no request is lost.
+
+Note that the fifth case also follows a hold that one of the first four cases has
+already matched. A read of sector g accepted at edge n, two edges after a write of
+sector g, waits in cycle n+1, so edge n+3 is closed as well as edge n+1, and the
+hold costs two slots.
 
 With every response taken at once and the channel answering at full rate, these
 streams are sustained:
@@ -335,9 +360,26 @@ streams are sustained:
      - One request every two clocks (64 bytes a clock)
    * - Writes to clean sectors
      - One lookup and one tag write slot each
-   * - Misses
-     - One line every two clocks (64 bytes a clock of fill, and of writeback
-       when every victim is dirty in both sectors)
+   * - Full writes of sector g to dirty sectors, each followed by a read hit of
+       the other sector and a read hit of sector g
+     - Three requests every four clocks
+   * - As above, with three more read hits of the other sector after each group
+     - Six requests every eight clocks
+   * - Misses that allocate in two or more banks
+     - At most one line every two clocks (64 bytes a clock of fill, and of
+       writeback when every victim is dirty in both sectors)
+   * - Misses whose fill ways all lie in one bank, every victim dirty in both
+       sectors
+     - At most one line every 2.5 clocks for reads of both sectors, and one
+       every 3 clocks when every read is of the same sector
+
+A miss with a dirty victim uses the data arrays of its bank five times, and a
+bank serves four accesses every two clocks, which sets the limit for misses in one
+bank. The requirement asks for one lookup a clock, less one for each tag write,
+and 64 bytes a clock in each direction, without these conditions. The mixed
+streams and the misses in one bank fall short of it, which is an open item. The
+rates that the testbench measures are given in the Dodoma-L2S Specification under
+Throughput.
 
 Cache behaviour
 ---------------
@@ -634,6 +676,15 @@ Bit B must differ from bit A. The effect of positions outside the ranges above i
 not specified. Note that with the sticky tag arm the scrub and invalidation writes
 take the flip too, so a set keeps failing until you clear INJECT.
 
+An injected tag flip is lost when one of the three lookups after the one whose
+tag row write takes it also writes a tag row of the same set in the same bank. That
+row is built from the row as it was sent, without the flip, and it replaces the
+flipped row. A later read then finds no error, and neither TAG_CE_COUNT nor
+TAG_UE_COUNT counts it. A lookup that reads the set four or more lookups after the
+flipped write, before the later row replaces it, finds the error as usual. To make
+sure that an injected error is seen, leave the set alone for three lookups after
+the write that takes the flip.
+
 Repartition
 -----------
 
@@ -700,6 +751,12 @@ The slice cannot tell whose line a tag error destroyed. A later read of another
 instance that misses on that line gets the memory copy without an error flag, so
 TAG_UE_COUNT is the signal that dirty data may have been lost.
 
+A tag check error counts only in a way that none of the three lookups ahead has
+just rewritten. When one of them has changed the way (a dirty bit, an allocation,
+a scrub or an invalidation), the lookup ignores the error in that way and hits or
+misses on the entry that the newer write gave it. The error is not counted, and
+the newer write replaces the damaged entry.
+
 Retries
 -------
 
@@ -721,8 +778,10 @@ record and a later response, but gives only one of each. A lookup is retried whe
   flushed, which includes its own line.
 
 The in-flight search compares only the set and PA[18:13], so the last cause can be
-a false match, and it only delays the lookup. The latency limits apply to lookups
-that are not retried.
+a false match, and it only delays the lookup. A retry also delays the status of
+the requests accepted just after the retried one, as described under Latency. The
+retried request and these requests miss the requirement's 7 clocks, which is an
+open item.
 
 Resets
 ------
@@ -948,3 +1007,42 @@ when the sequence runs.
        instance 1, and a read of instance 1 misses in X's set
      - The read is retried until the writeback of X has been sent, and X's
        writeback carries X's written data.
+   * - L1
+     - A full write of sector 0, a read of sector 1, a line read and a read of
+       sector 1 on consecutive edges, all hits, and a write of sector 0, a partial
+       write of sector 0 and a read of sector 0
+     - ``xbar_req_ready`` is low at the edge after the line read and at the edge
+       after the partial write. Every status is captured by n+7.
+   * - L2
+     - A read hit retried once for a corrected tag error, with a read hit accepted
+       at every edge after it
+     - The retried read and the reads accepted at the five edges after it report
+       their status at n+11. Later reads report at n+6.
+   * - L3
+     - Groups of a full write of sector 0, a read of sector 1 and a read of
+       sector 0, all hits
+     - Three requests every four clocks, every status by n+7.
+   * - L4
+     - Read misses of an instance whose fill ways all lie in one bank, with every
+       victim dirty in both sectors
+     - At most one line every 2.5 clocks, or every 3 clocks when every read is of
+       sector 0.
+   * - L5
+     - Four tag-writing requests to one bank on consecutive edges, then a full
+       write of sector 1 and a line read, and bursts of six tag-writing requests
+       to one bank during a walk
+     - Every status is captured by n+7.
+   * - L6
+     - An allocation whose row takes an injected double error, a miss in the same
+       set four lookups later and a read of that miss's line, and a double error
+       in a way that a second write to the same way rewrites before a read
+     - In the first sequence the error is counted once and the new line hits
+       afterwards. In the second no error is counted and the read hits.
+   * - L7
+     - An injected tag flip followed one to three lookups later by a tag row write
+       to the same set and bank
+     - The flip is lost and TAG_CE_COUNT stays 0. Four lookups later, the error is
+       found and counted.
+   * - L8
+     - As L3, with three more read hits of sector 1 in each group
+     - Six requests every eight clocks.

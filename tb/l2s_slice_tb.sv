@@ -215,6 +215,8 @@ module l2s_slice_tb;
   logic [511:0] exp_data [4096][2];
   bit           exp_strict [4096];
   bit           exp_same_way [4096];
+  bit           exp_timed [4096];
+  bit           exp_report [4096];
   bit           exp_line_busy [4096];
   bit           exp_retried [4096];
   int           exp_record [4096];
@@ -254,9 +256,18 @@ module l2s_slice_tb;
   longint      fetch_closed_at [logic [32:0]];
   bit          fetch_beat_seen [128][2];
 
+  // Requests accepted at the last four edges, newest first
+  bit          recent_valid [4];
+  logic [11:0] recent_id [4];
+  logic [1:0]  recent_reads [4];
+  bit          recent_write [4];
+  bit          recent_partial [4];
+  logic        recent_sector [4];
+
   // Throughput windows
   bit     window_on;
   int     window_kind;
+  string  window_name;
   longint window_lookups [$];
   longint window_reads [$];
   longint window_writes [$];
@@ -387,6 +398,8 @@ module l2s_slice_tb;
     exp_set[id] = remap_set(pa, set_group[head[4:2]]);
     exp_strict[id] = word[40];
     exp_same_way[id] = word[41];
+    exp_timed[id] = word[42];
+    exp_report[id] = word[43];
     exp_beats[id] = int'(word[39:36]);
     exp_status_mode[id] = word[35:32];
     exp_way[id] = word[7:0];
@@ -468,14 +481,36 @@ module l2s_slice_tb;
 
   // A late status is an error unless the lookup, or an older one, can have been retried.
   // Misses can retry for reasons that the ports do not show, and an older late status means the lookup may have retried with it.
-  function automatic bit retry_possible(logic [11:0] id, logic hit);
+  function automatic string retry_reason(logic [11:0] id, logic hit);
     logic [32:0] line;
+    string       reasons [$];
+    string       text;
     line = exp_key[id][32:0];
-    if (!hit && exp_op[id] != 2'd3) return 1'b1;
-    if (tag_inject_seen) return 1'b1;
-    if (late_status_at >= exp_accept_cycle[id]) return 1'b1;
-    if (line_miss_at.exists(line) && line_miss_at[line] >= exp_accept_cycle[id]) return 1'b1;
-    return exp_line_busy[id];
+    if (!hit && exp_op[id] != 2'd3) reasons.push_back("it missed");
+    if (tag_inject_seen) reasons.push_back("a tag arm was written");
+    if (late_status_at >= exp_accept_cycle[id]) reasons.push_back("an older status was late");
+    if (line_miss_at.exists(line) && line_miss_at[line] >= exp_accept_cycle[id]) reasons.push_back("its line missed");
+    if (exp_line_busy[id]) reasons.push_back("its line was in flight");
+    text = "";
+    foreach (reasons[k]) text = (k == 0) ? reasons[k] : {text, ", ", reasons[k]};
+    return text;
+  endfunction
+
+  // Name the rule that closes acceptance at this edge, from the requests that the pins took.
+  // A request reads the groups of its sectors, except a full write and opcode 3.
+  function automatic string closed_by();
+    if (recent_valid[0] && recent_reads[0] == 2'b11)
+      return $sformatf("at n+1 after line read %h", recent_id[0]);
+    if (recent_valid[0] && recent_valid[2] && recent_write[2] && recent_reads[0][recent_sector[2]])
+      return $sformatf("at n+1 after %h, which reads the sector that write %h wrote two edges earlier", recent_id[0],
+                       recent_id[2]);
+    if (recent_valid[0] && recent_partial[0] && recent_valid[1] && recent_write[1] && recent_sector[1] == recent_sector[0])
+      return $sformatf("at n+1 after partial write %h, which follows write %h of its sector", recent_id[0], recent_id[1]);
+    if (recent_valid[1] && recent_valid[3] && recent_write[3] && recent_reads[1][recent_sector[3]] && recent_valid[2]
+        && recent_write[2] && recent_reads[1][recent_sector[2]])
+      return $sformatf("at n+2 after %h, which reads the sectors of writes %h and %h", recent_id[1], recent_id[3],
+                       recent_id[2]);
+    return "";
   endfunction
 
   task automatic check_status(logic [11:0] id, logic hit, logic [3:0] way);
@@ -485,6 +520,7 @@ module l2s_slice_tb;
     logic [5:0]  set;
     logic [15:0] allowed;
     bit          joined;
+    string       excuse;
 
     if (!exp_active[id] || !exp_accepted[id]) begin
       fail($sformatf("status for ID %h, which is not outstanding", id));
@@ -504,9 +540,14 @@ module l2s_slice_tb;
     latency = int'(cycle - exp_accept_cycle[id]);
     if (latency > max_status_latency) max_status_latency = latency;
     exp_retried[id] = 1'b0;
+    excuse = retry_reason(id, hit);
     if (latency > STATUS_LIMIT) begin
       late_status_count++;
-      if (retry_possible(id, hit)) begin
+      if (exp_timed[id]) begin
+        latency_errors++;
+        $display("[%0d] ERROR ID %h: %s status at n+%0d, limit n+%0d for this sequence", cycle, id, hit ? "hit" : "miss",
+                 latency, STATUS_LIMIT);
+      end else if (excuse != "") begin
         exp_retried[id] = 1'b1;
         retried_count++;
       end else begin
@@ -514,6 +555,11 @@ module l2s_slice_tb;
                                hit ? "hit" : "miss", latency, STATUS_LIMIT));
       end
       late_status_at = cycle;
+    end
+    if (exp_report[id]) begin
+      if (latency <= STATUS_LIMIT) $display("[%0d] ID %h: status at n+%0d", cycle, id, latency);
+      else if (excuse != "") $display("[%0d] ID %h: status at n+%0d, excused because %s", cycle, id, latency, excuse);
+      else $display("[%0d] ID %h: status at n+%0d, not excused", cycle, id, latency);
     end
     if (!hit) begin
       open_line(exp_key[id][32:0]);
@@ -612,6 +658,32 @@ module l2s_slice_tb;
     if (master_edge && power_master_edges <= POWER_UP_MASTER_EDGES) power_master_edges++;
     main_defined = power_clk_edges > POWER_UP_CLK_EDGES;
     axil_defined = power_master_edges > POWER_UP_MASTER_EDGES;
+
+    // Check the acceptance gaps that the pins decide
+    if (main_defined && xbar_req_ready === 1'b1) begin
+      string rule;
+      rule = closed_by();
+      if (rule != "") fail($sformatf("xbar_req_ready high %s", rule));
+    end
+    for (int k = 3; k > 0; k--) begin
+      recent_valid[k] = recent_valid[k-1];
+      recent_id[k] = recent_id[k-1];
+      recent_reads[k] = recent_reads[k-1];
+      recent_write[k] = recent_write[k-1];
+      recent_partial[k] = recent_partial[k-1];
+      recent_sector[k] = recent_sector[k-1];
+    end
+    recent_valid[0] = main_defined && xbar_req_valid && xbar_req_ready === 1'b1;
+    recent_id[0] = xbar_req_header[16:5];
+    recent_sector[0] = xbar_req_header[17];
+    recent_write[0] = xbar_req_header[1:0] == 2'd2;
+    recent_partial[0] = recent_write[0] && xbar_req_wstrb != '1;
+    case (xbar_req_header[1:0])
+      2'd0: recent_reads[0] = xbar_req_header[17] ? 2'b10 : 2'b01;
+      2'd1: recent_reads[0] = 2'b11;
+      2'd2: recent_reads[0] = recent_partial[0] ? (xbar_req_header[17] ? 2'b10 : 2'b01) : 2'b00;
+      default: recent_reads[0] = 2'b00;
+    endcase
 
     if (main_defined && xbar_req_valid && xbar_req_ready === 1'b1) begin
       logic [11:0] id;
@@ -978,12 +1050,31 @@ module l2s_slice_tb;
         $display("[%0d] lookups per kcycle in the write window: %0.1f", cycle, 1000.0 * steady_rate(window_lookups));
         figure_bytes("write_bytes_per_cycle", window_writes);
       end
-      default: begin
+      WINDOW_FILL: begin
         figure_bytes("fill_bytes_per_cycle", window_fills);
         figure_bytes("writeback_bytes_per_cycle", window_writebacks);
       end
+      WINDOW_LOOKUPS: begin
+        $display("FIGURE %s_lookups_per_kcycle %0d", window_name, int'(1000.0 * steady_rate(window_lookups)));
+      end
+      default: begin
+        $display("FIGURE %s_fill_bytes_per_cycle %0.2f", window_name, 64.0 * steady_rate(window_fills));
+        $display("FIGURE %s_writeback_bytes_per_cycle %0.2f", window_name, 64.0 * steady_rate(window_writebacks));
+      end
     endcase
   endtask
+
+  // Read text packed eight characters a word
+  function automatic string word_text(int first, int count);
+    string       text;
+    logic [63:0] packed_word;
+    text = "";
+    for (int k = 0; k < count; k++) begin
+      packed_word = program_words[first + k];
+      for (int b = 7; b >= 0; b--) if (packed_word[8*b +: 8] != 8'h20) text = $sformatf("%s%c", text, packed_word[8*b +: 8]);
+    end
+    return text;
+  endfunction
 
   // Compare the isolation passes
   task automatic compare_records(int first, int second, int count);
@@ -1202,6 +1293,8 @@ module l2s_slice_tb;
         end
         CMD_WINDOW_BEGIN: begin
           window_kind = int'(word[7:0]);
+          window_name = word_text(pc + 1, int'(word[15:8]));
+          pc += int'(word[15:8]);
           window_lookups.delete();
           window_reads.delete();
           window_writes.delete();

@@ -56,6 +56,8 @@ SRC_ZERO = 3
 WINDOW_READ = 0
 WINDOW_WRITE = 1
 WINDOW_FILL = 2
+WINDOW_LOOKUPS = 3
+WINDOW_MISSES = 4
 
 INJECT_TAG = 1
 INJECT_DATA = 2
@@ -89,9 +91,14 @@ class Case:
         self.words.extend(extra)
 
     def label(self, text):
+        count, words = self.text_words(text)
+        self.command(CMD_LABEL, count, *words)
+
+    @staticmethod
+    def text_words(text):
         count = (len(text) + 7) // 8
         raw = text.encode("ascii").ljust(8 * count, b" ")
-        self.command(CMD_LABEL, count, *[int.from_bytes(raw[8 * k:8 * k + 8], "big") for k in range(count)])
+        return count, [int.from_bytes(raw[8 * k:8 * k + 8], "big") for k in range(count)]
 
     def new_seed(self):
         self.next_seed += 1
@@ -99,7 +106,7 @@ class Case:
 
     # Requests
     def req(self, op, inst, pa, wstrb=FULL, delay=0, strict=False, record=0, status=0,
-            errors=None, reserved=0, way=None, same_way=False):
+            errors=None, reserved=0, way=None, same_way=False, timed=False, report=False):
         if strict:
             assert self.rsp_percent == 100, "strict latency needs xbar_rsp_ready held high"
         rid = self.next_id
@@ -136,6 +143,7 @@ class Case:
         errs = [b.error_mode for b in beats] + [0]
 
         fields = ((delay & 0xFF) << 48) | ((1 if same_way else 0) << 41) | ((1 if strict else 0) << 40)
+        fields |= ((1 if timed else 0) << 42) | ((1 if report else 0) << 43)
         fields |= len(beats) << 36
         fields |= ((expect.status | status) & 0xF) << 32
         fields |= (errs[0] << 28) | (errs[1] << 24) | (sources[0] << 20) | (sources[1] << 16)
@@ -260,8 +268,9 @@ class Case:
     def track(self, on):
         self.command(CMD_TRACK, 1 if on else 0)
 
-    def window(self, kind):
-        self.command(CMD_WINDOW_BEGIN, kind)
+    def window(self, kind, name=""):
+        count, words = self.text_words(name)
+        self.command(CMD_WINDOW_BEGIN, (count << 8) | kind, *words)
 
     def window_end(self):
         self.command(CMD_WINDOW_END)
@@ -1444,6 +1453,223 @@ def case_tagwrite():
     return case
 
 
+def case_review3():
+    case = Case("review3", 41)
+    ways = {0: 0x000F, 1: 0x00F0, 2: 0x0F00, 3: 0x3000, 4: 0xC000}
+    case.setup(ways)
+    case.channel(CHANNEL_LATENCY, 50)
+    case.track(True)
+    model = case.model
+    hit = dict(status=m.STS_HIT, timed=True)
+
+    # Make the lines of the hit streams dirty in both sectors
+    hot = [address(1, s, 0x10 + t) for s in range(16) for t in range(4)]
+    case.label("dirty lines for the hit streams")
+    warm_dirty(case, 1, hot)
+    case.quiesce()
+
+    # Hold a line read behind a write of its group, and read behind it (1A)
+    case.label("1A write, other sector, line read, reads behind")
+    for k in range(8):
+        g = k & 1
+        picks = case.rng.sample(hot, 8)
+        case.write(1, picks[0] | (g << 6), **hit)
+        case.read(1, picks[1] | ((1 - g) << 6), **hit)
+        case.read(1, picks[2], line=True, **hit)
+        case.read(1, picks[3] | ((1 - g) << 6), **hit)
+        for j in range(4):
+            case.read(1, picks[4 + j] | (((j + k) & 1) << 6), **hit)
+        case.wait_idle(4)
+
+    # Read a sector right after a write and a partial write of it (1B)
+    case.label("1B write, partial write, read of one sector")
+    for k in range(8):
+        g = k & 1
+        picks = case.rng.sample(hot, 5)
+        first = FULL if k < 4 else strobe(0, 40)
+        case.write(1, picks[0] | (g << 6), wstrb=first, **hit)
+        case.write(1, picks[1] | (g << 6), wstrb=strobe(8, 23 + k), **hit)
+        case.read(1, picks[2] | (g << 6), **hit)
+        case.read(1, picks[3] | (g << 6), **hit)
+        case.read(1, picks[4], line=True, **hit)
+        case.wait_idle(4)
+
+    # Measure hit streams with a group hold in every three or six requests (3 and 8)
+    case.label("3 write s0, read s1, read s0 stream")
+    case.window(WINDOW_LOOKUPS, "mixed")
+    for _ in range(300):
+        picks = case.rng.sample(hot, 3)
+        case.write(1, picks[0], **hit)
+        case.read(1, picks[1] | 64, **hit)
+        case.read(1, picks[2], **hit)
+    case.wait_idle()
+    case.window_end()
+    case.quiesce()
+
+    case.label("8 the same with three more reads of s1")
+    case.window(WINDOW_LOOKUPS, "mixed_hold")
+    for _ in range(150):
+        picks = case.rng.sample(hot, 6)
+        case.write(1, picks[0], **hit)
+        case.read(1, picks[1] | 64, **hit)
+        case.read(1, picks[2], **hit)
+        for pa in picks[3:]:
+            case.read(1, pa | 64, **hit)
+    case.wait_idle()
+    case.window_end()
+    case.quiesce()
+
+    # Send four tag rows to bank 0 on consecutive edges, then a line read held twice (5)
+    case.label("5 four tag rows in bank 0, then a held line read")
+    for k in range(4):
+        base = 4 * k
+        clean = [address(0, base + 1, 0x20 + k), address(0, base + 3, 0x28 + k)]
+        for pa in clean:
+            case.read(0, pa)
+        case.quiesce()
+        case.read(0, address(0, base, 0x30 + k), timed=True)
+        case.write(0, clean[0] | 64, **hit)
+        case.read(0, address(0, base + 2, 0x38 + k), timed=True)
+        case.write(0, clean[1], wstrb=strobe(4, 19), **hit)
+        case.write(1, hot[k] | 64, **hit)
+        case.read(1, hot[k + 4], line=True, **hit)
+        case.read(1, hot[k + 8] | 64, **hit)
+        case.read(1, hot[k + 12], **hit)
+        case.quiesce()
+
+    # Send bursts of tag row writes to bank 0 while a walk takes free slots (5)
+    case.label("5 tag row bursts during a walk")
+    clean = [address(0, 16 + s, 0x40) for s in range(24)]
+    for pa in clean:
+        case.read(0, pa)
+    case.quiesce()
+    case.masks(4, hit=0xC000, fill=0xC000)
+    assert case.axi_write(m.REG_REPART, 4 | (0xC000 << 16)) == m.RESP_OKAY
+    case.masks(4, hit=0xC000, fill=0)
+    for burst in range(8):
+        for j in range(6):
+            pa = clean[(6 * burst + j) // 2] | (((6 * burst + j) & 1) << 6)
+            case.write(0, pa, **hit)
+        case.wait(3)
+    case.poll(m.REG_REPART_STATUS, 0x1, 0x0, timeout=12000)
+    model.walk_done()
+    case.masks(4)
+    case.quiesce()
+
+    # Miss with every fill way in bank 0 and every victim dirty in both sectors (4)
+    lines = [address(0, s, 0x50 + t) for t in range(4) for s in range(64)]
+    for sectors, name in (("both", "one_bank"), ("zero", "one_bank_sector0")):
+        case.label("4 misses with all fill ways in bank 0, sectors %s" % sectors)
+        warm_dirty(case, 0, lines)
+        case.quiesce()
+        case.window(WINDOW_MISSES, name)
+        tag = 0x60 if sectors == "both" else 0x70
+        for t in range(4):
+            for s in range(64):
+                sector = case.rng.getrandbits(1) if sectors == "both" else 0
+                case.read(0, address(0, s, tag + t, sector), status=m.STS_MISS)
+        case.wait_idle()
+        case.quiesce()
+        case.window_end()
+        lines = [address(0, s, tag + t) for t in range(4) for s in range(64)]
+
+    # Retry a read hit once for a corrected tag error, with ten read hits behind it (2)
+    case.label("2 retried read, ten read hits behind it")
+    line = address(2, 5, 0x11)
+    others = [address(2, 6 + k, 0x12 + k) for k in range(10)]
+    for pa in [line] + others:
+        case.read(2, pa)
+    case.quiesce()
+    case.axi_write(m.REG_INJECT, INJECT_TAG | (5 << 8))
+    case.write(2, line | 64)
+    model.inject_used(INJECT_TAG)
+    case.quiesce()
+    case.axi_read(m.REG_INJECT)
+    case.read(2, line, status=m.STS_HIT, report=True)
+    for k, pa in enumerate(others):
+        case.read(2, pa | ((k & 1) << 6), status=m.STS_HIT, report=True)
+    case.quiesce()
+    case.axi_read(m.REG_TAG_CE, value=1)
+    case.axi_write(m.REG_TAG_CE, 0)
+
+    # Follow a flip in way 12 with a tag row write of way 13, 1 to 4 lookups later (7)
+    case.label("7 flip followed by a row write of the other way")
+    for distance in range(1, 5):
+        s = 20 + distance
+        x = address(3, s, 0x21)
+        y = address(3, s, 0x22)
+        case.read(3, x, way=12)
+        case.quiesce()
+        case.read(3, y, way=13)
+        case.quiesce()
+        case.axi_write(m.REG_INJECT, INJECT_TAG | (9 << 8))
+        case.write(3, x, status=m.STS_HIT, way=12)
+        model.inject_used(INJECT_TAG)
+        case.write(3, y, delay=distance - 1, status=m.STS_HIT, way=13)
+        case.quiesce()
+        case.axi_read(m.REG_INJECT)
+        case.read(3, x, line=True, status=m.STS_HIT, way=12)
+        case.read(3, y, line=True, status=m.STS_HIT, way=13)
+        case.quiesce()
+        case.axi_read(m.REG_TAG_CE, value=0 if distance < 4 else 1)
+        case.axi_write(m.REG_TAG_CE, 0)
+
+    # Allocate with a double flip, miss four lookups later, then read the new line (6)
+    case.label("6 double flip, miss four lookups later, read of its line")
+    for later in (1, 2, 3):
+        s = 40 + later
+        k = address(3, s, 0x31)
+        l = address(3, s, 0x32)
+        case.axi_write(m.REG_INJECT, INJECT_TAG | INJECT_TWO | (3 << 8) | (17 << 16))
+        case.read(3, k, way=12)
+        model.inject_used(INJECT_TAG)
+        case.read(3, l, delay=3, way=13, errors=[m.ERR_SET])
+        case.read(3, l | 64, delay=later - 1, same_way=True)
+        case.quiesce()
+        case.axi_read(m.REG_TAG_UE, value=1)
+        case.axi_write(m.REG_TAG_UE, 0)
+        case.read(3, l, line=True, status=m.STS_HIT, way=13)
+        case.read(3, k, line=True)
+        case.quiesce()
+
+    # Rewrite a double flip in way 12 with a younger write of the same way (6)
+    case.label("6 double flip rewritten by a younger write of the same way")
+    for later in (1, 3):
+        s = 50 + later
+        x = address(3, s, 0x33)
+        case.read(3, x, way=12)
+        case.quiesce()
+        case.axi_write(m.REG_INJECT, INJECT_TAG | INJECT_TWO | (3 << 8) | (17 << 16))
+        case.write(3, x, status=m.STS_HIT, way=12)
+        model.inject_used(INJECT_TAG)
+        case.write(3, x | 64, delay=later - 1, status=m.STS_HIT, way=12)
+        case.read(3, x, delay=3 - later, status=m.STS_HIT, way=12)
+        case.quiesce()
+        case.read(3, x, line=True, status=m.STS_HIT, way=12)
+        case.quiesce()
+        case.axi_read(m.REG_TAG_UE, value=0)
+
+    # Rewrite a single flip in way 12 with a younger write of the same way (7)
+    case.label("7 flip followed by a row write of the same way")
+    for later in (1, 3):
+        s = 30 + later
+        x = address(3, s, 0x23)
+        case.read(3, x, way=12)
+        case.quiesce()
+        case.axi_write(m.REG_INJECT, INJECT_TAG | (9 << 8))
+        case.write(3, x, status=m.STS_HIT, way=12)
+        model.inject_used(INJECT_TAG)
+        case.write(3, x | 64, delay=later - 1, status=m.STS_HIT, way=12)
+        case.read(3, x, delay=3 - later, status=m.STS_HIT, way=12)
+        case.quiesce()
+        case.read(3, x, line=True, status=m.STS_HIT, way=12)
+        case.quiesce()
+        case.axi_read(m.REG_TAG_CE, value=0)
+        case.axi_read(m.REG_TAG_UE, value=0)
+
+    return case
+
+
 BUILDERS = {
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
@@ -1456,6 +1682,7 @@ BUILDERS = {
     "review": case_review,
     "review2": case_review2,
     "tagwrite": case_tagwrite,
+    "review3": case_review3,
 }
 
 
