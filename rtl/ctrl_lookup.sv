@@ -220,6 +220,8 @@ module ctrl_lookup #(
   logic [15:0] c3_newer_mask;
   logic        c3_same_set;
   logic        c3_same_line;
+  logic        c3_older_match;
+  logic        c3_newer_match;
   logic        c3_exact;
   logic        c3_many;
   logic        c3_closing;
@@ -363,6 +365,9 @@ module ctrl_lookup #(
   logic [15:0]  gone;
   logic [15:0]  reserved;
   logic [15:0]  hits;
+  logic [15:0]  hidden_hits;
+  logic         newest_match;
+  logic [1:0]   c3_sectors;
   logic [15:0]  ce_seen;
   logic [15:0]  ue_seen;
   logic [15:0]  way_valid;
@@ -938,6 +943,8 @@ module ctrl_lookup #(
       c3_many <= search_many;
     end
     c3_same_line <= c2.inst == c3.inst && c2.line == c3.line;
+    c3_older_match <= c2x.older_entry[35:4] == {c2.line[32:4], c2.inst};
+    c3_newer_match <= v_fix_entry[35:4] == {c2.line[32:4], c2.inst};
     c3x.victim <= c2x.victim || search_victim || (v_new && v_new_victim_dirty && v_set == c2.set);
     c3x.reserved <= c2x.reserved | search_reserved | ((pending_set && v_taken) ? v_taken_ways : 16'(0));
     c3x.gone <= c2x.gone | ((pending_set && v_taken) ? v_taken_ways : 16'(0));
@@ -989,6 +996,33 @@ module ctrl_lookup #(
 
   assign gone = c3x.gone | ((same_set && v_taken) ? v_taken_ways : 16'(0));
   assign reserved = c3x.reserved | ((same_set && v_taken) ? v_taken_ways : 16'(0));
+  // Find hits that a stale row hides
+  // The bank never hits a way whose stale row shows a check-bit error, but an older verdict may have written
+  // that way with a good entry of this lookup's line. The bank then has no read under way, so the lookup
+  // retries and reads the written row.
+  assign newest_match = v_fix_entry[35:4] == {c3.line[32:4], c3.inst};
+
+  always_comb begin
+    case (c3.op)
+      OP_LINE: c3_sectors = 2'b11;
+      OP_READ, OP_WRITE: c3_sectors = c3.sector ? 2'b10 : 2'b01;
+      default: c3_sectors = 2'b00;
+    endcase
+    for (int way = 0; way < 16; way++) begin
+      logic entry_match;
+      if (same_set && v_fix_valid && v_fix_ways[way]) begin
+        entry_match = newest_match;
+      end else if (c3_newer_mask[way]) begin
+        entry_match = c3_newer_match;
+      end else begin
+        entry_match = c3x.older_mask[way] && c3_older_match;
+      end
+      hidden_hits[way] = overridden[way] && (bank_tr_ce[way] || bank_tr_ue[way]) && entry_match
+                            && !c3.walker && c3.hit_mask[way] && c3_sectors != 2'b00
+                            && (row_view[way][3:2] & c3_sectors) == c3_sectors;
+    end
+  end
+
   assign hits = bank_tr_hit & ~gone;
   assign ce_seen = bank_tr_ce & ~overridden;
   assign ue_seen = bank_tr_ue & ~overridden;
@@ -1125,6 +1159,8 @@ module ctrl_lookup #(
       verdict = V_EMPTY;
     end else if (error_found) begin
       verdict = V_SCRUB;
+    end else if ((hidden_hits & ~gone) != '0) begin
+      verdict = V_RETRY;
     end else if (match_unsure) begin
       verdict = V_RETRY;
     end else if (match) begin
