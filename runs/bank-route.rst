@@ -103,3 +103,49 @@ to pass, power and ir need the workload run), and gatesim fails in the same
 way on the synthesized and final netlists, with the same first errors as the
 RTL. The clock gates add about 40 ps of insertion, which puts the bank over its
 240 ps budget; the budget or the tree has to be revisited with the top's trunk.
+
+Run R3: the bank with the pending-row ring and SLVT clock buffers
+-----------------------------------------------------------------
+
+R3 rebuilt the bank from commit e85df9e, whose tag array keeps up to four
+pending rows and reads the newest one of a lookup's set through one gate ahead
+of the decoder. The clock tree was built from SLVT buffers, with the clock gates
+swapped to ICGx2_ASAP7_75t_SL before the tree, because R2's LVT tree and the
+smallest RVT gate put the insertion at 249 ps, over the 240 ps budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - R2
+     - R3
+   * - setup at SS, worst
+     - +15.2 ps
+     - -10.1 ps (one output port)
+   * - hold at FF, worst
+     - +6.8 ps
+     - +11.3 ps
+   * - clock latency at SS (mean)
+     - 249 ps
+     - 197 ps (budget 240)
+   * - clock skew / port skew
+     - 26.9 / 13.9 ps
+     - 29.4 / 15.7 ps
+   * - cells / hold cells (flow)
+     - 33,829 / 5.5%
+     - 34,020 / 4.1%
+
+Twenty checks pass (``l2s_bank-signoff.txt``). Slack fails on one endpoint::
+
+    u_data.west_rd_data[468]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_SL)     0.2259
+    rebuffer1052/Y, rebuffer8668/Y, rebuffer8669/Y (INVx8_ASAP7_75t_SL) 0.3373
+    west_rd_data[468] (out)                                           0.3452
+    output external delay                                            -0.6880
+    slack (VIOLATED)                                                  -0.0101
+
+The register's leaf comes 29 ps after the mean arrival from which the output
+budget counts, and setup repair left three inverters on the port. The corrected
+row path into ``ctrl_tr_row``, which lost 34 ps in synthesis with the ring,
+meets timing after routing. bench, coverage, mutants, gatesim, power and ir stay
+open only because the workload run misses its fill rate (49.74 of 63.0 bytes a
+clock); every other run passes on the RTL and on both netlists.

@@ -192,6 +192,30 @@ the paths, causes and fixes.
      - 0
      - 74,269
      - 12,922
+   * - R3
+     - 12-20 21:22
+     - bank
+     - e85df9e
+     - routed, ECO
+     - -29.9 (sign-off -10.1)
+     - -1,456
+     - 11.4 (sign-off 11.3)
+     - 0
+     - 0
+     - 34,020
+     - 5,042
+   * - R3
+     - 12-20 21:24
+     - controller
+     - e85df9e
+     - routed, ECO
+     - -15.0
+     - -977
+     - 6.5
+     - 0
+     - 0
+     - 69,276
+     - 12,230
 
 Bench runs (Verilator, ten runs of ``design.json``):
 
