@@ -223,6 +223,13 @@ request accepted at edge c+2, so Q issues nothing at c+3 unless requests wait.
 That free slot serves the tag macro, the data macros and the beat slot at the
 same time. When requests wait, the gap shortens the queue by one instead.
 
+While it owes four gaps or fewer, the top leaves at least one open edge between
+two gaps. A run of tag writes then gives free slots between lookups rather than a
+run of free slots. A replay needs a free slot and a response grant, and the
+controller holds at most four grants, so a long run of free slots outruns the
+grants and is partly lost. The gaps asked on bit 1 are counted apart and paid
+first, on consecutive edges, because the mover asks for two free slots in a row.
+
 .. list-table::
    :header-rows: 1
    :widths: 55 45
@@ -359,7 +366,11 @@ Each entry then moves through these steps in order:
    with a poison bit per row for a sector that held an uncorrectable codeword.
    The mover chooses among the four oldest victim lines, and a line with both
    sectors left offers the sector whose group the lookup of that cycle leaves
-   free.
+   free. In a cycle in which both groups are free, such a line is read with one
+   command of both groups, and the bank returns sector 1 a cycle after sector 0.
+   The mover starts no other read into the controller in that next cycle. It reads a pair only
+   when the lookup issued next is not a write, because the park of a write would
+   take the buffer's write port in the cycle of the second beat.
 #. Once every dirty sector of the victim is in the buffer, the line read is sent
    on ``mem_rd`` with one read credit. Line reads leave in allocation order.
 #. Both fill beats arrive on ``mem_fill`` (in either order) and enter the fill
@@ -638,7 +649,8 @@ Inside the controller, ``ctrl_lookup`` owns the request queue, policy table,
 registers, in-flight table, verdict and walker, and ``ctrl_mover`` owns the
 eviction buffer, the fill store, the memory-side ports and the data commands. The
 signals between them are driven from flops of the sender and are listed in the
-controller's source.
+controller's source. The one exception is ``write_next``, which tells the mover
+in the cycle of the issue decision that the next lookup may be a write.
 
 Sizes and throughput
 --------------------
@@ -668,47 +680,61 @@ The workload run of the testbench measured these rates:
      - Goal
      - Commit 7196cfb
      - Run B4
+     - Run B5
    * - Lookups per 1,000 clocks
      - 990
+     - 1,000
      - 1,000
      - 1,000
    * - Read bytes a clock
      - 63.0
      - 64.00
      - 64.00
+     - 64.00
    * - Write bytes a clock
      - 63.0
+     - 64.00
      - 64.00
      - 64.00
    * - Fill bytes a clock
      - 63.0
      - 34.92
      - 54.32
+     - 54.86
    * - Writeback bytes a clock
      - 63.0
      - 34.92
      - 54.55
+     - 55.32
 
-Fill and writeback are still open, at one miss every 2.36 clocks against two.
+Fill and writeback are still open, at one miss every 2.33 clocks against two.
+The gaps for tag writes at the pins had brought the rate to 49.74 before the
+changes of run B5.
 
 A replay needs a cycle in which no lookup is issued, and a stream of misses
-gives exactly one such cycle per miss, the slot of its tag write. The tag writes
-of a run of allocations follow the run a few clocks later, so the free cycles
-come in runs too. The mover therefore holds two replays, and the second can go in
-the cycle after the first. With one, it used at most every second free cycle,
-filled entries waited for their replays, and the in-flight table filled up,
-which made about half the misses retry.
+gives exactly one such cycle per miss, the slot of its tag write. Each tag write
+closes the pins for one edge, and its free slot reaches Q about six clocks after
+the lookup, so a run of lookups comes back as a run of free slots of the same
+length. The top therefore spaces the gaps (see Acceptance gaps and holds), and
+lookups and free slots alternate. The mover also holds two replays, so that the
+second can go in the next free cycle. Without either, filled entries waited for
+their replays and the in-flight table filled up, so that misses retried.
 
-At full rate the victim read path must also be busy every clock. A line with both
-sectors left offers the sector that the lookup of the cycle leaves free, and in
-cycles without a lookup the lines with one sector left go first, because a
-lookup cycle can only serve them when it holds the other group.
+At full rate the victim beats on ``bank_vd_*`` must also arrive every clock,
+since all four banks share that bus. A line with both sectors left offers the
+sector that the lookup of the cycle leaves free, and in a cycle without a lookup
+it is read whole, with the second beat in the next cycle. In cycles without a
+lookup, lines with one sector left go first, because a lookup cycle can only
+serve them when it holds the other group.
 
-The rest of the gap is lost to lookup slots that the mover still takes: for a
-replay that finds no free cycle, for a full memory read queue when victim reads
-fall behind, and for a victim read blocked by a fill write or a replay in the
-same bank. The top closes acceptance after a hold, and the request queue can then
-run empty.
+The rest of the gap is lost on that bus. In run B5 it carried a beat in 87% of
+the clocks of the steady fill window. A victim read cannot go when the fill write
+or the replay of the cycle takes the bank of every waiting line, because a bank
+takes one data command a clock. The memory reads then wait for their victims, a
+full read queue makes misses retry, and the mover asks for gaps for the waiting
+moves. A second data command port in the bank would help only in cycles without a
+lookup, because in a lookup cycle the fill write and the victim read both need
+the group that the lookup leaves free.
 
 In-flight table
 ~~~~~~~~~~~~~~~

@@ -84,6 +84,7 @@ module ctrl_lookup #(
   output logic         iss_write_group,
   output logic [1:0]   iss_beats,
   output logic         issue_starved,
+  output logic         write_next,
   input  logic         hold_issue,
   input  logic         mover_pair,
   input  logic         mover_gap,
@@ -602,6 +603,11 @@ module ctrl_lookup #(
   assign repeat_go = !choose_walker && request_available && !issue_blocked && !rewind && group_conflict
                      && q.live && !q.walker && q.op == OP_WRITE && candidate_rd_groups[q.sector]
                      && !bank_lk_rd_groups[c2.sector];
+
+  // Tell the mover that the lookup issued at this edge may be a write, whose park would meet
+  // the second beat of a victim pair in the buffer
+  assign write_next = (request_available && candidate_op == OP_WRITE)
+                      || (q.live && !q.walker && q.op == OP_WRITE);
 
   assign walker_killed = rewind && ((q.live && q.walker) || (c2.live && c2.walker) || (c3.live && c3.walker));
 

@@ -14,6 +14,7 @@ module ctrl_mover #(
   input  logic          iss_write_group,
   input  logic [1:0]    iss_beats,
   input  logic          issue_starved,
+  input  logic          write_next,
   output logic          hold_issue,
   output logic          pair_ready,
   output logic          slot_wanted,
@@ -153,6 +154,11 @@ module ctrl_mover #(
   // Own line replay of the previous cycle
   logic       line_replay_last;
   logic [1:0] line_replay_bank;
+
+  // Victim pairs
+  logic       pair_allowed;
+  logic       victim_both;
+  logic       victim_pair_last;
 
   // Replay register
   logic        replay_full;
@@ -345,6 +351,7 @@ module ctrl_mover #(
 
   // Repair a sector that a late park changed ahead of any victim read
   assign refetch_ready = refetch_request
+                         && !victim_pair_last
                          && group_free[refetch_sector]
                          && buffer_write_free
                          && data_stage_free
@@ -360,6 +367,7 @@ module ctrl_mover #(
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
       candidate_free[position] = candidate_valid[position]
+                                 && !victim_pair_last
                                  && group_free[candidate_sector[position]]
                                  && buffer_write_free
                                  && data_stage_free
@@ -382,6 +390,7 @@ module ctrl_mover #(
     end
     victim_pick = write_pick ? victim_option[write_bank] : victim_option[4];
     victim_go = |victim_pick;
+    victim_both = pair_allowed && |(victim_pick & ~candidate_single);
     victim_bank = candidate_bank[0];
     victim_way = candidate_way[0];
     victim_set = candidate_set[0];
@@ -395,6 +404,11 @@ module ctrl_mover #(
       end
     end
   end
+
+  // Read both sectors of a victim line in one command while both groups are free. The bank
+  // sends sector 1 a cycle after sector 0, so that cycle takes no other victim read, and no
+  // park may write the buffer then.
+  assign pair_allowed = group_free == 2'b11 && !write_next;
 
   // Hold up to two replays in order, and take one only with grants for a line in hand. A
   // replay then waits only for lookups already issued, which the lookup side covers by closing
@@ -497,7 +511,7 @@ module ctrl_mover #(
   // Find a queue or a finished fill that has starved for three cycles, or a replay that
   // waits for its beat slots
   assign slot_starved = (write_waiting && !write_pick && fill_blocked == 2'd3)
-                        || (candidate_valid[0] && !victim_go && victim_blocked == 2'd3)
+                        || (candidate_valid[0] && !victim_go && !victim_pair_last && victim_blocked == 2'd3)
                         || ((filled_stalled || (refetch_request && !refetch_go)) && filled_starved == 2'd3)
                         || (replay_full && !replay_go && grant_count >= replay_beats
                             && (replay_held_line || replay_blocked));
@@ -523,7 +537,7 @@ module ctrl_mover #(
       end else begin
         fill_blocked <= '0;
       end
-      if (candidate_valid[0] && !victim_go) begin
+      if (candidate_valid[0] && !victim_go && !victim_pair_last) begin
         victim_blocked <= victim_blocked + 2'(victim_blocked != 2'd3);
       end else begin
         victim_blocked <= '0;
@@ -747,6 +761,8 @@ module ctrl_mover #(
     .candidate_sector   (candidate_sector),
     .candidate_single   (candidate_single),
     .victim_pick        (victim_pick),
+    .victim_both        (victim_both),
+    .pair_second        (victim_pair_last),
     .bank_vd_valid      (bank_vd_valid),
     .bank_vd_beat       (bank_vd_beat),
     .bank_vd_ue         (bank_vd_ue),
@@ -822,7 +838,7 @@ module ctrl_mover #(
         bank_dc_way[2*bank +: 2] <= refetch_way;
         bank_dc_set[6*bank +: 6] <= refetch_set;
       end else if (victim_go && victim_bank == 2'(bank)) begin
-        bank_dc_groups[2*bank +: 2] <= victim_sector ? 2'b10 : 2'b01;
+        bank_dc_groups[2*bank +: 2] <= victim_both ? 2'b11 : (victim_sector ? 2'b10 : 2'b01);
         bank_dc_way[2*bank +: 2] <= victim_way;
         bank_dc_set[6*bank +: 6] <= victim_set;
       end else begin

@@ -34,6 +34,8 @@ module ctrl_mover_victim #(
   output logic [WINDOW-1:0] candidate_sector,
   output logic [WINDOW-1:0] candidate_single,
   input  logic [WINDOW-1:0] victim_pick,
+  input  logic          victim_both,
+  output logic          pair_second,
 
   // victim data from the banks
   input  logic          bank_vd_valid,
@@ -199,6 +201,9 @@ module ctrl_mover_victim #(
       for (int slot = 0; slot < WINDOW; slot++) begin
         if (pick_first[slot] && slot == position + int'(issue_done)) begin
           issued[candidate_sector[slot]] = 1'b1;
+          if (victim_both) begin
+            issued = 2'b11;
+          end
         end
       end
       left_next[position] = (fresh ? job_dirty : line_dirty[line]) & ~issued;
@@ -265,6 +270,9 @@ module ctrl_mover_victim #(
       for (int position = 0; position < WINDOW; position++) begin
         if (pick_first[position] && window_line[position] == LINE_BITS'(line)) begin
           line_issued[line][candidate_sector[position]] <= 1'b1;
+          if (victim_both) begin
+            line_issued[line] <= 2'b11;
+          end
         end
       end
     end
@@ -284,18 +292,20 @@ module ctrl_mover_victim #(
     end
   end
 
-  // Follow each victim read to its data
+  // Follow each victim read to its data, and sector 1 of a pair a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       track_valid <= '0;
+      pair_second <= 1'b0;
     end else begin
-      track_valid <= {track_valid[2:0], victim_go};
+      track_valid <= {track_valid[2:0], victim_go || pair_second};
+      pair_second <= victim_both;
     end
   end
 
   always_ff @(posedge clk) begin
-    track_line[0] <= chosen_line;
-    track_sector[0] <= chosen_sector;
+    track_line[0] <= pair_second ? track_line[0] : chosen_line;
+    track_sector[0] <= pair_second || chosen_sector;
     for (int stage = 1; stage < 4; stage++) begin
       track_line[stage] <= track_line[stage-1];
       track_sector[stage] <= track_sector[stage-1];

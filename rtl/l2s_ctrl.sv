@@ -132,6 +132,9 @@ module l2s_ctrl #(
   logic        iss_write_group;
   logic [1:0]  iss_beats;
   logic        issue_starved;
+  // Decoded from the issue candidate, not from a flop, because it describes the lookup that
+  // Q takes at the coming edge
+  logic        write_next;
   logic        hold_issue;
   logic        mover_gap;
   logic        mover_pair;
@@ -262,6 +265,7 @@ module l2s_ctrl #(
     .iss_write_group       (iss_write_group),
     .iss_beats             (iss_beats),
     .issue_starved         (issue_starved),
+    .write_next            (write_next),
     .hold_issue            (hold_issue),
     .mover_pair            (mover_pair),
     .mover_gap             (mover_gap),
@@ -359,6 +363,7 @@ module l2s_ctrl #(
     .iss_write_group       (iss_write_group),
     .iss_beats             (iss_beats),
     .issue_starved         (issue_starved),
+    .write_next            (write_next),
     .hold_issue            (hold_issue),
     .pair_ready            (mover_pair),
     .slot_wanted           (mover_wants),

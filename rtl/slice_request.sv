@@ -33,6 +33,7 @@ module slice_request #(
 
   localparam int INDEX_WIDTH = $clog2(SLOTS);
   localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+  localparam int SPACED_GAPS = 4;
   localparam logic [1:0] OP_READ_SECTOR = 2'd0;
   localparam logic [1:0] OP_READ_LINE = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
@@ -64,6 +65,9 @@ module slice_request #(
   logic [3:0]             gaps_owed;
   logic [3:0]             gaps_total;
   logic                   gap_due;
+  logic                   gap_last;
+  logic [3:0]             others_owed;
+  logic [3:0]             others_total;
 
   logic [SLOTS-1:0][511:0] slot_data;
   logic [SLOTS-1:0][63:0]  slot_strb;
@@ -243,7 +247,14 @@ module slice_request #(
   // An edge that is already closed for a line read, a group conflict or a held lookup does
   // not count, because the controller uses that slot itself.
   assign gaps_total = gaps_owed + 4'(west_req_gaps[0]) + 4'(west_req_gaps[1]);
-  assign gap_due = gaps_total != '0 & ~line_gap & ~group_gap & ~double_gap_q & ~issue_missed;
+
+  // Space the gaps of tag writes by one open edge while few are owed
+  // A run of tag writes would otherwise come back as a run of free slots, which the
+  // replays cannot fill for lack of response grants. The other gaps are paid first
+  // and back to back, because the mover asks for two free slots in a row.
+  assign others_total = others_owed + 4'(west_req_gaps[1]);
+  assign gap_due = gaps_total != '0 & ~line_gap & ~group_gap & ~double_gap_q & ~issue_missed
+                   & (~gap_last | others_total != '0 | gaps_total > 4'(SPACED_GAPS));
 
   always_ff @(posedge clk) begin
     if (!main_reset_n)
@@ -252,6 +263,22 @@ module slice_request #(
       gaps_owed <= 4'd14;
     else
       gaps_owed <= gaps_total - 4'(gap_due);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      others_owed <= '0;
+    else if (others_total > 4'd14)
+      others_owed <= 4'd14;
+    else
+      others_owed <= others_total - 4'(gap_due & (others_total != '0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_reset_n)
+      gap_last <= 1'b0;
+    else
+      gap_last <= gap_due;
   end
 
   // Decide ready for the next edge

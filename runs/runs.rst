@@ -237,11 +237,14 @@ Bench runs (Verilator, ten runs of ``design.json``):
    * - B4
      - 7c422bc (the mover's replay spare and victim sector choice)
      - errors passes; no data, order, isolation or review error in any run; eight runs fail on hit status later than n+7; workload: fill 54.32, writeback 54.55 bytes a clock, the rest as B2
+   * - B5
+     - e85df9e with spaced gaps and victim pairs
+     - every run passes but the workload's fill 54.86 and writeback 55.32 bytes a clock, also from all four random starts and in the four-state simulator; lookups, read and write as B2
 
 Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with
 ``l2s_bank-signoff.txt`` from R2), ``ctrl-route.rst`` (R2 of the controller),
-``fill-rate.rst`` (B4).
+``fill-rate.rst`` (B4), ``fill-rate-b5.rst`` (B5).
 
 P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
 -1.9 ps once clock gates were in) and the controller's victim window and age
