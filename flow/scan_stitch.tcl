@@ -15,6 +15,8 @@ while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
     incr ports
 }
 
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
 # Drop the tie-off that drives a scan output
 proc free_output {bterm} {
     set net [$bterm getNet]
@@ -102,6 +104,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set out [$block findBTerm "scan_out\[$port\]"]
     free_output $out
+
+    # Give the port a buffer of its own where the last flop also drives logic
+    if {[llength [$previous getITerms]] > 1} {
+        set last [lindex $members end]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$port"]
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_out_net_$port"]
+        [$buffer findITerm Y] connect $previous
+    }
     $out connect $previous
     puts "flow: chain $port has [llength $members] flops"
 }
+global_connect

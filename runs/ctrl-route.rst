@@ -43,3 +43,48 @@ crossings, parasitics, electrical, corners, lvs, drc, routing. Checks that fail:
   stop or fail because bench runs fail, as at the bank.
 
 The register-file timing is an estimate: its view is typical only.
+
+Runs R3 and R4: the controller after the lookup-slot change
+-----------------------------------------------------------
+
+R3 rebuilt the controller from commit e85df9e (pending-row gaps, two held
+replays, 32 scan chains) with the core sized for the cells added after
+placement, and R4 from commit 35b4db5, which adds the retry for hits that a
+stale row hides. R4 went through a whole sign-off run
+(``l2s_ctrl-signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R2
+     - R4
+   * - setup at SS, worst (sign-off)
+     - -7.2 ps
+     - +5.0 ps
+   * - hold at FF, worst (sign-off)
+     - not reported
+     - +10.8 ps
+   * - setup at SS after the ECO stage (flow)
+     - -33.9 ps
+     - -4.6 ps
+   * - cells / hold cells (flow)
+     - 74,269 / 2.3%
+     - 70,821 / 1.9%
+   * - scan chains
+     - 8 of 2,294 flops
+     - 32 of 574
+
+Fourteen checks pass, slack, structure, equiv, rtl, lvs, drc and routing among
+them; the 19 unread inputs are now listed with their reasons. Three results
+remain:
+
+- electrical fails on one port: ``scan_out[19]`` is driven by the last flop of
+  its chain, which also drives logic. The stitch step now gives such a port a
+  buffer of its own (in run R5).
+- sdc, exceptions, constrained and clocks did not report, because the sign-off's
+  constraint audit had not finished after 60 minutes, as in R2, while the bank's
+  takes about a minute. The cause is not known. The flow's own check found no
+  unconstrained endpoint and no constraint that matches nothing.
+- bench, coverage, mutants, gatesim, power and ir stay open only on the
+  workload's fill rate (49.74 bytes a clock on that RTL).

@@ -216,6 +216,18 @@ the paths, causes and fixes.
      - 0
      - 69,276
      - 12,230
+   * - R4
+     - 12-20 22:01
+     - controller
+     - 35b4db5
+     - routed, ECO
+     - -4.6 (sign-off +5.0)
+     - -16
+     - 10.1 (sign-off 10.8)
+     - 0
+     - 0
+     - 70,821
+     - 12,391
 
 Bench runs (Verilator, ten runs of ``design.json``):
 
