@@ -3,9 +3,9 @@
 # Floorplan
 set core_width 250.0
 set utilization 0.54
-# The cells grew a further 11% through the tree, hold repair and routing of run R2, which left 59.2% on the
-# routed layout, so the core is sized for that growth too.
-set area_growth 1.33
+# The cells grow through the tree, hold repair and routing, so the core is sized for that growth too. A growth of
+# 1.20 left 59.2% on the routed layout of run R2, and 1.33 left 51.5% on run R5.
+set area_growth 1.26
 set min_core_height 32.4
 set core_margin 0.54
 
