@@ -23,7 +23,7 @@ endef
 define run_stage
 	@mkdir -p $(@D)/logs
 	@echo "flow: $(2) of $(notdir $(@D)), log in $(@D)/logs/$(2).log"
-	@$(3) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(@D)/logs/$(2).log $(1) > /dev/null 2>&1 \
+	@$(3) LAYOUT_HOOK=tools/layout_hook.tcl $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(@D)/logs/$(2).log $(1) > /dev/null 2>&1 \
 	  || { grep -E "^\[?(ERROR|error)" -A3 $(@D)/logs/$(2).log | head -20; tail -20 $(@D)/logs/$(2).log; exit 1; }
 	@grep -E "^(flow|check):" $(@D)/logs/$(2).log || true
 	@! grep -E "\[WARNING STA-(0363|0366|0367|0368|0369|0471)\]" $(@D)/logs/$(2).log \
