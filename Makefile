@@ -51,8 +51,12 @@ $(foreach level,$(LEVELS),$(eval MACRO_LEFS_$(level) := $(foreach m,$(MACROS_$(l
 BLACKBOXES_l2s_slice := $(PARTITIONS)
 
 # Partition views for the top
-BLOCK_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
-BLOCK_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ss.lib)
+# The top is laid out against the routed partitions, whose views carry their real clock insertion.
+BLOCK_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_final.lef)
+BLOCK_LIBS_SS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_final_ss.lib)
+BLOCK_LIBS_TT := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_final_tt.lib)
+BLOCK_LIBS_FF := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_final_ff.lib)
+BLOCK_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 
 include tools/tools.mk
 -include model/murphi/model.mk
@@ -104,7 +108,7 @@ $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/3_pdn.odb $$($(1)_DIR)/scan.sig
 	$$(call run_stage,flow/scan_swap.tcl,4_scan,$$(call stage_env,$(1)))
 
 $$($(1)_DIR)/gplace.sig: FORCE
-	$$(call write_signature,$$(STAGE_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/checks.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT))
+	$$(call write_signature,$$(STAGE_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_join.tcl flow/channels.tcl flow/checks.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT))
 
 $$($(1)_DIR)/5_gplace.odb: $$($(1)_DIR)/4_scan.odb $$($(1)_DIR)/gplace.sig
 	$$(call run_stage,flow/global_place.tcl,5_gplace,$$(call stage_env,$(1)))
@@ -163,10 +167,10 @@ $(BUILD)/l2s_slice/floorplan.sig: $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 # Whole levels
 .PHONY: all partitions l2s_bank l2s_ctrl l2s_slice ci-flow ci-early FORCE
 all: l2s_slice
-l2s_bank: place-l2s_bank views-l2s_bank
-l2s_ctrl: place-l2s_ctrl views-l2s_ctrl
+l2s_bank: place-l2s_bank views-l2s_bank final-l2s_bank gds-l2s_bank
+l2s_ctrl: place-l2s_ctrl views-l2s_ctrl final-l2s_ctrl gds-l2s_ctrl
 partitions: l2s_bank l2s_ctrl
-l2s_slice: partitions place-l2s_slice
+l2s_slice: partitions final-l2s_slice gds-l2s_slice
 
 # Continuous integration: the bank through global placement, then equivalence
 ci-flow: equiv-l2s_bank
@@ -184,6 +188,7 @@ ci-signoff:
 ci: ci-signoff ci-flow ci-early
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS=l2s_bank
 FORCE:
+
 # Sign-off
 # Each level is built to GDS and judged in turn, partitions first, and then the project's own checks and their
 # self-tests run. A level whose build fails is not judged, but every other step still runs, so one run lists every

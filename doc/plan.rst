@@ -112,8 +112,19 @@ therefore takes no lookup slot from a request it has already accepted. The
 slots it needs for its own work (tag writes, data moves, walker lookups) start as
 gaps that the top leaves at the pins, and the few holds that remain are matched
 by such a gap (see Acceptance gaps and holds). A request that is not retried is
-then delayed at most once and reports its status by n+7. A retried request and
-the younger requests that are issued again with it report later.
+then delayed at most once and reports its status by n+7, unless one of the
+backstops described there holds it again.
+
+A retry breaks this bound for more requests than the retried one. The rewind asks
+for its gaps at the verdict, and a gap asked for in cycle c closes edge c+2, so
+for a lookup decided at n+4 the edges n+1 to n+5 stay open. The requests accepted
+at those edges are late even when they were never issued before the rewind,
+because status records leave in acceptance order. In the testbench's case, a read
+hit retried once for a corrected tag error with a request accepted at every edge,
+the retried read is issued again five slots late, and it and each of the five
+requests behind it report their status at their own n+11 (test=review3, case 2).
+The requirement allows no exception to its 7 clocks, so the latency of retried
+requests and of the requests behind them is an open item.
 
 Corrections at the verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +138,16 @@ in-flight allocations and retirements, the victims waiting for their writeback
 and the grants of buffer rows. Note that the C2 search at n+2 is
 also too early to see an allocation made at C4 by one of the three older lookups,
 so the same corrections cover it.
+
+The corrections also replace the bank's check-bit flags. For every way that one
+of the three older verdicts rewrote, the verdict ignores the bank's CE and UE
+flags and decides on the corrected entry. The row that the bank read may be one
+that a newer write is about to replace. For example, a dirty-bit write of the same
+way one to three lookups after a row with a double error is built from that row as
+it was sent, without the error. Acting on the flag would invalidate the newer
+entry, and one error could be counted twice. Because the bank never reports a hit
+in a way with a check-bit error, a hit in such a way must come from the corrected
+entry.
 
 With the corrections applied, the verdict obeys these rules:
 
@@ -171,7 +192,8 @@ changes no state. The causes are:
 - a tag check-bit error (the scrub write is made before the rewind).
 
 The request queue holds eight headers, so a rewind never needs the crossbar to
-send a request again.
+send a request again. The status latency that a rewind costs the requests behind
+it is given under Lookup pipeline.
 
 Tag row writes
 ~~~~~~~~~~~~~~
@@ -205,12 +227,25 @@ bank or at the verdict.
 A row waits for a free slot. The controller asks for one gap at the pins for
 every tag write (see below), and the free slot of that gap reaches the macro
 three edges after the row arrives in the bank. The rows of three verdicts in a
-row can therefore be pending together. A walker lookup that takes a free slot
-first can add a fourth, and scrubs and flushes are verdicts like the others. The
-ring thus holds four rows. The controller counts each bank's pending rows
-exactly, one in for every row it sends and one out for every edge without a
-lookup, and holds Q for a cycle only if a bank would otherwise receive a fifth. A
-main reset empties the ring, and the banks' init then writes every row.
+row can therefore be pending together, and scrubs and flushes are verdicts like
+the others. A fourth row waits when the free slot goes to something else: a
+walker lookup, or a write issued again. Four tag-writing requests to one bank on
+consecutive edges, followed by a full write of sector 1 and a line read that
+would meet two writes, fill the four places without any walker. The walker walks
+the sets one after another and can take several free slots in a row. The ring
+holds four rows, so the backstop below acts in ordinary traffic, not only in rare
+overflows.
+
+The backstop is computed from registers. In every cycle the controller adds, for
+each bank, the rows pending in the bank and the row that its verdict register
+sends in that cycle, less one when no lookup takes the macro. This is the bank's
+count at the next edge. When it reaches four, Q issues nothing in the next cycle,
+so the macro takes the oldest row at the edge where the row of the verdict in
+progress can arrive, and no bank ever holds a fifth. The hold delays the waiting
+requests by one slot like any other hold. In the two sequences above
+(test=review3, case 5) no status came later than n+7 and the bank's assertion on
+its count never fired. A main reset empties the ring, and the banks' init then
+writes every row.
 
 Acceptance gaps and holds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,6 +321,15 @@ second case the speculative read at n+4 would meet the data write of the earlier
 write, also at n+4. The top compares only the groups, not the banks, so it also
 closes ready for a read and a write in different banks.
 
+To close edge n+1, the top decides the first four cases at edge n itself, from the
+pins. The opcode, PA[6] and the byte enables of the request being accepted pass a
+few gates, together with the registered opcodes and sectors of the two requests
+before it, into the flop of ``xbar_req_ready``. These gates are the one exception
+to the rule that a crossbar input goes straight into a flop, and they are timed
+within the 393 ps that the 415 ps input delay leaves (see Timing budgets). A pin
+register alone would close the edge at n+2 at the earliest, and a request
+accepted at n+1 would then be held twice.
+
 A read that would meet the data writes of both the lookup in C2 and the write in
 Q would be held twice. The controller then issues the write in Q once more, one
 slot later, and discards its first copy before it changes any state. The read is
@@ -294,9 +338,12 @@ write that reads no group that C2 writes, so the top leaves a gap after a partia
 write that follows a write of its own sector.
 
 The last case compares the queue's write and issue slot numbers rather than
-counting issues, because a rewound lookup is issued again from its own slot. The
-gaps show at the crossbar only as a lower rate of ``xbar_req_ready``, and no
-request is lost.
+counting issues, because a rewound lookup is issued again from its own slot. It
+also follows a hold that one of the first four cases has already matched. A read
+of sector g accepted at edge n, two edges after a write of sector g, waits in
+cycle n+1, so the top closes edge n+3 as well as n+1, and one hold costs two
+slots. The gaps show at the crossbar only as a lower rate of ``xbar_req_ready``,
+and no request is lost.
 
 Three backstops remain for cases that the gaps do not cover in time. The
 controller holds Q when a bank's pending tag rows are full, and when a unit of
@@ -464,7 +511,10 @@ written back with ``mem_wb_poison``, and the channel returns such data with
 
 Single and double errors can be injected through the INJECT register. The
 controller passes the flips to the bank with the next tag row write or the next
-fill write into the data array.
+fill write into the data array. The controller keeps no copy of a tag flip. A
+younger tag row write of the same set, which the corrections build from the row as
+sent, therefore removes it, and the Interface states when this happens (Error
+injection).
 
 Repartition
 -----------
@@ -542,8 +592,8 @@ registers it, or a macro captures it, at the next edge. Buses that carry one
 field for each bank are concatenated at the controller, bank b at bits
 [b*W +: W]. At the top a bank's port ``ctrl_x`` connects to the controller's
 ``bank_x``, and a bank's ``west_x`` to the top. Both partitions also have ``clk``,
-``rst_n`` (synchronous, from the top's synchronizer), ``scan_en`` and eight scan
-chains (``scan_in[7:0]``, ``scan_out[7:0]``).
+``rst_n`` (synchronous, from the top's synchronizer), ``scan_en`` and its scan
+chains (``scan_in`` and ``scan_out``, eight in a bank and 32 in the controller).
 
 Bank ports
 ~~~~~~~~~~
@@ -663,10 +713,59 @@ write hit to a dirty sector writes no tag, so a stream of them reaches one looku
 clock and 64 bytes a clock. The workload goal is 990 lookups per 1,000 clocks,
 which allows one slot in a hundred for other tag writes.
 
+Group conflicts cost lookup slots without any tag write. In a stream of hits that
+repeats a full write of sector 0, a read of sector 1 and a read of sector 0, the
+read of sector 0 meets the write accepted two edges before it and is held. Each
+hold closes two edges, the one that matches it and the one that the catch-all
+closure adds (see Acceptance gaps and holds). The second closed edge moves the next
+group, so that its read is not held, and the stream takes eight slots for six
+requests. With three more reads of sector 1 in each group, every group is held,
+and one slot a hold would give 857 lookups per 1,000 clocks. Neither stream writes
+a tag, so both fall short of the requirement's one lookup a clock (see the table
+below), which is an open item.
+
 A missed line costs one lookup slot and one tag write slot, so misses run at one
-line every two clocks. A line is 128 bytes, so this gives 64 bytes a clock of fill,
-and the same of writeback when every victim is dirty in both sectors. Each of the
-four byte rates has a goal of 63.0 bytes a clock.
+line every two clocks at most. A line is 128 bytes, so this gives 64 bytes a clock
+of fill, and the same of writeback when every victim is dirty in both sectors. Each
+of the four byte rates has a goal of 63.0 bytes a clock.
+
+That rate also needs the data arrays. A read miss whose victim is dirty in both
+sectors uses the arrays of its way's bank five times: two victim reads, two fill
+writes and one replay read. A bank serves one access per group at each edge, four
+every two clocks, so misses reach one line every two clocks only when they
+allocate in two or more banks. When every fill way of an instance lies in one
+bank, the bound is one line every 2.5 clocks (51.2 bytes a clock of fill and of
+writeback) for reads spread over both sectors, and one every 3 clocks (42.7 bytes
+a clock) when every read is of sector 0, because that group then takes three
+accesses a miss. A line read miss takes six accesses. The requirement's 64 bytes a
+clock has no condition on the fill masks, so this is an open item as well.
+
+The review run of the testbench (test=review3) prints these rates as figures that
+no goal holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream, requests sent back to back
+     - Figure
+     - Bound
+     - Commit e85df9e
+   * - Full write of sector 0, read of sector 1, read of sector 0, all hits
+     - Lookups per 1,000 clocks
+     - 1,000
+     - 750
+   * - As above, with three more reads of sector 1
+     - Lookups per 1,000 clocks
+     - 1,000
+     - 750
+   * - Read misses of both sectors, fill ways in one bank, dirty victims
+     - Fill and writeback bytes a clock
+     - 51.2
+     - 24.91 and 24.81
+   * - Read misses of sector 0, fill ways in one bank, dirty victims
+     - Fill and writeback bytes a clock
+     - 42.7
+     - 23.80 and 23.80
 
 A line read uses two beat slots of the response path, so line reads run at one
 every two clocks, which is again 64 bytes a clock.
@@ -833,19 +932,27 @@ Outline
 ~~~~~~~
 
 The slice was planned at about 315 um wide and 660 um tall, near the required 2:1.
-The trial placement makes it 317.2 x 793.3 um (run P3, see Partition sizes). The five
-partitions form one column between a west strip of 40 um and an east strip of 25
-um, so 40 + 251.1 + 25 plus the core margins gives 317.2 um. Every bank touches
-both strips. All traffic between partitions runs north and south, because a
-top-level route over a partition can use only M7, which is vertical. No top-level
-bus crosses the die from west to east.
+The routed partitions are 251.1 x 159.84 um (bank) and 251.1 x 112.32 um
+(controller), so the stack is 4 x 159.84 + 112.32 + 4 x 12 = 799.7 um, and with a
+9 um margin at each end and the core margins the outline is 819.2 um tall. The
+width follows from the 2:1 target: 819.2 / 2 = 409.6 um, less the partitions'
+251.1 um and the core margins of 1.08 um, leaves 157 um for the two strips. The
+west strip takes 102 um and the east strip 55 um, because the west strip holds
+most of the slice's own logic (the crossbar registers, the request queue and the
+response buffer, about 12,000 of its 13,051 flops). The outline is
+409.2 x 819.2 um (2.0:1).
+
+The five partitions form one column between the strips, so every bank touches
+both. All traffic between partitions runs north and south, because a top-level
+route over a partition can use only M7, which is vertical. No top-level bus
+crosses the die from west to east.
 
 .. code-block:: text
 
-    y=818 +------+--------------------------+-----+
-          |      |  u_bank3                 |     |
+    y=819 +------+--------------------------+-----+
+          |      |  u_bank3 (MX)            |     |
           |      +--------------------------+     |
-          | West |  u_bank2                 | East|
+          | West |  u_bank2 (MX)            | East|
           | strip+--------------------------+strip|
    xbar_  |      |  u_ctrl                  |     |  mem_
           |      +--------------------------+     |
@@ -853,7 +960,7 @@ bus crosses the die from west to east.
           |      +--------------------------+     |
           |      |  u_bank0                 |     |
     y=0   +------+--------------------------+-----+
-          x=0   40                         291   317
+          x=0  102                         353   409
 
 Partition sizes
 ~~~~~~~~~~~~~~~
@@ -885,7 +992,7 @@ are 52% in a bank and 54% in the controller. The partitions were first sized fro
 This gave a stack of 4 x 140 + 34 + 4 x 12 = 642 um and an outline of 660 um
 with a 9 um margin at each end. The floorplan now takes each core height from the
 synthesized cell area at the partition's utilization limit, with the core 250 um
-wide. The trial placement gave these sizes:
+wide. The routed partitions have these sizes:
 
 .. list-table::
    :header-rows: 1
@@ -895,17 +1002,8 @@ wide. The trial placement gave these sizes:
      - ``l2s_bank``
      - ``l2s_ctrl``
    * - Size
-     - 251.1 x 159.3 um
-     - 251.1 x 112.9 um
-   * - Utilization
-     - 51.6%
-     - 54.4%
-
-The stack is then 4 x 159.3 + 112.9 + 4 x 12 = 797.1 um. With the end margins and
-the core margins, the trial outline was 317.2 x 817.6 um (run P1), and 317.2 x 793.3 um (2.5:1) in run P3 against the
-required 2:1. The outline is open. It is set before RTL freeze from the final
-synthesis, keeping the utilization limits and the 12 um channels, and the
-controller's size will decide it.
+     - 251.1 x 159.84 um
+     - 251.1 x 112.32 um
 
 Banks
 ~~~~~
@@ -939,19 +1037,40 @@ Strips and channels
      - Width
      - Contents
    * - West strip
-     - 40 um
+     - 102 um
      - Crossbar pin registers, status registers, request queue, response buffer,
        return path (banks 0 and 1 merge below the controller, banks 2 and 3
        above), AXI4-Lite slave, and at the south end the clock divider and reset
        synchronizers
    * - East strip
-     - 25 um
+     - 55 um
      - Memory-side pin registers, fill distribution, writeback from the
        controller
    * - Channels
-     - 12 um
-     - Repeaters, and the OR gates that merge the banks' victim beats on their way
-       to the controller
+     - 11.8 to 12 um
+     - Repeaters on the buses between partitions, and the OR gates that merge the
+       banks' victim beats on their way to the controller
+
+Buses between partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Banks 0 and 3 face their neighbours, not the controller, so their buses to the
+controller cross a whole bank on M7, and so do the controller's broadcasts to the
+far banks. No repeater fits over a partition. The layout flow therefore buffers
+every partition output whose loads lie beyond the next partition. The first buffer
+stands in the channel at the driving pin, and one more stands in each channel that
+the net passes, so no unbuffered wire spans more than one partition, about 172 um
+of M7. Repair leaves these wires whole, because a repeater that it adds over a
+partition can only be legalized into a strip, and its wires then cross the
+partition sideways, where no layer runs.
+
+Sideways runs are possible only in the channels, and the two channels beside the
+controller carry those of two banks each. Bank 0 and bank 3 therefore make their
+runs in their own outer channels, the first buffer standing under the load's pin.
+The controller's broadcasts make their run once, in the channel where they already
+reach bank 2, and go straight north and south from there. The OR gates of the
+victim beat bus stand in the channel under the controller, at the x of the bank
+pins that they join.
 
 Pins
 ~~~~
@@ -967,7 +1086,7 @@ Pins
      - West
      - ``xbar_*``, 1,188 pins
    * - ``l2s_slice``
-     - East
+     - East, 259 to 559 um
      - ``mem_*``, 1,115 pins
    * - ``l2s_slice``
      - South-west corner
@@ -990,7 +1109,17 @@ The bank is one design, so its controller-side pins are on its north edge and
 banks 2 and 3 are placed mirrored about the x axis (MX). Mirroring keeps every
 macro's pins on a vertical edge, and the tag macro stays at the west end. The
 controller has the per-bank ports of banks 0 and 1 on its south edge and those of
-banks 2 and 3 on its north edge.
+banks 2 and 3 on its north edge. The memory-side pins span the 300 um of the east
+edge centred on the controller, because all their traffic goes to the controller's
+east edge.
+
+Each partition is moved by less than 0.192 um (the common period of the M4 and M6
+tracks) so that its pins lie on the slice's routing tracks, because the router
+reaches a partition pin only along a track. A bank placed MX cannot have both: its
+height of 159.84 um is not a multiple of 0.192 um, so its M4 pins are put on
+tracks and its 472 M6 pins stand 8 nm off them. Along the height of each mirrored
+bank the slice's M6 tracks therefore take the bank's own offset. A bank height
+that is a multiple of 0.192 um would put both layers on tracks without this.
 
 Layers
 ~~~~~~
@@ -1004,14 +1133,29 @@ Trunk
 ~~~~~
 
 The clock enters at the south-west corner, where the chip's spine taps every
-slice. A top-level trunk runs north through the west strip on M7, with double width
-and double spacing, and taps each partition's clock port on its west edge at
-mid-height. The trunk pads the nearer taps so
-that every partition sees the same arrival at its port. Most flops and 44 of the 52
-macros lie in the banks, while the controller is mostly logic, so the two kinds of
-partition reach different insertion delays inside. The top therefore pads the
-controller's tap by a further 40 ps, and the sinks of all five partitions arrive
-together.
+slice. The trunk runs north through the west strip and taps each partition's clock
+port on its west edge at mid-height. Most flops and 44 of the 52 macros lie in the
+banks, while the controller is mostly logic, so the two kinds of partition reach
+different insertion delays inside. Each partition's routed view states its own
+insertion delay as the earliest and latest clock tree paths behind its port, and
+the tree builder takes a port as a sink that lies that far ahead of its registers.
+It therefore pads the nearer and earlier taps itself, and the registers of all
+five partitions and of the top arrive together. The routed views give a mean
+insertion of 190 ps in the bank and 197 ps in the controller at the slow corner,
+so the controller's tap comes about 7 ps earlier than a bank's, not 40 ps later
+as first planned.
+
+The nets from the clock pin to the partition ports form the trunk, and they get a
+rule of double width and double spacing on M6 and M7. Every clock wire of the top
+keeps to M4 and above, whose resistance is that of the M5 value that the tree is
+built against. Without that limit the routed branches to the far banks came out
+slower than the estimate, and the ports that met at the slow corner stood up to
+110 ps apart at the fast one.
+
+A trunk of equal repeaters, with the top's own tree built apart and pad cells in
+front of the early ports, was tried first. It met the ports within 36 ps of each
+other at the fast corner, but the top's own tree then had to wait for the far
+banks, and its registers came to about 650 ps, over the 595 ps limit.
 
 Budgets
 ~~~~~~~
@@ -1029,7 +1173,7 @@ All budgets are at the slow corner.
    * - Bank clock port to its flops and macros (mean)
      - 240 ps
    * - Controller clock port to its flops and macros (mean)
-     - 200 ps, padded by 40 ps in the top
+     - 200 ps (its routed view has 197 ps, see Trunk)
    * - Flops and SRAM clock pins about their partition's mean
      - within 15 ps
    * - Partition means
@@ -1133,7 +1277,10 @@ Top ports
 Port budgets count from the mean clock arrival at the registers, since the chip
 balances the slice's clock with its neighbours. Every ``xbar_``, ``mem_`` and
 ``axil_`` input goes straight into a flop, and every output comes straight from a
-flop (gated only by the reset, as the Interface describes under Resets).
+flop (gated only by the reset, as the Interface describes under Resets). The one
+exception is the opcode, PA[6] and the byte enables of the crossbar header, which
+also feed the few gates ahead of the ``xbar_req_ready`` flop (see Acceptance gaps
+and holds). These are timed paths within the 393 ps below.
 
 .. list-table::
    :header-rows: 1
@@ -1232,13 +1379,44 @@ test enable on ``scan_en``. Synthesis also turns register enables into the kit's
 ICG cells. It ties their test enables, and the layout flow joins them to
 ``scan_en`` with the scan flops, so that every gated register shifts.
 
-Each partition has eight chains on its own ports. The RTL ties ``scan_out`` to 0,
+Each bank has eight chains on its own ports and the controller 32, because it
+holds 18,351 scan flops against a bank's 4,351, so that every chain comes near
+600 flops. The RTL ties ``scan_out`` to 0,
 and the layout flow swaps the flops and stitches the chains by location after the
-first global placement. At the top the 40 partition chains pass straight to top
-chains 0 to 39, and the slice's own flops form chains 40 to 47, about 1,630 flops
-each, for ``SCAN_CHAINS`` = 48. The target of about 600 flops a chain is open.
-SDFHx1 has only an inverted output, so a chain inverts at every flop. Shift runs at
-100 MHz in mode ``shift``.
+first global placement. SDFHx1 has only an inverted output, so a chain inverts at
+every flop. Shift runs at 100 MHz in mode ``shift``.
+
+At the top, each of the 64 partition chains keeps the port of its place in the
+stack (bank 0 on ports 0 to 7, bank 1 on 8 to 15, the controller on 16 to 47,
+bank 2 on 48 to 55 and bank 3 on 56 to 63), and ports 64 to 80 take slice flops
+alone, for ``SCAN_CHAINS`` = 81. A segment of slice flops leads each partition
+chain, and the segments are sized so that every chain comes out of one length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Slice flops
+     - Partition flops
+     - Length
+   * - 32 bank chains
+     - 5 each
+     - 635 (5,077 / 8)
+     - 640
+   * - 32 controller chains
+     - 64 each
+     - 576 (18,419 / 32)
+     - 640
+   * - 17 slice chains
+     - 639 or 640 each
+     -
+     - 639 or 640
+
+The segments are cut from one order of the slice's flops, by clock gate and then
+in a snake over horizontal bands, in the order of their chain's scan input, so
+each segment lies near its partition. Flops behind one clock gate are stitched
+together, because a link between them needs no hold cell. No slice chain ends on
+a synchronizer's first stage.
 
 Protocol models
 ---------------

@@ -37,9 +37,25 @@ read_sdc $::env(SDC_FILE)
 # Set wire values
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[info exists signal_wire_layers]} {
+    set_wire_rc -signal -layers $signal_wire_layers
+}
 set_routing_layers -signal $signal_layers
+if {[info exists clock_layers]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(DONT_USE_EXCEPT)
+
+# Pad cells for the router where a level asks for it
+if {[info exists cell_padding]} {
+    set_placement_padding -global -left $cell_padding -right $cell_padding
+}
+
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
 
 # Save a stage as database and DEF
 proc save_stage {name} {
@@ -47,6 +63,30 @@ proc save_stage {name} {
     write_db $level_dir/$name.odb
     write_def $level_dir/$name.def
     puts "flow: wrote $level_dir/$name.odb and .def"
+}
+
+# Extract the routed wires, or estimate them from the routing guides where the layout has shorts
+# Extraction refuses a layout with shorts. The stage then times estimated wires, says so and writes no SPEF.
+proc extract_wires {spef} {
+    if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+        puts "flow: no extraction, wires estimated from the routing guides: $message"
+        file delete -force $spef
+        estimate_parasitics -global_routing
+        return 0
+    }
+    write_spef $spef
+    read_spef $spef
+    return 1
+}
+
+# Read a stage's parasitics, or estimate them where its layout could not be extracted
+proc read_wires {spef} {
+    if {[file exists $spef]} {
+        read_spef $spef
+    } else {
+        puts "flow: $spef is missing, wires estimated from the routing guides"
+        estimate_parasitics -global_routing
+    }
 }
 
 # Append one line to the table of runs

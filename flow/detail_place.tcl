@@ -68,6 +68,16 @@ puts $route_text
 set overflow -1
 regexp -line {^Total\s+.*\s(\d+)\s*$} $route_text -> overflow
 
+# Time on the global routes
+# Estimates from placement take one wire value for every layer, which misleads where long nets run on layers of
+# very different resistance. The global routes give the better figure there.
+if {[info exists global_route_timing] && $global_route_timing} {
+    estimate_parasitics -global_routing
+    puts [format "flow: %-10s place on global routes WNS %7.1f ps  TNS %10.1f ps  hold %6.1f ps" $level \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    estimate_parasitics -placement
+}
+
 set line [format "%-10s %-6s WNS %7.1f ps  TNS %10.1f ps  hold %6.1f ps  overflow %5d  cells %6d  SLVT %4.1f%%  area %8.1f um2  utilization %5.1f%%" \
     $level place $wns $tns $hold $overflow $cells [expr {100.0 * $slvt_cells / $cells}] $cell_area $utilization]
 puts "flow: $line"

@@ -10,7 +10,7 @@ file mkdir $reports
 
 # Time on extracted wires
 # The constraints are read again so that the port budgets count from the mean arrival on the routed tree.
-read_spef $level_dir/8_route.spef
+read_wires $level_dir/8_route.spef
 read_sdc $::env(SDC_FILE)
 set before_wns [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
@@ -67,9 +67,7 @@ if {[file exists $reports/9_eco_drc.rpt]} {
 save_stage 9_eco
 
 # Time on extracted wires again
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level_dir/9_eco.spef
-read_spef $level_dir/9_eco.spef
+extract_wires $level_dir/9_eco.spef
 read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -scene ss -group_path_count 20 -format full_clock_expanded -digits 1 \
     > $reports/9_eco_setup.rpt

@@ -29,9 +29,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/final.v
 puts "flow: wrote $level_dir/final.odb, .def and .v"
 
 # Time on extracted wires at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
+extract_wires $level_dir/final.spef
 read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -scene ss -group_path_count 50 -format full_clock_expanded -digits 1 \
     > $reports/final_setup.rpt

@@ -4,6 +4,11 @@ set input_db 4_scan
 source flow/load.tcl
 set_routing_layers -signal $signal_layers
 
+# Buffer the buses between partitions
+if {[info exists channel_buffer]} {
+    source flow/channels.tcl
+}
+
 # Place
 global_placement -timing_driven -density $place_density
 
@@ -14,6 +19,9 @@ source flow/pins.tcl
 # Stitch the chains, then settle the flops on their new links
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+if {[info exists channel_buffer]} {
+    release_channel_cells
+}
 
 save_stage 5_gplace
 write_verilog -remove_cells {TAPCELL*} $level_dir/5_gplace.v

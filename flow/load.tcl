@@ -37,8 +37,21 @@ read_sdc $::env(SDC_FILE)
 # Clock nets are taken on M5 because the platform's figure assumes a far more resistive layer.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[info exists signal_wire_layers]} {
+    set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(DONT_USE_EXCEPT)
+
+# Pad cells for the router where a level asks for it
+if {[info exists cell_padding]} {
+    set_placement_padding -global -left $cell_padding -right $cell_padding
+}
+
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
 
 # Save a stage as database and DEF
 proc save_stage {name} {

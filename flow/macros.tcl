@@ -119,23 +119,103 @@ if {[info exists buffer_master]} {
         [expr {min($core_uy, $core_ly + $buffer_height + [lindex $tap_halo 1])}]
 }
 
+# Pins of a placed partition that lie off the slice's routing tracks
+proc off_track_pins {inst direction} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        if {[$layer getDirection] ne $direction} continue
+        set grid [$block findTrackGrid $layer]
+        lassign [$iterm getAvgXY] found x y
+        if {$direction eq "HORIZONTAL"} {
+            lassign [$grid getGridPatternY 0] origin lines step
+            set value $y
+        } else {
+            lassign [$grid getGridPatternX 0] origin lines step
+            set value $x
+        }
+        if {($value - $origin) % $step} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Move a partition by up to one track period so that the most pins lie on tracks
+# A bank mirrored about x cannot have both its M4 and M6 pins on tracks. The place with the most pins on tracks is
+# kept, and the routing stage moves the other layer's tracks along the bank.
+proc put_on_tracks {inst period} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set steps [expr {round($period * $dbu)}]
+    lassign [$inst getLocation] x0 y0
+    $inst setPlacementStatus PLACED
+    set best_x $x0
+    set best [off_track_pins $inst VERTICAL]
+    for {set dx 1} {$dx < $steps && $best} {incr dx} {
+        $inst setLocation [expr {$x0 + $dx}] $y0
+        set count [off_track_pins $inst VERTICAL]
+        if {$count < $best} {
+            set best $count
+            set best_x [expr {$x0 + $dx}]
+        }
+    }
+    set best_y $y0
+    $inst setLocation $best_x $y0
+    set best_rows [off_track_pins $inst HORIZONTAL]
+    for {set dy 1} {$dy < $steps && $best_rows} {incr dy} {
+        $inst setLocation $best_x [expr {$y0 + $dy}]
+        set count [off_track_pins $inst HORIZONTAL]
+        if {$count < $best_rows} {
+            set best_rows $count
+            set best_y [expr {$y0 + $dy}]
+        }
+    }
+    $inst setLocation $best_x $best_y
+    $inst setPlacementStatus FIRM
+    puts [format "flow: %s moved to %.3f %.3f, %d pins off track" [$inst getName] \
+        [expr {double($best_x) / $dbu}] [expr {double($best_y) / $dbu}] [expr {$best + $best_rows}]]
+}
+
 if {[info exists partition_stack]} {
     # Slice: partitions in one column between the west and east strips
+    # Each partition starts one track period short of its place, so that the move onto the tracks keeps the
+    # channels within their width.
     set remaining {}
     foreach master_name [lsort -unique $partition_stack] {
         dict set remaining $master_name [instances_of $master_name]
     }
-    set y [snap_down [expr {$core_ly + $end_margin}] $core_ly $row_height]
+    set y [expr {$core_ly + $end_margin}]
     set slot 0
     foreach master_name $partition_stack {
         set inst [lindex [dict get $remaining $master_name] 0]
         dict set remaining $master_name [lrange [dict get $remaining $master_name] 1 end]
         lassign [master_size $inst] width height
-        set x [snap_down [expr {$core_lx + $west_strip}] $core_lx $site_width]
+        set x [snap_down [expr {$core_lx + $west_strip - $track_period}] $core_lx $site_width]
         set orientation [expr {$slot in $mirrored_slots ? "MX" : "R0"}]
-        put_macro $inst $x $y $orientation
-        set y [expr {$y + $height + $channel}]
-        set y [expr {$core_ly + ceil(($y - $core_ly) / $row_height - 1e-6) * $row_height}]
+        put_macro $inst $x [expr {$y - $track_period}] $orientation
+        put_on_tracks $inst $track_period
+        set y [expr {double([[$inst getBBox] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron] + $channel}]
         incr slot
+    }
+
+    # Keep the placer out of a band beside each partition's west and east edges
+    # About 1,100 pins line the west edge of a bank and the east edge of the controller, and their wires need the
+    # room beside the edge to turn. With the strip's cells up to the edge the router could not part them. The band is
+    # soft, because the row-end caps beside the partition lie in it.
+    foreach inst [instances_of l2s_bank] {
+        set box [$inst getBBox]
+        soft_blockage [expr {double([$box xMin]) / $dbu - $pin_band}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+    }
+    foreach inst [instances_of l2s_ctrl] {
+        set box [$inst getBBox]
+        soft_blockage [expr {double([$box xMin]) / $dbu - $pin_band}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+        soft_blockage [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu + $pin_band}] [expr {double([$box yMax]) / $dbu}]
     }
 }

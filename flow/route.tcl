@@ -13,6 +13,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {[info exists partition_stack] && [[$inst getMaster] getName] in $partition_stack} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} break
     }
@@ -50,10 +51,18 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+if {[info exists shifted_track_layer]} {
+    source flow/partition_tracks.tcl
+}
 
 # Route globally
+# A level may accept a little overflow and leave it to the detailed router.
+set congestion_option {}
+if {[info exists route_overflow_allowed] && $route_overflow_allowed} {
+    set congestion_option -allow_congestion
+}
 with_output_to_variable route_text {
-    global_route -verbose -congestion_report_file $reports/8_route_congestion.rpt
+    global_route -verbose -congestion_report_file $reports/8_route_congestion.rpt {*}$congestion_option
 }
 puts $route_text
 set overflow -1
@@ -65,7 +74,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+    puts "flow: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -88,9 +99,7 @@ save_stage 8_route
 
 # Time on extracted wires
 # The constraints are read again so that the port budgets count from the mean arrival on the routed tree.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level_dir/8_route.spef
-read_spef $level_dir/8_route.spef
+extract_wires $level_dir/8_route.spef
 read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -scene ss -group_path_count 20 -format full_clock_expanded -digits 1 \
     > $reports/8_route_setup.rpt

@@ -35,8 +35,7 @@ proc free_output {bterm} {
     }
 }
 
-# Pass the partitions' chains straight to the slice ports
-# Partitions keep their own chains. They take the first ports in stack order and the slice's own flops the rest.
+# Find the partitions
 set next_port 0
 set partitions {}
 foreach inst [$block getInsts] {
@@ -44,31 +43,11 @@ foreach inst [$block getInsts] {
         lappend partitions [list [lindex [$inst getLocation] 1] $inst]
     }
 }
-foreach item [lsort -integer -index 0 $partitions] {
-    set inst [lindex $item 1]
-    for {set k 0} {[$inst findITerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
-        set in_pin [$inst findITerm "scan_in\[$k\]"]
-        set tie [$in_pin getNet]
-        $in_pin disconnect
-        if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
-            odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
-            odb::dbNet_destroy $tie
-        }
-        $in_pin connect [[$block findBTerm "scan_in\[$next_port\]"] getNet]
-        set out_pin [$inst findITerm "scan_out\[$k\]"]
-        set link [$out_pin getNet]
-        if {$link eq "NULL"} {
-            set link [odb::dbNet_create $block "scan_link_[$inst getName]_$k"]
-            $out_pin connect $link
-        }
-        set out [$block findBTerm "scan_out\[$next_port\]"]
-        free_output $out
-        $out connect $link
-        incr next_port
-    }
-    puts "flow: [$inst getName] chains on scan ports up to [expr {$next_port - 1}]"
+if {[llength $partitions]} {
+    source flow/scan_join.tcl
+    return
 }
-set chains [expr {$ports - $next_port}]
+set chains $ports
 if {$chains <= 0 || [llength $flops] < $chains} {
     error "flow: [llength $flops] scan flops for $chains chains"
 }

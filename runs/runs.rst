@@ -192,6 +192,30 @@ the paths, causes and fixes.
      - 0
      - 74,269
      - 12,922
+   * - P4
+     - 12-20 22:14
+     - slice
+     - e85df9e and later (S4), routed partition views
+     - placement
+     - +67.7 (on global routes -612.0)
+     - 0 (on global routes -1,122,882)
+     - 34.5
+     - 337
+     - 
+     - 57,728
+     - 7,716
+   * - R1
+     - 12-20 22:24
+     - slice
+     - P4 layout
+     - routed, not clean
+     - -437.1 (on the routing guides)
+     - -261,577
+     - 10.0
+     - 270
+     - 296,757
+     - 
+     - 
    * - R3
      - 12-20 21:22
      - bank
@@ -256,7 +280,8 @@ Bench runs (Verilator, ten runs of ``design.json``):
 Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with
 ``l2s_bank-signoff.txt`` from R2), ``ctrl-route.rst`` (R2 of the controller),
-``fill-rate.rst`` (B4), ``fill-rate-b5.rst`` (B5).
+``fill-rate.rst`` (B4), ``slice-route.rst`` (P4 and R1 of the slice, with
+``l2s_slice-signoff.txt``).
 
 P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
 -1.9 ps once clock gates were in) and the controller's victim window and age

@@ -11,3 +11,12 @@ l2s_bank,setup_slack_ns,-0.010079
 l2s_bank,synth_cells,25454
 l2s_bank,timed_endpoints,27140
 l2s_bank,wire_length_um,559970
+l2s_ctrl,bench_cycles,9577
+l2s_ctrl,cell_area_um2,12391.3
+l2s_ctrl,core_area_um2,27812.2
+l2s_ctrl,die_area_um2,28203.6
+l2s_ctrl,hold_slack_ns,0.010761
+l2s_ctrl,period_ns,0.8333
+l2s_ctrl,setup_slack_ns,0.005034
+l2s_ctrl,synth_cells,58320
+l2s_ctrl,wire_length_um,738524
