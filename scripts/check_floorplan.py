@@ -882,7 +882,8 @@ def check_level(level, build, config_dir, lefs, report, partition_data, override
     try:
         if level == TOP:
             for partition in PARTITIONS:
-                view = os.path.join(build, partition, f"{partition}.lef")
+                # The slice is laid out against the routed partitions' views
+                view = os.path.join(build, partition, f"{partition}_final.lef")
                 if not os.path.exists(view):
                     raise ParseError(f"no abstract {view}")
                 read_lef(view, masters, sites)
