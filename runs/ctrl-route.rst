@@ -88,3 +88,14 @@ remain:
   unconstrained endpoint and no constraint that matches nothing.
 - bench, coverage, mutants, gatesim, power and ir stay open only on the
   workload's fill rate (49.74 bytes a clock on that RTL).
+
+Runs R5 and R6
+--------------
+
+R5 rebuilt the controller from commit 8a381bc (paced gaps, victim pairs) with the
+scan outputs buffered. A partial sign-off run (slack, electrical, equiv, rtl,
+structure, lvs, routing, placement, bench and gatesim) passed every check but
+the bench-bound ones, with setup +4.4 ps and hold +10.9 ps; electrical now
+passes. Its routed utilization was 51.5%, because the core had been sized with
+a growth of 1.33 for R2's 59.2%. R6 sizes it with 1.26 and gives 54.0% on the
+routed layout, with the flow's setup at -2.9 ps after the ECO stage.

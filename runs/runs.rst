@@ -252,6 +252,30 @@ the paths, causes and fixes.
      - 0
      - 70,821
      - 12,391
+   * - R5
+     - 12-20 23:21
+     - controller
+     - 8a381bc
+     - routed, ECO
+     - -6.6 (sign-off +4.4)
+     - -8
+     - 11.1 (sign-off 10.9)
+     - 0
+     - 0
+     - 70,161
+     - 12,357
+   * - R6
+     - 12-20 23:51
+     - controller
+     - 34c7300
+     - routed, ECO
+     - -2.9
+     - -16
+     - 10.1
+     - 0
+     - 0
+     - 70,326
+     - 12,350
 
 Bench runs (Verilator, ten runs of ``design.json``):
 
