@@ -194,6 +194,7 @@ module ctrl_mover #(
   logic       replay_blocked;
   logic       slot_starved;
   logic [3:0] starve_wait;
+  logic [3:0] starve_taken;
   logic       hold_pair;
   logic       next_head_line;
 
@@ -527,6 +528,7 @@ module ctrl_mover #(
       filled_starved <= '0;
       replay_blocked <= 1'b0;
       starve_wait <= '0;
+      starve_taken <= '0;
       slot_wanted <= 1'b0;
       slot_gap <= 1'b0;
       hold_issue <= 1'b0;
@@ -553,9 +555,18 @@ module ctrl_mover #(
       end else begin
         starve_wait <= '0;
       end
+
+      // Count only the starved cycles in which a lookup took the slot
+      // A unit can also wait while no lookup is issued, on a bank's data port or on grants, and holding
+      // lookups then frees nothing but delays the next request's status.
+      if (!slot_starved) begin
+        starve_taken <= '0;
+      end else if (iss_valid) begin
+        starve_taken <= starve_taken + 4'(starve_taken != 4'hF);
+      end
       slot_wanted <= slot_starved;
       slot_gap <= slot_starved && (starve_wait <= 4'd1 || starve_wait == 4'd6 || starve_wait == 4'd7);
-      hold_issue <= slot_starved && starve_wait >= 4'd12;
+      hold_issue <= slot_starved && starve_taken >= 4'd12;
 
       // Let misses retry while the read queue nears full. The flag reaches the verdict a cycle
       // late, and a miss pushes its read in the cycle after its verdict, so a margin of six
