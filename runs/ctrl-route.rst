@@ -98,4 +98,7 @@ structure, lvs, routing, placement, bench and gatesim) passed every check but
 the bench-bound ones, with setup +4.4 ps and hold +10.9 ps; electrical now
 passes. Its routed utilization was 51.5%, because the core had been sized with
 a growth of 1.33 for R2's 59.2%. R6 sizes it with 1.26 and gives 54.0% on the
-routed layout, with the flow's setup at -2.9 ps after the ECO stage.
+routed layout, with the flow's setup at -2.9 ps after the ECO stage. Its partial
+sign-off run passes slack (+5.4 ps setup, +10.1 ps hold), equiv, rtl, lvs,
+routing and structure, but electrical finds two inputs, ``east_rd_credit`` and
+``west_rsp_grant``, that reach logic without a buffer, which R5 did not show.

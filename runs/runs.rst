@@ -269,9 +269,9 @@ the paths, causes and fixes.
      - controller
      - 34c7300
      - routed, ECO
-     - -2.9
+     - -2.9 (sign-off +5.4)
      - -16
-     - 10.1
+     - 10.1 (sign-off 10.1)
      - 0
      - 0
      - 70,326
