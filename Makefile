@@ -20,6 +20,10 @@ PARTITIONS := l2s_bank l2s_ctrl
 # Sources
 RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+# A partition's synthesis is redone only when its own sources change
+LEVEL_RTL_l2s_bank = $(filter $(addprefix $(RTL_DIR)/,bank_% secded_% sram_% clock_gate.sv sync_2ff.sv l2s_bank.sv),$(RTL_FILES))
+LEVEL_RTL_l2s_ctrl = $(filter $(addprefix $(RTL_DIR)/,ctrl_% rf_2p_% secded_% clock_gate.sv sync_2ff.sv l2s_ctrl.sv),$(RTL_FILES))
+LEVEL_RTL_l2s_slice = $(RTL_FILES)
 
 # Cell libraries
 VT_FLAVORS ?= RVT LVT SLVT
@@ -84,7 +88,7 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_CONFIG := flow/config/$(1).tcl
 
 $$($(1)_DIR)/synth.sig: FORCE
-	$$(call write_signature,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl,$$(VT_FLAVORS) $$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(CLOCK_GATE_CELL) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)))
+	$$(call write_signature,$$(LEVEL_RTL_$(1)) constraints/$(1).sdc tools/synth.tcl,$$(VT_FLAVORS) $$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(CLOCK_GATE_CELL) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.sig
 	$$(call run_synth,$(1),$$($(1)_DIR))

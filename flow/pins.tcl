@@ -14,21 +14,35 @@ proc bus_width {name} {
 }
 
 # Group the ports by edge
+# A spread bus takes its bits in order over equal parts of an edge span, so that the logic behind it spreads too.
 set ports {}
+set widths {}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     if {$name eq "clk"} continue
     regexp {^([^\[]+)} $name -> base
     set edge ""
-    if {[info exists per_bank_ports] && $base in $per_bank_ports} {
+    if {[info exists spread_buses] && [regexp {\[(\d+)\]$} $name -> bit]} {
+        foreach spread $spread_buses {
+            lassign $spread side buses low high regions
+            if {$base ni $buses} continue
+            if {![dict exists $widths $base]} {
+                dict set widths $base [bus_width $base]
+            }
+            set step [expr {($high - $low) / double($regions)}]
+            set region [expr {$bit * $regions / [dict get $widths $base]}]
+            set edge [list $side [format "%.2f-%.2f" [expr {$low + $region * $step}] [expr {$low + ($region + 1) * $step}]]]
+        }
+    }
+    if {$edge eq "" && [info exists per_bank_ports] && $base in $per_bank_ports} {
         regexp {\[(\d+)\]$} $name -> index
         if {![info exists index]} { set index 0 }
         set width [bus_width $base]
         set bank [expr {$width >= 4 ? $index / ($width / 4) : $index}]
         set edge [list [expr {$bank < 2 ? "south" : "north"}] {}]
         unset index
-    } else {
+    } elseif {$edge eq ""} {
         foreach group $pin_groups {
             lassign $group side patterns span
             foreach pattern $patterns {

@@ -55,6 +55,23 @@ if {[info exists shifted_track_layer]} {
     source flow/partition_tracks.tcl
 }
 
+# Hold back vertical tracks beside the partitions' west pins
+# Every bus net has its pins on these edges, so its trunk runs along them, and the stubs and vias to the pins take
+# tracks that global routing does not count. Trunks then spread west into the strip and onto M7 over the partitions.
+if {[info exists edge_band]} {
+    lassign $edge_band band_width band_share band_layers
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partition_stack} continue
+        set box [$inst getBBox]
+        set region [list [expr {double([$box xMin]) / $dbu - $band_width}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        foreach layer $band_layers {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $band_share
+        }
+    }
+}
+
 # Route globally
 # A level may accept a little overflow and leave it to the detailed router.
 set congestion_option {}

@@ -23,6 +23,11 @@ set pin_groups {
     {south {scan_*} 1-150}
     {east  {mem_*} 259-559}
 }
+# The data buses of the crossbar spread over the whole west edge in bit order, 48 um a part, so that the response
+# buffer and the write slots spread along the strip instead of gathering at the controller's height.
+set spread_buses {
+    {west {xbar_rsp_data xbar_req_wdata xbar_req_wstrb} 40 808 16}
+}
 set hor_pin_layers {M4 M6}
 set ver_pin_layers {M5 M7}
 
@@ -53,4 +58,6 @@ set clock_layers M4-M7
 # Routing
 # Global routing may end with a few gcells over, and the detailed router is left to clear them.
 set route_overflow_allowed 1
+# Half the vertical tracks of a 30 um band west of each partition are held back from global routing.
+set edge_band {30.0 0.5 {M3 M5 M7}}
 set shifted_track_layer M6
