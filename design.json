@@ -28,7 +28,9 @@
     "rtl/slice_memory.sv",
     "rtl/slice_request.sv",
     "rtl/slice_response.sv",
+    "rtl/slice_return_pair.sv",
     "rtl/slice_status.sv",
+    "rtl/slice_write_copy.sv",
     "rtl/sram_data_256x128.sv",
     "rtl/sram_tag_64x256.sv",
     "rtl/sync_2ff.sv"

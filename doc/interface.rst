@@ -262,18 +262,20 @@ For a lookup that is not retried (see Retries), the crossbar sees:
      - n+6
      - n+7
    * - First beat of a read hit captured
-     - n+7
+     - n+8
      - n+12
    * - Second beat of a line read hit captured
-     - n+8
+     - n+9
      -
    * - Write acknowledge, opcode 3 beat, first beat for an empty fill mask
-     - n+7
+     - n+8
      -
 
 The beat times hold while ``xbar_rsp_ready`` stays high and no older beats wait in
-the slice. The data of a read miss returns after its fill, at a time set by the
-memory channel.
+the slice. Every beat passes a register stage in the west strip, which keeps the
+wires from the banks short (see the Dodoma-L2S Specification, Response path), so a
+read hit's first beat follows its status record by two clocks. The data of a read
+miss returns after its fill, at a time set by the memory channel.
 
 The slice can hold a request's lookup back for a cycle (see Flow control and
 throughput), which delays its status record and its beats by one clock, so the
@@ -940,7 +942,7 @@ when the sequence runs.
    * - R5
      - Partial write that misses, and a write to a line whose fill is in flight,
        each followed by a read
-     - Each write is acknowledged at n+7, and each read returns the merged line.
+     - Each write is acknowledged at n+8, and each read returns the merged line.
    * - R6
      - Read of an evicted dirty line while writeback credits are withheld
      - The read waits, and after the writeback is sent it returns the written data
@@ -982,7 +984,7 @@ when the sequence runs.
        A's line returns the written data.
    * - S4
      - Read misses at full rate, with a read hit accepted just after a miss
-     - The hit's first beat is captured at n+7.
+     - The hit's first beat is captured at n+8.
    * - S5
      - Partial write into a sector with an uncorrectable codeword that it does not
        cover, and a poisoned line written back and read again

@@ -99,11 +99,15 @@ stages below, one clock each. Cycle c is the time between edges c and c+1.
      - Tag row write, age update and the data write of a crossbar write
    * - n+6
      - top
+     - First read beat in the return register of its bank pair, and the write
+       acknowledge in its second register
+   * - n+7
+     - top
      - First response beat, or the write acknowledge, in the pin registers
 
-The crossbar therefore captures the status record at edge n+6, one clock inside
-the limit of 7, and the first beat of a read hit at edge n+7, against a limit of
-12.
+Read beats pass a return register in the west strip (see Response path), so the
+crossbar captures the first beat of a read hit at edge n+8, against a limit of 12,
+and the status record at edge n+6, one clock inside the limit of 7.
 
 That clock of margin covers one held lookup slot. Each cycle in which Q issues
 nothing, or issues something else, while a request waits delays that request by
@@ -456,6 +460,22 @@ runs from the east edge to the west edge.
 Response path
 -------------
 
+The banks' read beats reach the west strip through two return registers,
+``u_return_low`` beside banks 0 and 1 and ``u_return_high`` beside banks 2 and 3.
+Each holds the OR of its two banks' ``west_rd_*`` for one clock. The write data
+leaves from two copies of the W register, ``u_write_low`` for banks 0 and 1 and
+the controller and ``u_write_high`` for banks 2 and 3. Both copies load the same
+request queue slot at the same edge, so the banks and the controller see the W
+bus at the same time as with one register. These registers exist for the layout.
+Without them the four 512-bit read buses and the W bus met the response buffer in
+one column of the west strip, where the router could not complete them and the
+wires missed the clock by about 400 ps at the slow corner.
+
+The return registers delay the read beats by one clock. The controller drives an
+acknowledge in cycle n+4 and keeps free for it the slot of the bank beats of cycle
+n+5, so the top registers the acknowledge twice to keep it in that slot behind the
+return registers.
+
 Read beats and acknowledges leave through a response buffer of ``RSP_BEATS`` = 12
 beats in the west strip. The top accepts a request only when it can reserve one
 beat (two for a line read) and free a request queue slot. A read that misses
@@ -486,7 +506,7 @@ so that a long replay backlog cannot starve new requests. Released beats are
 still granted back.
 
 Every beat that enters the buffer uses a reservation, or a grant when it is a
-replay. The top ORs the four banks' beats and the acknowledges of the controller,
+replay. The top ORs the two return registers and the acknowledges of the controller,
 which are one-hot by construction, so beats of different requests never meet.
 When ``xbar_rsp_ready`` is held low, the buffer fills, ``xbar_req_ready`` falls,
 and no beat is lost.
@@ -680,7 +700,7 @@ because the controller reads at most one bank a cycle. The other ports are below
    "west_wq_valid, west_wq_index", "out", "1, 3", "The lookup of queue slot west_wq_index issued, cycle n+1"
    "west_wd_data, west_wd_strb", "in", "512, 64", "W bus copy, for parking"
    "west_sts_valid, west_sts_id, west_sts_hit, west_sts_way", "out", "1, 12, 1, 4", "Status record, cycle n+4"
-   "west_ack_valid, west_ack_id, west_ack_error, west_ack_line", "out", "1, 12, 1, 1", "The top registers a beat of zero data at n+6 (two beats when west_ack_line)"
+   "west_ack_valid, west_ack_id, west_ack_error, west_ack_line", "out", "1, 12, 1, 1", "The top registers a beat of zero data at n+7 (two beats when west_ack_line)"
    "west_rsp_release", "out", "2", "Reserved beats returned by a read that waits for a fill"
    "west_rsp_grant", "in", "1", "One beat granted for a replay"
    "west_rsp_spent", "out", "2", "Grants spent by a replay command, 1 or 2, a one-cycle pulse from a flop"
@@ -879,10 +899,13 @@ and the channel take about four of them, which leaves about eight clocks for a
 beat to wait for its bank behind victim reads and replays.
 
 The response buffer holds 12 beats. A read hit holds its reservation from
-acceptance at n until its beat is captured at n+7, seven clocks. Because
-``xbar_req_ready`` comes from a flop and needs room for two beats, about nine
-beats are held at one beat a clock, and the other three carry replay grants.
-Reads that miss release their beats, and the grants can then use up to eight.
+acceptance at n until its beat is captured at n+8, eight clocks. Because
+``xbar_req_ready`` comes from a flop and needs room for two beats, about ten
+beats are held at one beat a clock, and the other two carry the standing replay
+grants. Reads that miss release their beats, and the grants can then use up to
+eight. With the return registers the workload run measures 54.80 fill and 55.44
+writeback bytes a clock (54.86 and 55.32 before them). The same run with 13 beats
+gives the earlier figures, but synthesis then adds about 1,050 cells to the top.
 
 The request queue has eight slots in the top (write data and byte enables) and in
 the controller (headers). A slot is used from acceptance at n until the verdict at
@@ -922,8 +945,12 @@ The controller exceeds both its estimate and its ceiling, mainly because of the
 in-flight table, the 12-beat fill store and the bookkeeping of the eviction
 buffer (victim queue, park slots and their byte enables). Its cell count is a
 sign-off miss until it is reduced. The top's own logic is mostly storage. Its
-response buffer (12 x 526 bits), write-data queue (8 x 576), W bus stages
-(3 x 576) and pin registers hold about 13,000 flops.
+response buffer (12 x 526 bits), write-data queue (8 x 576), two return
+registers (2 x 527), two W register copies (2 x 576) and pin registers hold
+about 14,700 flops. With the return registers and the second W register copy,
+synthesis of the top gives 24,571 cells (14,707 flops) against 21,868 before,
+which exceeds its ceiling of 24,000. The OR of four banks was one OR4 cell a bit,
+and the two pairs now take two NOR2 cells and an OR2 cell a bit.
 
 Floorplan
 ---------

@@ -88,8 +88,13 @@ module l2s_slice #(
   logic          west_req_retire;
   logic          west_wq_valid;
   logic [2:0]    west_wq_index;
-  logic [511:0]  west_wd_data;
-  logic [63:0]   west_wd_strb;
+  logic          wd_load;
+  logic [511:0]  wd_slot_data_n;
+  logic [63:0]   wd_slot_strb_n;
+  logic [511:0]  wd_low_data;
+  logic [63:0]   wd_low_strb;
+  logic [511:0]  wd_high_data;
+  logic [63:0]   wd_high_strb;
   logic          west_sts_valid;
   logic [11:0]   west_sts_id;
   logic          west_sts_hit;
@@ -117,6 +122,12 @@ module l2s_slice #(
   logic [3:0]    west_rd_error;
   logic [3:0]    west_rd_replay;
   logic [2047:0] west_rd_data;
+  logic [1:0]    return_valid;
+  logic [23:0]   return_id;
+  logic [1:0]    return_last;
+  logic [1:0]    return_error;
+  logic [1:0]    return_replay;
+  logic [1023:0] return_data;
 
   // East strip
   logic          east_rd_valid;
@@ -237,11 +248,77 @@ module l2s_slice #(
     .west_wq_valid   (west_wq_valid),
     .west_wq_index   (west_wq_index),
     .west_req_gaps   (west_req_gaps),
-    .west_wd_data    (west_wd_data),
-    .west_wd_strb    (west_wd_strb),
+    .wd_load         (wd_load),
+    .wd_slot_data_n  (wd_slot_data_n),
+    .wd_slot_strb_n  (wd_slot_strb_n),
     .request_beats   (request_beats),
     .request_open    (request_open),
     .request_starved (request_starved)
+  );
+
+  // Copy the W register for each half of the stack
+  // Both copies load the same slot at the same edge. The low copy drives
+  // banks 0 and 1 and the controller and the high copy banks 2 and 3, so
+  // each can be placed beside its loads instead of one register driving
+  // the whole 700 um stack.
+  slice_write_copy u_write_low (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .load         (wd_load),
+    .slot_data_n  (wd_slot_data_n),
+    .slot_strb_n  (wd_slot_strb_n),
+    .west_wd_data (wd_low_data),
+    .west_wd_strb (wd_low_strb)
+  );
+
+  slice_write_copy u_write_high (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .load         (wd_load),
+    .slot_data_n  (wd_slot_data_n),
+    .slot_strb_n  (wd_slot_strb_n),
+    .west_wd_data (wd_high_data),
+    .west_wd_strb (wd_high_strb)
+  );
+
+  // Register the read return of each bank pair
+  // Each pair register is placed beside its two banks, so that only two
+  // buses reach the response buffer. The acknowledge in the response buffer
+  // is delayed to match.
+  slice_return_pair u_return_low (
+    .clk            (clk),
+    .main_reset_n   (main_reset_n),
+    .scan_en        (scan_en),
+    .bank_rd_valid  (west_rd_valid[1:0]),
+    .bank_rd_id     (west_rd_id[23:0]),
+    .bank_rd_last   (west_rd_last[1:0]),
+    .bank_rd_error  (west_rd_error[1:0]),
+    .bank_rd_replay (west_rd_replay[1:0]),
+    .bank_rd_data   (west_rd_data[1023:0]),
+    .return_valid   (return_valid[0]),
+    .return_id      (return_id[11:0]),
+    .return_last    (return_last[0]),
+    .return_error   (return_error[0]),
+    .return_replay  (return_replay[0]),
+    .return_data    (return_data[511:0])
+  );
+
+  slice_return_pair u_return_high (
+    .clk            (clk),
+    .main_reset_n   (main_reset_n),
+    .scan_en        (scan_en),
+    .bank_rd_valid  (west_rd_valid[3:2]),
+    .bank_rd_id     (west_rd_id[47:24]),
+    .bank_rd_last   (west_rd_last[3:2]),
+    .bank_rd_error  (west_rd_error[3:2]),
+    .bank_rd_replay (west_rd_replay[3:2]),
+    .bank_rd_data   (west_rd_data[2047:1024]),
+    .return_valid   (return_valid[1]),
+    .return_id      (return_id[23:12]),
+    .return_last    (return_last[1]),
+    .return_error   (return_error[1]),
+    .return_replay  (return_replay[1]),
+    .return_data    (return_data[1023:512])
   );
 
   slice_response u_response (
@@ -254,12 +331,12 @@ module l2s_slice #(
     .room_two         (room_two),
     .room_three       (room_three),
     .room_four        (room_four),
-    .bank_rd_valid    (west_rd_valid),
-    .bank_rd_id       (west_rd_id),
-    .bank_rd_last     (west_rd_last),
-    .bank_rd_error    (west_rd_error),
-    .bank_rd_replay   (west_rd_replay),
-    .bank_rd_data     (west_rd_data),
+    .return_valid     (return_valid),
+    .return_id        (return_id),
+    .return_last      (return_last),
+    .return_error     (return_error),
+    .return_replay    (return_replay),
+    .return_data      (return_data),
     .west_ack_valid   (west_ack_valid),
     .west_ack_id      (west_ack_id),
     .west_ack_error   (west_ack_error),
@@ -383,8 +460,8 @@ module l2s_slice #(
     .west_req_retire   (west_req_retire),
     .west_wq_valid     (west_wq_valid),
     .west_wq_index     (west_wq_index),
-    .west_wd_data      (west_wd_data),
-    .west_wd_strb      (west_wd_strb),
+    .west_wd_data      (wd_low_data),
+    .west_wd_strb      (wd_low_strb),
     .west_sts_valid    (west_sts_valid),
     .west_sts_id       (west_sts_id),
     .west_sts_hit      (west_sts_hit),
@@ -539,8 +616,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[0]),
     .ctrl_err_ce       (bank_err_ce[0]),
     .ctrl_err_ue       (bank_err_ue[0]),
-    .west_wd_data      (west_wd_data),
-    .west_wd_strb      (west_wd_strb),
+    .west_wd_data      (wd_low_data),
+    .west_wd_strb      (wd_low_strb),
     .west_rd_valid     (west_rd_valid[0]),
     .west_rd_id        (west_rd_id[0 +: 12]),
     .west_rd_last      (west_rd_last[0]),
@@ -610,8 +687,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[1]),
     .ctrl_err_ce       (bank_err_ce[1]),
     .ctrl_err_ue       (bank_err_ue[1]),
-    .west_wd_data      (west_wd_data),
-    .west_wd_strb      (west_wd_strb),
+    .west_wd_data      (wd_low_data),
+    .west_wd_strb      (wd_low_strb),
     .west_rd_valid     (west_rd_valid[1]),
     .west_rd_id        (west_rd_id[12 +: 12]),
     .west_rd_last      (west_rd_last[1]),
@@ -681,8 +758,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[2]),
     .ctrl_err_ce       (bank_err_ce[2]),
     .ctrl_err_ue       (bank_err_ue[2]),
-    .west_wd_data      (west_wd_data),
-    .west_wd_strb      (west_wd_strb),
+    .west_wd_data      (wd_high_data),
+    .west_wd_strb      (wd_high_strb),
     .west_rd_valid     (west_rd_valid[2]),
     .west_rd_id        (west_rd_id[24 +: 12]),
     .west_rd_last      (west_rd_last[2]),
@@ -752,8 +829,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[3]),
     .ctrl_err_ce       (bank_err_ce[3]),
     .ctrl_err_ue       (bank_err_ue[3]),
-    .west_wd_data      (west_wd_data),
-    .west_wd_strb      (west_wd_strb),
+    .west_wd_data      (wd_high_data),
+    .west_wd_strb      (wd_high_strb),
     .west_rd_valid     (west_rd_valid[3]),
     .west_rd_id        (west_rd_id[36 +: 12]),
     .west_rd_last      (west_rd_last[3]),

@@ -23,8 +23,9 @@ module slice_request #(
   input  logic         west_wq_valid,
   input  logic [$clog2(SLOTS)-1:0] west_wq_index,
   input  logic [1:0]   west_req_gaps,
-  output logic [511:0] west_wd_data,
-  output logic [63:0]  west_wd_strb,
+  output logic         wd_load,
+  output logic [511:0] wd_slot_data_n,
+  output logic [63:0]  wd_slot_strb_n,
 
   output logic [1:0]   request_beats,
   output logic         request_open,
@@ -83,9 +84,6 @@ module slice_request #(
   logic                   wq_valid_2;
   logic [INDEX_WIDTH-1:0] wq_index_1;
   logic [INDEX_WIDTH-1:0] wq_index_2;
-  logic                   wd_clock;
-  logic [511:0]           wd_data_n;
-  logic [63:0]            wd_strb_n;
 
   assign xbar_req_ready = ready_q & main_reset_n;
   assign request_open = ready_q;
@@ -117,8 +115,8 @@ module slice_request #(
 
   // Capture the write data at the pins into the next slot
   // The slots are the pin registers of xbar_req_wdata and xbar_req_wstrb,
-  // which saves a 576-bit register stage. Each slot and the W register have
-  // their own clock gate, which saves a hold multiplexer on every bit.
+  // which saves a 576-bit register stage. Each slot and each W register copy
+  // have their own clock gate, which saves a hold multiplexer on every bit.
   for (genvar i = 0; i < SLOTS; i++) begin : slot
     logic         slot_clock;
     logic [511:0] data;
@@ -331,24 +329,11 @@ module slice_request #(
     wq_index_2 <= wq_index_1;
   end
 
-  // Drive the slot onto the W bus
-  clock_gate u_wd_gate (
-    .clk         (clk),
-    .enable      (wq_valid_2),
-    .test_enable (scan_en),
-    .gclk        (wd_clock)
-  );
-
-  // Keep the W register inverted
-  // The flops of the library have only an inverted output. Storing the
-  // complement lets the slot multiplexer absorb the inversion and saves an
-  // inverter on each of the 576 bits.
-  always_ff @(posedge wd_clock) begin
-    wd_data_n <= ~slot_data[wq_index_2];
-    wd_strb_n <= ~slot_strb[wq_index_2];
-  end
-
-  assign west_wd_data = ~wd_data_n;
-  assign west_wd_strb = ~wd_strb_n;
+  // Select the slot for the W register copies
+  // Both copies load the complement from this one multiplexer at the same
+  // edge, so every bank and the controller see the same W bus.
+  assign wd_load = wq_valid_2;
+  assign wd_slot_data_n = ~slot_data[wq_index_2];
+  assign wd_slot_strb_n = ~slot_strb[wq_index_2];
 
 endmodule

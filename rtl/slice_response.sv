@@ -18,12 +18,12 @@ module slice_response #(
   output logic          room_three,
   output logic          room_four,
 
-  input  logic [3:0]    bank_rd_valid,
-  input  logic [47:0]   bank_rd_id,
-  input  logic [3:0]    bank_rd_last,
-  input  logic [3:0]    bank_rd_error,
-  input  logic [3:0]    bank_rd_replay,
-  input  logic [2047:0] bank_rd_data,
+  input  logic [1:0]    return_valid,
+  input  logic [23:0]   return_id,
+  input  logic [1:0]    return_last,
+  input  logic [1:0]    return_error,
+  input  logic [1:0]    return_replay,
+  input  logic [1023:0] return_data,
 
   input  logic          west_ack_valid,
   input  logic [11:0]   west_ack_id,
@@ -48,6 +48,10 @@ module slice_response #(
   localparam int REPLAY_WIDTH = $clog2(MAX_REPLAY_BEATS + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(ENTRIES - 1);
 
+  logic                   ack_early_valid;
+  logic [11:0]            ack_early_id;
+  logic                   ack_early_error;
+  logic                   ack_early_line;
   logic                   ack_valid;
   logic [11:0]            ack_id;
   logic                   ack_error;
@@ -105,21 +109,33 @@ module slice_response #(
   logic [1:0]             release_q;
   logic                   replay_used_q;
 
-  // Register the acknowledge at n+5
-  // The controller drives it in cycle n+4, one cycle ahead of the bank beats,
-  // and keeps the beat slot of n+5 free for it.
+  // Register the acknowledge at n+5 and again at n+6
+  // The controller drives it in cycle n+4 and keeps free the beat slot that
+  // the bank beats of cycle n+5 would take. The return pair registers delay
+  // those beats by one clock, so the acknowledge takes the same extra clock.
   always_ff @(posedge clk) begin
-    if (!main_reset_n)
+    if (!main_reset_n) begin
+      ack_early_valid <= 1'b0;
       ack_valid <= 1'b0;
-    else
-      ack_valid <= west_ack_valid;
+    end else begin
+      ack_early_valid <= west_ack_valid;
+      ack_valid <= ack_early_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (west_ack_valid) begin
-      ack_id <= west_ack_id;
-      ack_error <= west_ack_error;
-      ack_line <= west_ack_line;
+      ack_early_id <= west_ack_id;
+      ack_early_error <= west_ack_error;
+      ack_early_line <= west_ack_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_early_valid) begin
+      ack_id <= ack_early_id;
+      ack_error <= ack_early_error;
+      ack_line <= ack_early_line;
     end
   end
 
@@ -138,9 +154,9 @@ module slice_response #(
     end
   end
 
-  // Merge the bank beats and the acknowledge beats
-  // Banks drive all-zero buses when idle, and the controller never schedules
-  // two beats for one edge, so a plain OR selects the beat.
+  // Merge the pair beats and the acknowledge beats
+  // The pair registers hold zero when idle, and the controller never
+  // schedules two beats for one edge, so a plain OR selects the beat.
   always_comb begin
     beat_valid = ack_valid | ack_second_valid;
     beat_id = ({12{ack_valid}} & ack_id) | ({12{ack_second_valid}} & ack_second_id);
@@ -148,13 +164,13 @@ module slice_response #(
     beat_error = (ack_valid & ack_error) | (ack_second_valid & ack_second_error);
     beat_replay = 1'b0;
     beat_data = '0;
-    for (int b = 0; b < 4; b++) begin
-      beat_valid = beat_valid | bank_rd_valid[b];
-      beat_id = beat_id | bank_rd_id[b*12 +: 12];
-      beat_last = beat_last | bank_rd_last[b];
-      beat_error = beat_error | bank_rd_error[b];
-      beat_replay = beat_replay | bank_rd_replay[b];
-      beat_data = beat_data | bank_rd_data[b*512 +: 512];
+    for (int p = 0; p < 2; p++) begin
+      beat_valid = beat_valid | return_valid[p];
+      beat_id = beat_id | return_id[p*12 +: 12];
+      beat_last = beat_last | return_last[p];
+      beat_error = beat_error | return_error[p];
+      beat_replay = beat_replay | return_replay[p];
+      beat_data = beat_data | return_data[p*512 +: 512];
     end
   end
 
@@ -354,5 +370,31 @@ module slice_response #(
   assign room_two = committed_wanted <= (taken ? COUNT_WIDTH'(RSP_BEATS - 1) : COUNT_WIDTH'(RSP_BEATS - 2));
   assign room_three = committed_wanted <= (taken ? COUNT_WIDTH'(RSP_BEATS - 2) : COUNT_WIDTH'(RSP_BEATS - 3));
   assign room_four = committed_wanted <= (taken ? COUNT_WIDTH'(RSP_BEATS - 3) : COUNT_WIDTH'(RSP_BEATS - 4));
+
+`ifndef SYNTHESIS
+  // Arm the checks once the reset is seen low at two edges in a row
+  logic reset_seen;
+  logic reset_low;
+
+  initial reset_seen = 1'b0;
+  initial reset_low = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= main_reset_n === 1'b0;
+    if (reset_low && main_reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that no two beats meet at the merge
+  beat_single: assert property (@(posedge clk) disable iff (!reset_seen || main_reset_n !== 1'b1)
+    $onehot0({ack_valid, ack_second_valid, return_valid}));
+
+  // Check that the counted beats fit the buffer
+  beat_room: assert property (@(posedge clk) disable iff (!reset_seen || main_reset_n !== 1'b1)
+    committed <= COUNT_WIDTH'(RSP_BEATS));
+  entry_room: assert property (@(posedge clk) disable iff (!reset_seen || main_reset_n !== 1'b1)
+    stored <= COUNT_WIDTH'(ENTRIES));
+`endif
 
 endmodule
