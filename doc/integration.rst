@@ -68,8 +68,8 @@ slice's site from that figure, not from the trial.
      - The clock spine tap (``clk``, ``clk_phase``), the resets and the
        configuration master (``axil_*``)
    * - South, west half
-     - 97
-     - Scan (``scan_en``, ``scan_in[47:0]``, ``scan_out[47:0]``)
+     - 177
+     - Scan (``scan_en``, ``scan_in[87:0]``, ``scan_out[87:0]``)
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh. The
 block thus uses every layer of the kit, so no chip-level route can cross it.
@@ -205,12 +205,13 @@ cycles of its clock. Keep ``rst_axil_n`` low until ``clk_phase`` has been altern
 for at least six ``clk`` cycles, so that the divided clock is aligned first. The
 block keeps running its clock divider through both resets.
 
-After ``rst_n`` is released, the block initializes its tags for about 70 clocks
-and then raises ``mem_link_up`` and ``xbar_req_ready``. The AXI4-Lite readies
-fall at the first ``clk_axil`` edge at which the block sees ``rst_n`` low, so no
-configuration transfer completes while the main domain is in reset. They open
-again after the synchronized reset has been released. The channel controller must
-drop its outstanding fills and forget all credits whenever ``mem_link_up`` is low.
+After ``rst_n`` is released, the block initializes its tags for about 70 clocks and
+then raises ``mem_link_up`` and ``xbar_req_ready``. The main domain enters and
+leaves reset only at a ``clk_axil`` edge, two to four ``clk`` edges after the block
+first sees ``rst_n`` change, and the AXI4-Lite readies fall and rise at that same
+edge, so no configuration transfer completes while the main domain is in reset. The
+channel controller must drop its outstanding fills and forget all credits whenever
+``mem_link_up`` is low.
 
 Channel controller
 ------------------
@@ -259,12 +260,13 @@ drop of its own, that drop adds to these.
 Test
 ----
 
-The block has full scan with 48 chains on its south edge, shifted at 100 MHz with
-``scan_en`` = 1. Chains 0 to 39 are the partitions' own chains, eight from each
-partition, and chains 40 to 47 hold the top's own flops, about 1,630 each. The
-chains are not balanced to the target of about 600 flops yet, so expect the
-longest chain to set the shift time. The scan flop has only an inverted output, so
-every chain inverts at each flop. ``scan_en`` also holds open every clock gate,
+The block has full scan with 88 chains on its south edge, shifted at 100 MHz with
+``scan_en`` = 1. Chains 0 to 63 are the partitions' own chains, each on a port of
+its own: bank 0 on 0 to 7, bank 1 on 8 to 15, the controller on 16 to 47, bank 2
+on 48 to 55 and bank 3 on 56 to 63. Chains 64 to 87 hold the top's own flops. A
+bank chain holds 635 flops and a controller chain 576, and the top's chains are
+sized for about 613 each. The scan flop has only an inverted output, so every
+chain inverts at each flop. ``scan_en`` also holds open every clock gate,
 including the divider of ``clk_axil``, and it must be 0 in functional operation.
 
 Estimates and open figures

@@ -28,8 +28,8 @@ Clocks, resets and test
    "rst_n", "in", "1", "Main domain reset, active low, asynchronous"
    "rst_axil_n", "in", "1", "AXI4-Lite domain reset, active low, asynchronous"
    "scan_en", "in", "1", "1 in scan shift only, 0 in functional operation"
-   "scan_in", "in", "81", "Scan chain inputs (parameter SCAN_CHAINS)"
-   "scan_out", "out", "81", "Scan chain outputs, 0 in the RTL until the chains are stitched"
+   "scan_in", "in", "88", "Scan chain inputs (parameter SCAN_CHAINS). Ports 0 to 63 lead straight into the partitions' chains, 64 to 87 into the slice's own"
+   "scan_out", "out", "88", "Scan chain outputs. Ports 64 to 87 are 0 in the RTL until the slice's chains are stitched"
 
 Crossbar
 ~~~~~~~~
@@ -793,18 +793,24 @@ clock without an asynchronous clear, so that assertion and release both take
 effect at a clock edge. Hold each reset low for at least two cycles of its clock.
 While the logic behind a port is in reset, the port accepts no transfer.
 
-If ``rst_n`` is low at rising edge t of ``clk``, then from edge t+1 on
+The main domain enters and leaves reset only at a rising edge of ``clk`` that is
+also a rising edge of ``clk_axil``, so that the AXI4-Lite readies, which run on
+``clk_axil``, close at the same edge. If ``rst_n`` is first sampled low at rising
+edge t of ``clk``, the main domain takes the reset at edge e, the first edge from
+t+2 on that is also a ``clk_axil`` edge (t+2 or t+3). From edge e on,
 ``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_sts_valid``, ``mem_rd_valid``,
-``mem_wb_valid``, ``mem_fill_credit`` and ``mem_link_up`` are low. A transfer at
-the edge before the outputs fall can still be accepted, and it is then lost in the
-reset.
+``mem_wb_valid``, ``mem_fill_credit``, ``mem_link_up``, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are low, so no transfer is accepted after edge
+e. The logic behind these ports first acts on the reset at edge e+1. A transfer at
+edge e itself can still be accepted. A crossbar request is then lost in the reset,
+and an AXI4-Lite access is answered with SLVERR.
 
-The AXI4-Lite readies (``axil_awready``, ``axil_wready``, ``axil_arready``) sample
-``rst_n`` on ``clk_axil`` directly. If ``rst_n`` is low at rising edge u of
-``clk_axil``, they are low at every later ``clk_axil`` edge until the synchronized
-main reset has been released, so no AXI4-Lite transfer completes once the main
-domain is in reset. A transfer at edge u can still be accepted, and its access is
-answered with SLVERR.
+If ``rst_n`` is first sampled high again at edge r, the main domain leaves reset
+at the first ``clk_axil`` edge from r+3 on, and the AXI4-Lite readies may rise
+from that edge on. The edge is one later than on assertion because the slice
+looks at the synchronized reset of the two ``clk`` edges before each ``clk_axil``
+edge, so that a two-cycle pulse of ``rst_n`` is not lost between ``clk_axil``
+edges.
 
 If ``rst_axil_n`` is low at rising edge u of ``clk_axil``, then from edge u+1 on
 all the AXI4-Lite ready outputs and ``axil_bvalid`` and ``axil_rvalid`` are low.
@@ -854,8 +860,8 @@ an output is taken as the value sampled at the edge.
      - Ignored at
      - Low from
    * - ``xbar_`` and ``mem_`` outputs
-     - The first two rising edges of ``clk``
-     - The third rising edge of ``clk``
+     - The first five rising edges of ``clk``
+     - The sixth rising edge of ``clk``
    * - ``axil_`` outputs
      - The first three rising edges of the 600 MHz clock
      - The fourth rising edge of the 600 MHz clock (the seventh or eighth of
@@ -866,17 +872,18 @@ count no transfer, credit or change of ``mem_link_up``. From those edges on the
 outputs stay low until the resets end, and the rules above apply as after any
 other reset.
 
-The edges follow from the synchronizer depth. ``rst_n`` reaches the second flop of
-its synchronizer at the second rising edge of ``clk``, and the synchronized reset
-then holds every ready, valid and credit output low. The clock divider is never
-reset, so ``clk_axil`` can rise at any of the first three edges of ``clk``, and it
-rises together with the 600 MHz clock from the fourth edge on. The AXI4-Lite
-readies fall at the first rising edge of ``clk_axil``, through the flop that
-samples ``rst_n`` on that clock. ``axil_bvalid`` and ``axil_rvalid`` fall at the
-second, once ``rst_axil_n`` has passed its own synchronizer, and that edge comes
-by the sixth edge of ``clk`` at the latest. If ``clk_phase`` starts to alternate
-only after ``clk`` has started, count the 600 MHz edges from the first edge at
-which it alternates, because the divider follows ``clk_phase``.
+The edges follow from the synchronizer depth and the divider. ``rst_n`` reaches the
+second flop of its synchronizer at the second rising edge of ``clk``, and the main
+domain takes it at the next rising edge of ``clk_axil``, together with the AXI4-Lite
+readies. The clock divider is never reset, so ``clk_axil`` can rise at any of the
+first three edges of ``clk``, and it may leave out one edge while it aligns to
+``clk_phase``. The main domain therefore takes the reset by the fifth edge of
+``clk``, and the ready, valid and credit outputs are low from then on.
+``axil_bvalid`` and ``axil_rvalid`` fall at the second rising edge of ``clk_axil``,
+once ``rst_axil_n`` has passed its own synchronizer, and that edge comes by the
+sixth edge of ``clk`` at the latest. If ``clk_phase`` starts to alternate only after
+``clk`` has started, count the 600 MHz edges from the first edge at which it
+alternates, because the divider follows ``clk_phase``.
 
 Clocks
 ------

@@ -612,8 +612,9 @@ registers it, or a macro captures it, at the next edge. Buses that carry one
 field for each bank are concatenated at the controller, bank b at bits
 [b*W +: W]. At the top a bank's port ``ctrl_x`` connects to the controller's
 ``bank_x``, and a bank's ``west_x`` to the top. Both partitions also have ``clk``,
-``rst_n`` (synchronous, from the top's synchronizer), ``scan_en`` and its scan
-chains (``scan_in`` and ``scan_out``, eight in a bank and 32 in the controller).
+``rst_n`` (synchronous, from the top's reset flop behind the synchronizer),
+``scan_en`` and its scan chains (``scan_in`` and ``scan_out``, eight in a bank and
+32 in the controller).
 
 Bank ports
 ~~~~~~~~~~
@@ -1120,7 +1121,7 @@ Pins
      - ``clk``, ``clk_phase``, ``rst_n``, ``rst_axil_n``, ``axil_*`` (106 pins)
    * - ``l2s_slice``
      - South, west half
-     - ``scan_en``, ``scan_in``, ``scan_out`` (97 pins)
+     - ``scan_en``, ``scan_in``, ``scan_out`` (177 pins)
    * - partitions
      - West
      - ``west_*`` and ``clk`` (at mid-height)
@@ -1261,17 +1262,23 @@ a toggle flop that runs from power-up and is never reset. Its test enable is
 on the gate's output with ``-edges {1 2 5}``. ``clk_phase`` aligns the toggle to the
 chip's 600 MHz clock, as the Dodoma-L2S Interface describes under Clocks. The
 crossings between ``clk`` and ``clk_axil`` are synchronous and timed, with no
-synchronizers. Every signal that crosses is held for a whole ``clk_axil`` cycle.
+synchronizers. Every signal that crosses, but the main reset below, is held for a
+whole ``clk_axil`` cycle.
 
-One flop samples ``rst_n`` on ``clk_axil`` directly, in a single stage, and closes
-the AXI4-Lite readies from the first ``clk_axil`` edge after ``rst_n`` falls, so no
-AXI4-Lite transfer completes once the main domain is in reset. A gate from the
-``clk`` synchronizer would have to change between ``clk_axil`` edges and would
-leave about 60 ps of the 750 ps output budget. The flop can go metastable, but it
-only closes the readies, and the master samples them a full ``clk_axil`` cycle
-later. The readies open again only after the synchronized main reset has been
-released. The path from ``rst_n`` is bounded by the same ``set_max_delay`` as the
-synchronizers.
+The main domain takes its synchronized reset only at a ``clk`` edge that is also a
+``clk_axil`` edge. A ``clk`` flop behind the synchronizer, enabled by the
+divider's toggle, drives the reset of the main domain, and a ``clk_axil`` flop
+takes the same value at the same edge and closes the AXI4-Lite readies. The
+readies are therefore low before the logic behind them first sees the reset, and
+they open again at the edge at which it leaves reset. They are gated by the
+``clk_axil`` flop alone, because a gate from a ``clk`` flop that changes between
+``clk_axil`` edges would leave about 60 ps of the 750 ps output budget. The path
+into the ``clk_axil`` flop is an ordinary one-cycle ``clk`` path.
+
+Both flops take the synchronizer output of the last two ``clk`` edges, so that a
+two-cycle ``rst_n`` pulse between ``clk_axil`` edges, or one while the divider
+leaves out an edge, is not lost. Against the synchronizer output alone, the main
+reset then comes one or two ``clk`` cycles later, and its release two or three.
 
 SRAM hold
 ~~~~~~~~~
@@ -1413,37 +1420,42 @@ and the layout flow swaps the flops and stitches the chains by location after th
 first global placement. SDFHx1 has only an inverted output, so a chain inverts at
 every flop. Shift runs at 100 MHz in mode ``shift``.
 
-At the top, each of the 64 partition chains keeps the port of its place in the
-stack (bank 0 on ports 0 to 7, bank 1 on 8 to 15, the controller on 16 to 47,
-bank 2 on 48 to 55 and bank 3 on 56 to 63), and ports 64 to 80 take slice flops
-alone, for ``SCAN_CHAINS`` = 81. A segment of slice flops leads each partition
-chain, and the segments are sized so that every chain comes out of one length:
+At the top, every partition chain has a scan port of its own, and the RTL wires
+the port straight to the partition, so no slice flop sits on a partition chain.
+The ports follow the stack from the south. The slice's own flops take the ports
+above them, and the layout flow stitches these chains by location after the first
+global placement. The RTL ties their ``scan_out`` to 0. ``SCAN_CHAINS`` is 88:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Slice flops
-     - Partition flops
-     - Length
-   * - 32 bank chains
-     - 5 each
+   * - Ports
+     - Chains
+     - Flops in each
+   * - 0 to 7
+     - ``u_bank0`` chains 0 to 7
      - 635 (5,077 / 8)
-     - 640
-   * - 32 controller chains
-     - 64 each
-     - 576 (18,419 / 32)
-     - 640
-   * - 17 slice chains
-     - 639 or 640 each
-     -
-     - 639 or 640
+   * - 8 to 15
+     - ``u_bank1`` chains 0 to 7
+     - 635
+   * - 16 to 47
+     - ``u_ctrl`` chains 0 to 31
+     - 576 (18,421 / 32)
+   * - 48 to 55
+     - ``u_bank2`` chains 0 to 7
+     - 635
+   * - 56 to 63
+     - ``u_bank3`` chains 0 to 7
+     - 635
+   * - 64 to 87
+     - slice flops
+     - about 613
 
-The segments are cut from one order of the slice's flops, by clock gate and then
-in a snake over horizontal bands, in the order of their chain's scan input, so
-each segment lies near its partition. Flops behind one clock gate are stitched
-together, because a link between them needs no hold cell. No slice chain ends on
-a synchronizer's first stage.
+The partition figures come from the routed partitions that the slice's layout R1
+used. Synthesis of the slice gives 13,057 flops of its own, and the pair registers
+and the second write-data register add about 1,600, so the 24 slice chains are
+sized for 14,700 flops, about 613 each, which lies within the 576 to 635 of the
+partition chains. No slice chain may end on a synchronizer's first stage.
 
 Protocol models
 ---------------

@@ -1,7 +1,7 @@
 // Dodoma-L2S slice top level
 
 module l2s_slice #(
-  parameter int SCAN_CHAINS = 81
+  parameter int SCAN_CHAINS = 88
 ) (
   input  logic                   clk,
   input  logic                   clk_phase,
@@ -70,7 +70,6 @@ module l2s_slice #(
   logic          axil_edge;
   logic          main_reset_n;
   logic          main_reset_axil_n;
-  logic          main_reset_seen_n;
   logic          axil_reset_n;
   logic          axil_reset_clk_n;
 
@@ -210,9 +209,10 @@ module l2s_slice #(
   logic [3:0]    bank_err_ce;
   logic [3:0]    bank_err_ue;
 
-  // Tie off the scan outputs
-  // The chains are stitched after placement.
-  assign scan_out = '0;
+  // Tie off the top's own scan outputs
+  // Ports 0 to 63 carry the partitions' chains. The top's flops are stitched
+  // into the ports above them after placement.
+  assign scan_out[SCAN_CHAINS-1:64] = '0;
 
   slice_clock_reset u_clock_reset (
     .clk               (clk),
@@ -224,7 +224,6 @@ module l2s_slice #(
     .axil_edge         (axil_edge),
     .main_reset_n      (main_reset_n),
     .main_reset_axil_n (main_reset_axil_n),
-    .main_reset_seen_n (main_reset_seen_n),
     .axil_reset_n      (axil_reset_n),
     .axil_reset_clk_n  (axil_reset_clk_n)
   );
@@ -419,7 +418,6 @@ module l2s_slice #(
     .axil_edge         (axil_edge),
     .main_reset_n      (main_reset_n),
     .main_reset_axil_n (main_reset_axil_n),
-    .main_reset_seen_n (main_reset_seen_n),
     .axil_reset_n      (axil_reset_n),
     .axil_reset_clk_n  (axil_reset_clk_n),
     .axil_awvalid      (axil_awvalid),
@@ -452,8 +450,8 @@ module l2s_slice #(
     .clk               (clk),
     .rst_n             (main_reset_n),
     .scan_en           (scan_en),
-    .scan_in           (32'b0),
-    .scan_out          (),
+    .scan_in           (scan_in[16 +: 32]),
+    .scan_out          (scan_out[16 +: 32]),
     .west_req_valid    (west_req_valid),
     .west_req_header   (west_req_header),
     .west_req_open     (request_open),
@@ -559,8 +557,8 @@ module l2s_slice #(
     .clk               (clk),
     .rst_n             (main_reset_n),
     .scan_en           (scan_en),
-    .scan_in           (8'b0),
-    .scan_out          (),
+    .scan_in           (scan_in[0 +: 8]),
+    .scan_out          (scan_out[0 +: 8]),
     .ctrl_lk_valid     (bank_lk_valid),
     .ctrl_lk_set       (bank_lk_set),
     .ctrl_lk_tag       (bank_lk_tag),
@@ -630,8 +628,8 @@ module l2s_slice #(
     .clk               (clk),
     .rst_n             (main_reset_n),
     .scan_en           (scan_en),
-    .scan_in           (8'b0),
-    .scan_out          (),
+    .scan_in           (scan_in[8 +: 8]),
+    .scan_out          (scan_out[8 +: 8]),
     .ctrl_lk_valid     (bank_lk_valid),
     .ctrl_lk_set       (bank_lk_set),
     .ctrl_lk_tag       (bank_lk_tag),
@@ -701,8 +699,8 @@ module l2s_slice #(
     .clk               (clk),
     .rst_n             (main_reset_n),
     .scan_en           (scan_en),
-    .scan_in           (8'b0),
-    .scan_out          (),
+    .scan_in           (scan_in[48 +: 8]),
+    .scan_out          (scan_out[48 +: 8]),
     .ctrl_lk_valid     (bank_lk_valid),
     .ctrl_lk_set       (bank_lk_set),
     .ctrl_lk_tag       (bank_lk_tag),
@@ -772,8 +770,8 @@ module l2s_slice #(
     .clk               (clk),
     .rst_n             (main_reset_n),
     .scan_en           (scan_en),
-    .scan_in           (8'b0),
-    .scan_out          (),
+    .scan_in           (scan_in[56 +: 8]),
+    .scan_out          (scan_out[56 +: 8]),
     .ctrl_lk_valid     (bank_lk_valid),
     .ctrl_lk_set       (bank_lk_set),
     .ctrl_lk_tag       (bank_lk_tag),

@@ -6,7 +6,6 @@ module slice_axil (
   input  logic        axil_edge,
   input  logic        main_reset_n,
   input  logic        main_reset_axil_n,
-  input  logic        main_reset_seen_n,
   input  logic        axil_reset_n,
   input  logic        axil_reset_clk_n,
 
@@ -142,7 +141,7 @@ module slice_axil (
   assign r_taken = rready_pin & r_shown;
 
   // Gate the outputs
-  assign port_open = axil_reset_n & main_reset_axil_n & main_reset_seen_n;
+  assign port_open = axil_reset_n & main_reset_axil_n;
   assign main_in_reset = ~main_reset_axil_n;
 
   assign axil_awready = awready_q & ~aw_taken & port_open;

@@ -12,13 +12,15 @@ module slice_clock_reset (
 
   output logic main_reset_n,
   output logic main_reset_axil_n,
-  output logic main_reset_seen_n,
   output logic axil_reset_n,
   output logic axil_reset_clk_n
 );
 
   logic phase_seen;
   logic divide_toggle;
+  logic main_sync_n;
+  logic main_sync_prior_n;
+  logic main_reset_next_n;
 
 
   // Register the spine phase marker
@@ -50,21 +52,31 @@ module slice_clock_reset (
   sync_2ff u_main_sync (
     .clk (clk),
     .d   (rst_n),
-    .q   (main_reset_n)
+    .q   (main_sync_n)
   );
 
-  // Copy the main reset into the AXI domain
-  always_ff @(posedge clk_axil) begin
-    main_reset_axil_n <= main_reset_n;
+  // Keep the synchronized reset of the clk edge in between
+  // A clk_axil edge then sees every clk cycle since the last one, so a
+  // two-cycle rst_n pulse is never lost, also while the divider aligns.
+  always_ff @(posedge clk) begin
+    main_sync_prior_n <= main_sync_n;
   end
 
-  // Sample rst_n on clk_axil to close the AXI readies
-  // The readies must be low from the clk edge after rst_n is seen low. A gate
-  // from the clk synchronizer would have to change between clk_axil edges and
-  // leave about 60 ps of the 750 ps AXI output budget, so this one flop does
-  // the assertion and main_reset_axil_n holds the readies low until release.
+  assign main_reset_next_n = main_sync_n & main_sync_prior_n;
+
+  // Apply the main reset at clk_axil edges only
+  // The main domain takes the reset at the same edge at which the clk_axil
+  // copy below closes the AXI4-Lite readies, so no AXI transfer is accepted
+  // once the logic behind it is in reset. The readies are gated by the
+  // clk_axil copy alone, because a clk flop that changed between clk_axil
+  // edges would leave about 60 ps of the 750 ps output budget.
+  always_ff @(posedge clk) begin
+    if (axil_edge)
+      main_reset_n <= main_reset_next_n;
+  end
+
   always_ff @(posedge clk_axil) begin
-    main_reset_seen_n <= rst_n;
+    main_reset_axil_n <= main_reset_next_n;
   end
 
   // Synchronize the AXI reset

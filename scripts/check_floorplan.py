@@ -18,10 +18,15 @@ TOP = "l2s_slice"
 # comes from synthesis.
 UTILIZATION_TARGET = {"l2s_bank": 52.0, "l2s_ctrl": 54.0}
 UTILIZATION_TOLERANCE = 2.0
-CHAIN_COUNT = {"l2s_bank": 8, "l2s_ctrl": 32, "l2s_slice": 81}
+CHAIN_COUNT = {"l2s_bank": 8, "l2s_ctrl": 32, "l2s_slice": 88}
 CHAIN_LENGTH = 600
 CHAIN_LENGTH_TOLERANCE = 0.20
 CHAIN_BALANCE = 0.10
+
+# First slice scan port of each partition's chains, in stack order from the south
+# Each partition chain runs alone from its slice port to the same-numbered scan output. The ports above the last
+# partition chain carry the slice's own flops.
+PARTITION_SCAN_PORTS = {"u_bank0": 0, "u_bank1": 8, "u_ctrl": 16, "u_bank2": 48, "u_bank3": 56}
 SIGNAL_TOP_LAYER = {"l2s_bank": 6, "l2s_ctrl": 6, "l2s_slice": 7}
 SUPPLY_TOP_LAYER = {"l2s_bank": 6, "l2s_ctrl": 6, "l2s_slice": 9}
 CHANNEL_LIMIT = 12.0
@@ -729,13 +734,17 @@ class LevelCheck:
                   f"supply up to {f'M{supply}' if supply else 'none'}; limits M{limit} and M{supply_limit}")
 
     def scan_chains(self):
-        lengths, flops, stitched = trace_chains(self.layout, self.masters, self.partition_chains)
-        self.chain_lengths = lengths
+        chains, flops, stitched = trace_chains(self.layout, self.masters, self.partition_chains)
+        self.chain_lengths = [chain["length"] for chain in chains]
         expected = CHAIN_COUNT[self.level]
         problems = []
-        if len(lengths) != expected:
-            problems.append(f"{len(lengths)} chains, {expected} expected")
+        if len(chains) != expected:
+            problems.append(f"{len(chains)} chains, {expected} expected")
         problems.extend(stitched)
+        own = list(range(len(chains)))
+        if self.level == TOP:
+            own = self.partition_ports(chains, problems)
+        lengths = [chains[port]["length"] for port in own]
         if lengths and all(length is not None for length in lengths):
             shortest, longest = min(lengths), max(lengths)
             mean = sum(lengths) / len(lengths)
@@ -747,9 +756,36 @@ class LevelCheck:
             figure = f"{len(lengths)} chains of {shortest} to {longest} flops, {flops} scan flops"
         else:
             figure = f"{len(lengths)} chains, {flops} scan flops"
+        if self.level == TOP:
+            figure = f"{len(chains) - len(own)} partition chains and {figure.replace(' chains', ' slice chains', 1)}"
         if problems:
             figure += f"; {problems[0]}" + (f" (+{len(problems) - 1} more)" if len(problems) > 1 else "")
         self.line("scan chains", not problems, figure)
+
+    def partition_ports(self, chains, problems):
+        # Hold each partition chain to its own port and return the ports of the slice's own chains
+        first_own = 0
+        for instance, first in sorted(PARTITION_SCAN_PORTS.items(), key=lambda item: item[1]):
+            component = self.layout.components.get(instance)
+            if component is None or component["master"] not in PARTITIONS:
+                problems.append(f"no partition {instance}")
+                continue
+            count = CHAIN_COUNT[component["master"]]
+            first_own = max(first_own, first + count)
+            for inner in range(count):
+                port = first + inner
+                if port >= len(chains):
+                    problems.append(f"{instance} chain {inner} has no port {port}")
+                    continue
+                chain = chains[port]
+                if chain["passes"] != [(instance, inner)] or chain["own"]:
+                    route = ", ".join(f"{name} chain {number}" for name, number in chain["passes"]) or "no partition"
+                    problems.append(f"port {port} carries {chain['own']} slice flops and {route}, "
+                                    f"{instance} chain {inner} alone expected")
+        for port in range(first_own, len(chains)):
+            if chains[port]["passes"]:
+                problems.append(f"slice chain {port} passes a partition")
+        return list(range(first_own, len(chains)))
 
 
 # Scan chain tracing
@@ -813,12 +849,14 @@ def trace_chains(layout, masters, partition_chains):
     count = 0
     while f"scan_in[{count}]" in layout.pins:
         count += 1
-    lengths = []
+    chains = []
     problems = []
     on_chain = set()
     for chain in range(count):
         start = pin_net.get(f"scan_in[{chain}]")
         length = 0
+        own = 0
+        passes = []
         net = start
         while True:
             if net is None:
@@ -846,6 +884,7 @@ def trace_chains(layout, masters, partition_chains):
                     length = None
                     break
                 length += inner_lengths[inner]
+                passes.append((instance, inner))
                 net = instance_pins[instance].get(f"scan_out[{inner}]")
             else:
                 if instance in on_chain:
@@ -854,13 +893,14 @@ def trace_chains(layout, masters, partition_chains):
                     break
                 on_chain.add(instance)
                 length += 1
+                own += 1
                 output = "QN" if "QN" in master.pins else "Q"
                 net = instance_pins[instance].get(output)
-        lengths.append(length)
+        chains.append({"length": length, "own": own, "passes": passes})
     missing = len(flops - on_chain)
     if missing:
         problems.append(f"{missing} scan flops on no chain")
-    return lengths, len(flops), problems
+    return chains, len(flops), problems
 
 
 # Levels
@@ -1079,11 +1119,19 @@ def damage_corner_pin(text, blocks):
                        count=1)
 
 
+def damage_swapped_ports(text, blocks):
+    first, second = "( PIN scan_in[0] )", "( PIN scan_in[8] )"
+    if first not in text or second not in text:
+        return text
+    return text.replace(first, "\0").replace(second, first).replace("\0", second)
+
+
 TOP_SELFTEST_CASES = [
     ("upper bank not mirrored", damage_partition_unmirrored, "partition orientation"),
     ("channel widened by 4 um", damage_wide_channel, "channels"),
     ("reset pin moved out of the corner", damage_corner_pin, "pin sides"),
     ("scan chain cut", damage_chain_cut, "scan chains"),
+    ("partition chains on swapped ports", damage_swapped_ports, "scan chains"),
 ]
 
 

@@ -8,6 +8,9 @@ import sys
 
 DRIVEN = ("clk", "scan_en", "scan_in", "scan_out")
 
+# First slice scan port of each partition's chains, as the slice RTL wires them
+PARTITION_SCAN_PORTS = {"u_bank0": 0, "u_bank1": 8, "u_ctrl": 16, "u_bank2": 48, "u_bank3": 56}
+
 
 class HarnessError(Exception):
     pass
@@ -36,40 +39,26 @@ def stitch_report(log):
     with open(log) as handle:
         text = handle.read()
     own = {int(chain): int(flops) for chain, flops in re.findall(r"^flow: chain (\d+) has (\d+) flops$", text, re.M)}
-    passed = [(name, int(last)) for name, last in
-              re.findall(r"^flow: (\S+) chains on scan ports up to (\d+)$", text, re.M)]
-    joined = [(int(chain), int(flops), name, int(inner) if inner else None) for chain, flops, name, inner in
-              re.findall(r"^flow: chain (\d+) has (\d+) slice flops(?: and (\S+) chain (\d+))?, \d+ in all$", text, re.M)]
-    if not own and not joined:
+    if not own:
         raise HarnessError(f"{log} lists no chain")
-    return own, passed, joined
+    return own
 
 
 def expected_lengths(level, build, instances):
-    own, passed, joined = stitch_report(os.path.join(build, level, "logs", "5_gplace.log"))
-    lengths = dict(own)
+    lengths = stitch_report(os.path.join(build, level, "logs", "5_gplace.log"))
     kinds = {name: kind for kind, name in instances}
-    inner_lengths = {}
 
-    def inner_length(name, chain):
-        if name not in kinds:
-            raise HarnessError(f"the stitch report names {name}, which the netlist does not hold")
-        if kinds[name] not in inner_lengths:
-            inner_lengths[kinds[name]] = stitch_report(os.path.join(build, kinds[name], "logs", "5_gplace.log"))[0]
-        if chain not in inner_lengths[kinds[name]]:
-            raise HarnessError(f"{name} has no chain {chain}")
-        return inner_lengths[kinds[name]][chain]
-
-    # Partition chains passed straight to slice ports
-    first = 0
-    for name, last in passed:
-        for port in range(first, last + 1):
-            lengths[port] = inner_length(name, port - first)
-        first = last + 1
-
-    # Slice flops joined ahead of a partition chain
-    for chain, flops, name, inner in joined:
-        lengths[chain] = flops + (inner_length(name, inner) if name else 0)
+    # Add the partition chains, each on a slice port of its own
+    if instances:
+        for name, first in PARTITION_SCAN_PORTS.items():
+            if name not in kinds:
+                raise HarnessError(f"the netlist holds no partition {name}")
+            inner = stitch_report(os.path.join(build, kinds[name], "logs", "5_gplace.log"))
+            for chain, flops in inner.items():
+                port = first + chain
+                if port in lengths:
+                    raise HarnessError(f"port {port} is stitched in the slice and also carries {name} chain {chain}")
+                lengths[port] = flops
 
     count = max(lengths) + 1
     if sorted(lengths) != list(range(count)):

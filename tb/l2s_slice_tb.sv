@@ -5,7 +5,7 @@
 module l2s_slice_tb;
   import l2s_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 81;
+  localparam int SCAN_CHAINS = 88;
   localparam int PROGRAM_WORDS = 1 << 16;
   localparam int STALL_LIMIT = 4000;
   localparam int STATUS_LIMIT = 7;
@@ -279,8 +279,10 @@ module l2s_slice_tb;
   int power_master_edges = 0;
   bit main_defined = 1'b0;
   bit axil_defined = 1'b0;
-  bit main_quiet;
+  bit main_in_reset = 1'b0;
   int main_reset_edges = 0;
+  int main_release_edges = 0;
+  bit link_was_up = 1'b0;
   int axil_reset_edges = 0;
   bit main_loud_reported = 1'b0;
   bit axil_loud_reported = 1'b0;
@@ -688,7 +690,7 @@ module l2s_slice_tb;
     if (main_defined && xbar_req_valid && xbar_req_ready === 1'b1) begin
       logic [11:0] id;
       id = xbar_req_header[16:5];
-      if (main_quiet) fail("request accepted while rst_n is asserted");
+      if (main_in_reset) fail("request accepted while the main domain is in reset");
       if (verbose) $display("[%0d] accept ID %h op %0d inst %0d line %h", cycle, id, xbar_req_header[1:0],
                             xbar_req_header[4:2], xbar_req_header[50:18]);
       exp_accepted[id] = 1'b1;
@@ -734,14 +736,16 @@ module l2s_slice_tb;
     if (window_on && mem_wb_valid === 1'b1) window_writebacks.push_back(cycle);
     if (mem_fill_valid || mem_wb_valid === 1'b1) last_progress = cycle;
 
-    // Check that ports go quiet by the third edge of their clock after their reset falls
+    // Check that the main domain's ports stay closed while it is in reset
     main_reset_edges = (rst_n === 1'b0) ? main_reset_edges + 1 : 0;
+    main_release_edges = (rst_n === 1'b1) ? main_release_edges + 1 : 0;
     if (rst_axil_n !== 1'b0) axil_reset_edges = 0;
     else if (master_edge) axil_reset_edges++;
     if (verbose && (main_reset_edges != 0 || axil_reset_edges != 0) && (main_reset_edges < 8 && axil_reset_edges < 8))
-      $display("[%0d] reset edges %0d/%0d: xbar_req_ready %b mem_link_up %b axil ready %b%b%b", cycle, main_reset_edges,
-               axil_reset_edges, xbar_req_ready, mem_link_up, axil_awready, axil_wready, axil_arready);
-    if (main_quiet && main_reset_edges >= 3) begin
+      $display("[%0d] reset edges %0d/%0d: main domain in reset %b, xbar_req_ready %b mem_link_up %b axil ready %b%b%b",
+               cycle, main_reset_edges, axil_reset_edges, main_in_reset, xbar_req_ready, mem_link_up, axil_awready,
+               axil_wready, axil_arready);
+    if (main_in_reset && main_defined) begin
       string loud;
       loud = "";
       if (xbar_req_ready !== 1'b0) loud = {loud, " xbar_req_ready"};
@@ -754,11 +758,37 @@ module l2s_slice_tb;
       if (axil_defined && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
         loud = {loud, " axil_*ready"};
       if (loud != "" && !main_loud_reported) begin
-        fail($sformatf("%0d edges after rst_n fell, still high:%s", main_reset_edges, loud));
+        fail($sformatf("main domain in reset, %0d edges after rst_n fell, still high:%s", main_reset_edges, loud));
         main_loud_reported = 1'b1;
       end
     end
-    if (rst_n === 1'b1) main_loud_reported = 1'b0;
+    if (!main_in_reset) main_loud_reported = 1'b0;
+
+    // Check that the link stays up until the main domain takes the reset
+    if (main_defined && !main_in_reset && link_was_up && mem_link_up !== 1'b1)
+      fail("mem_link_up fell before the main domain took the reset");
+    link_was_up = main_defined && mem_link_up === 1'b1;
+
+    // Check that no AXI4-Lite transfer is accepted while the main domain is in reset
+    if (main_in_reset && axil_defined && master_edge) begin
+      if (axil_awvalid && axil_awready === 1'b1) fail("AXI4-Lite write address accepted while the main domain is in reset");
+      if (axil_wvalid && axil_wready === 1'b1) fail("AXI4-Lite write data accepted while the main domain is in reset");
+      if (axil_arvalid && axil_arready === 1'b1) fail("AXI4-Lite read address accepted while the main domain is in reset");
+    end
+
+    // Follow the main domain into and out of reset
+    // It takes the synchronized rst_n at the first clk_axil edge from the third edge of rst_n low, and leaves reset
+    // at the first from the fourth edge of rst_n high. Its ports must be closed at every edge after the first of
+    // these, up to and including the second. At power-up the divider may still be aligning, which the ignored edges
+    // cover.
+    if (master_edge && main_reset_edges >= 3 && !main_in_reset) begin
+      main_in_reset = 1'b1;
+      if (verbose) $display("[%0d] main domain takes the reset, %0d edges after rst_n fell", cycle, main_reset_edges);
+    end else if (master_edge && main_release_edges >= 4 && main_in_reset) begin
+      main_in_reset = 1'b0;
+      if (verbose) $display("[%0d] main domain leaves reset, %0d edges after rst_n rose", cycle, main_release_edges);
+    end
+
     if (axil_quiet && axil_defined && axil_reset_edges >= 3) begin
       string loud;
       loud = "";
@@ -983,14 +1013,18 @@ module l2s_slice_tb;
     else rst_axil_n = 1'b0;
     if (!main) axil_abort = 1'b1;
     repeat (3) @(posedge clk);
-    if (main) main_quiet = 1'b1;
-    else axil_quiet = 1'b1;
+    if (main) begin
+      // Wait for the clk_axil edge at which the main domain takes the reset
+      while (!main_in_reset) @(posedge clk);
+      @(negedge clk);
+    end else begin
+      axil_quiet = 1'b1;
+    end
     fork
       begin
         repeat (cycles > 3 ? cycles - 3 : 0) @(posedge clk);
         @(negedge clk);
         if (main) begin
-          main_quiet = 1'b0;
           rst_n = 1'b1;
         end else begin
           axil_quiet = 1'b0;
@@ -1151,7 +1185,6 @@ module l2s_slice_tb;
     strict_checked = 0;
     window_on = 1'b0;
     track_on = 1'b0;
-    main_quiet = 1'b0;
     axil_quiet = 1'b0;
     axil_abort = 1'b0;
     rsp_percent = 100;
@@ -1197,11 +1230,9 @@ module l2s_slice_tb;
     end
 
     // Hold both domains in reset from power-up, with the port checks on from the start
-    main_quiet = 1'b1;
     axil_quiet = 1'b1;
     repeat (16) @(posedge clk);
     @(negedge clk);
-    main_quiet = 1'b0;
     axil_quiet = 1'b0;
     rst_n = 1'b1;
     rst_axil_n = 1'b1;

@@ -54,7 +54,7 @@ package l2s_tb_pkg;
   localparam logic [3:0] RESP_EITHER = 4'hF;
 
   // Outputs sampled at these first edges after power-up can hold any value
-  localparam int POWER_UP_CLK_EDGES = 2;
+  localparam int POWER_UP_CLK_EDGES = 5;
   localparam int POWER_UP_MASTER_EDGES = 3;
 
   localparam int CHANNEL_RD_CREDITS = 0;
