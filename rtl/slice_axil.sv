@@ -290,8 +290,12 @@ module slice_axil (
   end
 
   // Sample the AXI side between clk_axil edges
+  // The issue is qualified by the synchronized AXI reset itself, not by its
+  // clk copy. At power-up the main domain can leave reset one clk cycle
+  // before the copy first holds the AXI reset, and both toggles are still
+  // unknown then, so the copy would let a spurious access through.
   assign sample_axil = ~axil_edge;
-  assign issue = sample_axil & (request_toggle != request_seen) & ~cfg_pending & axil_reset_clk_n;
+  assign issue = sample_axil & (request_toggle != request_seen) & ~cfg_pending & axil_reset_n;
 
   // Follow the request toggle while either domain is in reset
   always_ff @(posedge clk) begin
