@@ -90,10 +90,8 @@ module l2s_slice #(
   logic          wd_load;
   logic [511:0]  wd_slot_data_n;
   logic [63:0]   wd_slot_strb_n;
-  logic [511:0]  wd_low_data;
-  logic [63:0]   wd_low_strb;
-  logic [511:0]  wd_high_data;
-  logic [63:0]   wd_high_strb;
+  logic [4:0][511:0] wd_copy_data;
+  logic [4:0][63:0]  wd_copy_strb;
   logic          west_sts_valid;
   logic [11:0]   west_sts_id;
   logic          west_sts_hit;
@@ -255,30 +253,22 @@ module l2s_slice #(
     .request_starved (request_starved)
   );
 
-  // Copy the W register for each half of the stack
-  // Both copies load the same slot at the same edge. The low copy drives
-  // banks 0 and 1 and the controller and the high copy banks 2 and 3, so
-  // each can be placed beside its loads instead of one register driving
-  // the whole 700 um stack.
-  slice_write_copy u_write_low (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .load         (wd_load),
-    .slot_data_n  (wd_slot_data_n),
-    .slot_strb_n  (wd_slot_strb_n),
-    .west_wd_data (wd_low_data),
-    .west_wd_strb (wd_low_strb)
-  );
-
-  slice_write_copy u_write_high (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .load         (wd_load),
-    .slot_data_n  (wd_slot_data_n),
-    .slot_strb_n  (wd_slot_strb_n),
-    .west_wd_data (wd_high_data),
-    .west_wd_strb (wd_high_strb)
-  );
+  // Copy the W register for each partition
+  // Every copy loads the same slot at the same edge and is placed beside
+  // its own partition, because a partition takes its write data only a
+  // short wire after the launching edge. Copies 0 to 4 follow the stack
+  // from south to north: bank 0, bank 1, the controller, bank 2, bank 3.
+  for (genvar p = 0; p < 5; p++) begin : write_copy
+    slice_write_copy u_copy (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .load         (wd_load),
+      .slot_data_n  (wd_slot_data_n),
+      .slot_strb_n  (wd_slot_strb_n),
+      .west_wd_data (wd_copy_data[p]),
+      .west_wd_strb (wd_copy_strb[p])
+    );
+  end
 
   // Register the read return of each bank pair
   // Each pair register is placed beside its two banks, so that only two
@@ -458,8 +448,8 @@ module l2s_slice #(
     .west_req_retire   (west_req_retire),
     .west_wq_valid     (west_wq_valid),
     .west_wq_index     (west_wq_index),
-    .west_wd_data      (wd_low_data),
-    .west_wd_strb      (wd_low_strb),
+    .west_wd_data      (wd_copy_data[2]),
+    .west_wd_strb      (wd_copy_strb[2]),
     .west_sts_valid    (west_sts_valid),
     .west_sts_id       (west_sts_id),
     .west_sts_hit      (west_sts_hit),
@@ -614,8 +604,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[0]),
     .ctrl_err_ce       (bank_err_ce[0]),
     .ctrl_err_ue       (bank_err_ue[0]),
-    .west_wd_data      (wd_low_data),
-    .west_wd_strb      (wd_low_strb),
+    .west_wd_data      (wd_copy_data[0]),
+    .west_wd_strb      (wd_copy_strb[0]),
     .west_rd_valid     (west_rd_valid[0]),
     .west_rd_id        (west_rd_id[0 +: 12]),
     .west_rd_last      (west_rd_last[0]),
@@ -685,8 +675,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[1]),
     .ctrl_err_ce       (bank_err_ce[1]),
     .ctrl_err_ue       (bank_err_ue[1]),
-    .west_wd_data      (wd_low_data),
-    .west_wd_strb      (wd_low_strb),
+    .west_wd_data      (wd_copy_data[1]),
+    .west_wd_strb      (wd_copy_strb[1]),
     .west_rd_valid     (west_rd_valid[1]),
     .west_rd_id        (west_rd_id[12 +: 12]),
     .west_rd_last      (west_rd_last[1]),
@@ -756,8 +746,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[2]),
     .ctrl_err_ce       (bank_err_ce[2]),
     .ctrl_err_ue       (bank_err_ue[2]),
-    .west_wd_data      (wd_high_data),
-    .west_wd_strb      (wd_high_strb),
+    .west_wd_data      (wd_copy_data[3]),
+    .west_wd_strb      (wd_copy_strb[3]),
     .west_rd_valid     (west_rd_valid[2]),
     .west_rd_id        (west_rd_id[24 +: 12]),
     .west_rd_last      (west_rd_last[2]),
@@ -827,8 +817,8 @@ module l2s_slice #(
     .ctrl_init_done    (bank_init_done[3]),
     .ctrl_err_ce       (bank_err_ce[3]),
     .ctrl_err_ue       (bank_err_ue[3]),
-    .west_wd_data      (wd_high_data),
-    .west_wd_strb      (wd_high_strb),
+    .west_wd_data      (wd_copy_data[4]),
+    .west_wd_strb      (wd_copy_strb[4]),
     .west_rd_valid     (west_rd_valid[3]),
     .west_rd_id        (west_rd_id[36 +: 12]),
     .west_rd_last      (west_rd_last[3]),
