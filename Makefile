@@ -94,7 +94,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.sig
 	$$(call run_synth,$(1),$$($(1)_DIR))
 
 $$($(1)_DIR)/floorplan.sig: FORCE
-	$$(call write_signature,$$(STAGE_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/stack.tcl $$(if $$(BLACKBOXES_$(1)),$$(BLOCK_LEFS) $$(BLOCK_LIBS_SS)),$$(VT_FLAVORS) $$(FLOW_SETTINGS))
+	$$(call write_signature,$$(STAGE_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/floorplan.tcl flow/macros.tcl flow/partition_tracks.tcl flow/pins.tcl flow/stack.tcl $$(if $$(BLACKBOXES_$(1)),$$(BLOCK_LEFS) $$(BLOCK_LIBS_SS)),$$(VT_FLAVORS) $$(FLOW_SETTINGS))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v $$($(1)_DIR)/floorplan.sig
 	$$(call run_stage,flow/floorplan.tcl,2_floorplan,$$(call stage_env,$(1)))

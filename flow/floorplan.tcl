@@ -44,7 +44,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place macros and pins
+# Pins go on the tracks as the mirrored partitions leave them.
 source flow/macros.tcl
+if {[info exists shifted_track_layer]} {
+    source flow/partition_tracks.tcl
+}
 source flow/pins.tcl
 
 save_stage 2_floorplan

@@ -51,9 +51,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
-if {[info exists shifted_track_layer]} {
-    source flow/partition_tracks.tcl
-}
 
 # Hold back vertical tracks beside the partitions' west pins
 # Every bus net has its pins on these edges, so its trunk runs along them, and the stubs and vias to the pins take
