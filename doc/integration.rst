@@ -68,8 +68,8 @@ slice's site from that figure, not from the trial.
      - The clock spine tap (``clk``, ``clk_phase``), the resets and the
        configuration master (``axil_*``)
    * - South, west half
-     - 177
-     - Scan (``scan_en``, ``scan_in[87:0]``, ``scan_out[87:0]``)
+     - 183
+     - Scan (``scan_en``, ``scan_in[90:0]``, ``scan_out[90:0]``)
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh. The
 block thus uses every layer of the kit, so no chip-level route can cross it.
@@ -260,10 +260,10 @@ drop of its own, that drop adds to these.
 Test
 ----
 
-The block has full scan with 88 chains on its south edge, shifted at 100 MHz with
+The block has full scan with 91 chains on its south edge, shifted at 100 MHz with
 ``scan_en`` = 1. Chains 0 to 63 are the partitions' own chains, each on a port of
 its own: bank 0 on 0 to 7, bank 1 on 8 to 15, the controller on 16 to 47, bank 2
-on 48 to 55 and bank 3 on 56 to 63. Chains 64 to 87 hold the top's own flops. A
+on 48 to 55 and bank 3 on 56 to 63. Chains 64 to 90 hold the top's own flops. A
 bank chain holds 635 flops and a controller chain 576, and the top's chains are
 sized for about 613 each. The scan flop has only an inverted output, so every
 chain inverts at each flop. ``scan_en`` also holds open every clock gate,

@@ -28,8 +28,8 @@ Clocks, resets and test
    "rst_n", "in", "1", "Main domain reset, active low, asynchronous"
    "rst_axil_n", "in", "1", "AXI4-Lite domain reset, active low, asynchronous"
    "scan_en", "in", "1", "1 in scan shift only, 0 in functional operation"
-   "scan_in", "in", "88", "Scan chain inputs (parameter SCAN_CHAINS). Ports 0 to 63 lead straight into the partitions' chains, 64 to 87 into the slice's own"
-   "scan_out", "out", "88", "Scan chain outputs. Ports 64 to 87 are 0 in the RTL until the slice's chains are stitched"
+   "scan_in", "in", "91", "Scan chain inputs (parameter SCAN_CHAINS). Ports 0 to 63 lead straight into the partitions' chains, 64 to 90 into the slice's own"
+   "scan_out", "out", "91", "Scan chain outputs. Ports 64 to 90 are 0 in the RTL until the slice's chains are stitched"
 
 Crossbar
 ~~~~~~~~

@@ -1,7 +1,7 @@
 // Dodoma-L2S slice top level
 
 module l2s_slice #(
-  parameter int SCAN_CHAINS = 88
+  parameter int SCAN_CHAINS = 91
 ) (
   input  logic                   clk,
   input  logic                   clk_phase,

@@ -18,7 +18,7 @@ TOP = "l2s_slice"
 # comes from synthesis.
 UTILIZATION_TARGET = {"l2s_bank": 52.0, "l2s_ctrl": 54.0}
 UTILIZATION_TOLERANCE = 2.0
-CHAIN_COUNT = {"l2s_bank": 8, "l2s_ctrl": 32, "l2s_slice": 88}
+CHAIN_COUNT = {"l2s_bank": 8, "l2s_ctrl": 32, "l2s_slice": 91}
 CHAIN_LENGTH = 600
 CHAIN_LENGTH_TOLERANCE = 0.20
 CHAIN_BALANCE = 0.10

@@ -5,7 +5,7 @@
 module l2s_slice_tb;
   import l2s_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 88;
+  localparam int SCAN_CHAINS = 91;
   localparam int PROGRAM_WORDS = 1 << 16;
   localparam int STALL_LIMIT = 4000;
   localparam int STATUS_LIMIT = 7;

@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-  localparam int SCAN_CHAINS = 88;
+  localparam int SCAN_CHAINS = 91;
   localparam real HALF_PERIOD = 0.41665;
 
   // Reset lengths in clk cycles
