@@ -478,7 +478,7 @@ acknowledge in cycle n+4 and keeps free for it the slot of the bank beats of cyc
 n+5, so the top registers the acknowledge twice to keep it in that slot behind the
 return registers.
 
-Read beats and acknowledges leave through a response buffer of ``RSP_BEATS`` = 12
+Read beats and acknowledges leave through a response buffer of ``RSP_BEATS`` = 13
 beats in the west strip. The top accepts a request only when it can reserve one
 beat (two for a line read) and free a request queue slot. A read that misses
 returns its reservation at C4 (``west_rsp_release``), because it would otherwise
@@ -901,14 +901,18 @@ a credit loop of 12 clocks at one beat a clock. The credit and fill pin register
 and the channel take about four of them, which leaves about eight clocks for a
 beat to wait for its bank behind victim reads and replays.
 
-The response buffer holds 12 beats. A read hit holds its reservation from
+The response buffer holds 13 beats. A read hit holds its reservation from
 acceptance at n until its beat is captured at n+8, eight clocks. Because
 ``xbar_req_ready`` comes from a flop and needs room for two beats, about ten
-beats are held at one beat a clock, and the other two carry the standing replay
-grants. Reads that miss release their beats, and the grants can then use up to
-eight. With the return registers the workload run measures 54.80 fill and 55.44
-writeback bytes a clock (54.86 and 55.32 before them). The same run with 13 beats
-gives the earlier figures, but synthesis then adds about 1,050 cells to the top.
+beats are held at one beat a clock, and the other three carry replay grants. The
+controller can hold up to four grants, and a read that misses has its released
+beat granted straight back, so in streams that mix hits with misses the grants
+hold more than two beats most of the time. Twelve beats were enough before the
+return registers added a clock to the round trip; with them, a stream of read hits
+with one read miss in eight ran at 681 lookups per 1,000 clocks with 12 beats and
+765 with 13. The workload run gives 54.86 fill and 55.32 writeback bytes a clock
+with 13 beats (54.80 and 55.44 with 12). The thirteenth beat costs about 1,050
+cells in the top.
 
 The request queue has eight slots in the top (write data and byte enables) and in
 the controller (headers). A slot is used from acceptance at n until the verdict at
@@ -948,7 +952,7 @@ The controller exceeds both its estimate and its ceiling, mainly because of the
 in-flight table, the 12-beat fill store and the bookkeeping of the eviction
 buffer (victim queue, park slots and their byte enables). Its cell count is a
 sign-off miss until it is reduced. The top's own logic is mostly storage. Its
-response buffer (12 x 526 bits), write-data queue (8 x 576), two return
+response buffer (13 x 526 bits), write-data queue (8 x 576), two return
 registers (2 x 527), five W register copies (5 x 576) and pin registers hold
 about 16,400 flops. With the return registers and the W register copies,
 synthesis of the top gives 26,231 cells (16,436 flops) against 21,868 before,

@@ -1,7 +1,7 @@
 // Response buffer and beat accounting
 
 module slice_response #(
-  parameter int RSP_BEATS = 12,
+  parameter int RSP_BEATS = 13,
   parameter int MAX_GRANTS = 4,
   parameter int STANDING_GRANTS = 2,
   parameter int MAX_REPLAY_BEATS = 8,
