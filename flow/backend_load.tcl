@@ -89,6 +89,44 @@ proc read_wires {spef} {
     }
 }
 
+# Keep the buffer behind each input port through setup repair, where a level asks for it
+# Setup repair takes out buffers that it judges not to pay, and a port buffer on a late path is one of them, which
+# leaves the port driving logic directly. The buffers are held only while setup is repaired, so they can still be sized
+# in the other steps.
+proc hold_input_buffers {} {
+    global keep_input_buffers
+    if {![info exists keep_input_buffers] || !$keep_input_buffers} {
+        return {}
+    }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set held {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set lib_cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+        if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} continue
+        lappend held [$inst getName]
+    }
+    if {[llength $held]} {
+        set_dont_touch [get_cells $held]
+    }
+    puts "flow: [llength $held] input port buffers held through setup repair"
+    return $held
+}
+
+proc release_input_buffers {held} {
+    if {[llength $held]} {
+        unset_dont_touch [get_cells $held]
+    }
+}
+
 # Append one line to the table of runs
 proc record_run {stage text} {
     global level

@@ -103,7 +103,9 @@ estimate_parasitics -placement
 # The hold margin covers the difference between placement estimates and sign-off's extraction, and the 4 to 6 ps
 # that hold inside a partition loses in flat timing.
 repair_design
+set held_buffers [hold_input_buffers]
 repair_timing -setup -skip_last_gasp
+release_input_buffers $held_buffers
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]

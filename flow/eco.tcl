@@ -34,10 +34,20 @@ foreach net [$block getNets] {
 # The earlier repairs saw estimated wires, and the port budgets have moved with the mean arrival of the routed
 # tree, so both are repaired once more here. Hold reaches its margin only in this stage.
 global_route -start_incremental
+set held_buffers [hold_input_buffers]
 repair_timing -setup
+release_input_buffers $held_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
+
+# Speed up the registers that still miss an output port, where a level asks for it
+# The output budget counts from the mean clock arrival, so a small flop on a late leaf can miss its port after the
+# repair. Each such register is upsized, or else moved to an earlier leaf of its own gated branch, and every change
+# is timed before it is kept.
+if {[info exists eco_port_registers] && $eco_port_registers} {
+    source flow/port_registers.tcl
+}
 
 # Take the wires off every net whose pins changed or moved
 set rerouted 0

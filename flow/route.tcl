@@ -87,7 +87,9 @@ estimate_parasitics -global_routing
 # Moved and new cells are routed again incrementally before the detailed route.
 global_route -start_incremental
 repair_design
+set held_buffers [hold_input_buffers]
 repair_timing -setup -skip_last_gasp
+release_input_buffers $held_buffers
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
     puts "flow: hold repair stopped: $message"
 }

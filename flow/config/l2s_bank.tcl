@@ -30,3 +30,11 @@ set strap_pitch 10.8
 # Placement
 set signal_layers M2-M6
 set place_density 0.60
+
+# Timing repair
+set keep_input_buffers 1
+
+# Routed ECO
+# Upsize or move a register that still misses its output port after the routed repair. The far data columns sit on
+# leaves 25 to 35 ps after the mean arrival, from which the 688 ps output budget counts.
+set eco_port_registers 1

@@ -41,3 +41,8 @@ set strap_pitch 10.8
 # Placement
 set signal_layers M2-M6
 set place_density 0.60
+
+# Timing repair
+# Hold the input port buffers through every setup repair after placement. The routing stage's repair took out the
+# buffers of east_rd_credit and west_rsp_grant in run R6, which the electrical check then failed.
+set keep_input_buffers 1
