@@ -401,3 +401,86 @@ not held to a goal.
        an open item.
      - bench test=review3, case 8, figure mixed_hold_lookups_per_kcycle
      - e85df9e: 750 lookups per 1,000 clocks, every status by n+7. Open
+
+Return registers and reset alignment
+------------------------------------
+
+Two later changes to the top were reviewed in the same way, against the
+requirements, the Dodoma-L2S Specification and the Dodoma-L2S Interface. The first
+puts a register on the read return of each bank pair, so that the first beat of a
+read hit is captured at n+8 instead of n+7, and the write acknowledges move with
+it. The write data also leaves from five copies of the W register, one for each
+partition. The second lets the main domain enter and leave reset only at a
+``clk`` edge that is also a ``clk_axil`` edge, closes the AXI4-Lite readies from a
+``clk_axil`` copy of the reset at the same edge, and qualifies the issue of
+register accesses by the synchronized AXI reset. Rows T1 to T3 hold the findings.
+
+The review found no other fault. For the return registers it checked that every
+source of beats (read hits, replays, acknowledges and the second beat of an
+acknowledge) moves by exactly one clock, so that one beat a slot still holds, that
+the return registers are cleared in and after reset, that a full buffer under
+back-pressure loses no beat, and that a hit that is not retried returns its first
+beat by n+10 and a write its acknowledge at n+8. For the reset change it checked
+the entry and release edges, that no register access is issued in the release
+cycle, a two-cycle pulse of ``rst_n`` or ``rst_axil_n`` in mid-traffic, power-up
+with ``clk_phase`` in either phase, and the first access after each reset.
+
+The Result column gives the state of the testbench on the RTL of commit 4da4e47,
+with ``RSP_BEATS`` = 13, in Verilator and in the four-state simulator, which print
+the same results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 14 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - A read hit retried once for a corrected tag error, with a read hit
+       accepted at every edge. The retried read and the reads accepted at the
+       five edges after it capture their first beat at n+13, one clock over the
+       limit of 12, where it was n+12 before the change. The testbench's beat
+       check skipped every hit whose late status it excused, so it did not see
+       this.
+     - medium
+     - None in the design. Only a shorter rewind can bring the beat back to
+       n+12, and that would need its own review. The documents list the beat
+       with the status as an open item, and the testbench now holds every hit
+       that it checks to the beat limit, with or without an excused status.
+     - bench test=review3, case 2, which prints and checks the first beat of
+       each read
+     - IDs e6c to e71 report at n+11 and capture their first beat at n+13, and
+       the run fails on these six. Later reads capture theirs at n+8. Open
+   * - T2
+     - Read hits mixed with read misses to new lines, back to back with
+       ``xbar_rsp_ready`` high. The controller holds more than two replay
+       grants most of the time, and with 12 beats the response buffer then
+       closes acceptance for lack of room. The streams lose 4% to 11% of their
+       lookups against the design before the change. The workload run had no
+       window that mixes hits with misses.
+     - medium
+     - ``RSP_BEATS`` raised to 13, about 1,050 cells. The streams still fall
+       short of one lookup a clock less one per tag write, which the documents
+       list as an open item.
+     - bench test=workload, windows with one miss in 4, 8 and 16 requests, each
+       checked against its bound (figures ``mixed_lookups_per_kcycle_k4``,
+       ``_k8`` and ``_k16``)
+     - 683, 768 and 801 lookups per 1,000 clocks against bounds of 800, 889 and
+       941. The run fails on these three windows and on fill and writeback.
+       Open
+   * - T3
+     - The Interface said that the main domain takes the reset at t+2 or t+3
+       after ``rst_n`` is first sampled low. While the divider leaves out an
+       edge to align, as after power-up, this is t+4, as the Interface's own
+       power-up case shows with the reset taken at the fifth edge.
+     - low
+     - Text only. The Interface (Resets) now gives t+4 while the divider
+       aligns, and the Specification (Divided clock) one to three cycles after
+       the synchronizer.
+     - bench test=reset,phase=1, in which ``clk_phase`` starts high, and
+       every run from random start states
+     - pass

@@ -298,9 +298,11 @@ Estimates and open figures
      - 0 ps or better
      - not yet measured
    * - Status latency, first beat of a hit
-     - 6 and 7 clocks (limits 7 and 12)
-     - status at n+8 to n+11, which misses the limit of 7 (n+8 and n+9 behind
-       two lookup holds). First beat at most n+12 (testbench, commit 7196cfb)
+     - 6 and 8 clocks (limits 7 and 12)
+     - n+6 and n+8 (n+9 for a hit held once). A retried read and the reads
+       accepted at the five edges after it report their status at n+11 and
+       return their first beat at n+13, which misses both limits (testbench,
+       test=review3, case 2)
    * - Lookups, and read and write bytes a clock
      - 990 per 1,000 clocks, 63.0
      - 1,000, 64.00 and 64.00 (testbench, commit 7196cfb)

@@ -291,11 +291,14 @@ was not held is therefore late as well, whether or not it was issued before the
 retry. When a read hit is retried once for a corrected tag error and a request is
 accepted at every edge, the retried request and each of these five requests
 report their status at their own n+11, and later requests report at n+6 again.
+The first beats of these six reads are captured at their own n+13, two clocks
+after the status as for every hit, and those of later reads at n+8.
 
-The requirement allows no exception to the limit of 7 clocks for the status. The
-latency of retried requests, of the requests delayed behind them, and of requests
-held by an internal queue that is about to overflow is therefore an open item, to
-be settled with the customer.
+The requirement allows no exception to the limit of 7 clocks for the status or to
+the limit of 12 clocks for the first beat of a hit. The latency of retried
+requests, of the requests delayed behind them, and of requests held by an internal
+queue that is about to overflow is therefore an open item, to be settled with the
+customer.
 
 Flow control and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,14 +377,18 @@ streams are sustained:
        sectors
      - At most one line every 2.5 clocks for reads of both sectors, and one
        every 3 clocks when every read is of the same sector
+   * - Read hits mixed with read misses to new lines
+     - Below one lookup a clock less one per tag write, because the replays of
+       the misses take room in the response buffer
 
 A miss with a dirty victim uses the data arrays of its bank five times, and a
 bank serves four accesses every two clocks, which sets the limit for misses in one
 bank. The requirement asks for one lookup a clock, less one for each tag write,
-and 64 bytes a clock in each direction, without these conditions. The mixed
-streams and the misses in one bank fall short of it, which is an open item. The
-rates that the testbench measures are given in the Dodoma-L2S Specification under
-Throughput.
+and 64 bytes a clock in each direction, without these conditions. The streams
+that mix writes with reads of the same sector, the hits mixed with misses and the
+misses in one bank fall short of it, which is an open item. The rates that the
+testbench measures are given in the Dodoma-L2S Specification under Throughput
+and Buffers.
 
 Cache behaviour
 ---------------
@@ -797,7 +804,8 @@ The main domain enters and leaves reset only at a rising edge of ``clk`` that is
 also a rising edge of ``clk_axil``, so that the AXI4-Lite readies, which run on
 ``clk_axil``, close at the same edge. If ``rst_n`` is first sampled low at rising
 edge t of ``clk``, the main domain takes the reset at edge e, the first edge from
-t+2 on that is also a ``clk_axil`` edge (t+2 or t+3). From edge e on,
+t+2 on that is also a ``clk_axil`` edge (t+2 or t+3, or t+4 while the divider
+aligns to ``clk_phase``, as after power-up). From edge e on,
 ``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_sts_valid``, ``mem_rd_valid``,
 ``mem_wb_valid``, ``mem_fill_credit``, ``mem_link_up``, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are low, so no transfer is accepted after edge
@@ -1026,7 +1034,8 @@ when the sequence runs.
      - A read hit retried once for a corrected tag error, with a read hit accepted
        at every edge after it
      - The retried read and the reads accepted at the five edges after it report
-       their status at n+11. Later reads report at n+6.
+       their status at n+11 and return their first beat at n+13. Later reads
+       report at n+6 and return their first beat at n+8.
    * - L3
      - Groups of a full write of sector 0, a read of sector 1 and a read of
        sector 0, all hits

@@ -126,9 +126,14 @@ at those edges are late even when they were never issued before the rewind,
 because status records leave in acceptance order. In the testbench's case, a read
 hit retried once for a corrected tag error with a request accepted at every edge,
 the retried read is issued again five slots late, and it and each of the five
-requests behind it report their status at their own n+11 (test=review3, case 2).
-The requirement allows no exception to its 7 clocks, so the latency of retried
-requests and of the requests behind them is an open item.
+requests behind it report their status at their own n+11. Their first beats follow
+the status by two clocks, as for every hit, and are captured at n+13, one clock
+over the limit of 12 (test=review3, case 2). Before the return registers the beat
+came at n+12. The requirement allows no exception to its 7 clocks for the status
+or to its 12 clocks for the first beat, so the latency of retried requests and of
+the requests behind them is an open item. A miss that retries, for example when
+it finds no free fill way or a full in-flight table, delays the hits behind it in
+the same way.
 
 Corrections at the verdict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -793,6 +798,11 @@ no goal holds:
 A line read uses two beat slots of the response path, so line reads run at one
 every two clocks, which is again 64 bytes a clock.
 
+Read hits mixed with read misses also fall short of one lookup a clock less one
+per tag write. The replay grants of the misses take room in the response buffer,
+which then closes acceptance. The rates are given under Buffers, and they are an
+open item.
+
 The workload run of the testbench measured these rates:
 
 .. list-table::
@@ -908,11 +918,35 @@ beats are held at one beat a clock, and the other three carry replay grants. The
 controller can hold up to four grants, and a read that misses has its released
 beat granted straight back, so in streams that mix hits with misses the grants
 hold more than two beats most of the time. Twelve beats were enough before the
-return registers added a clock to the round trip; with them, a stream of read hits
-with one read miss in eight ran at 681 lookups per 1,000 clocks with 12 beats and
-765 with 13. The workload run gives 54.86 fill and 55.32 writeback bytes a clock
-with 13 beats (54.80 and 55.44 with 12). The thirteenth beat costs about 1,050
-cells in the top.
+return registers added a clock to the round trip, and the thirteenth beat, which
+costs about 1,050 cells in the top, makes up for the beat that each read now
+holds for that clock. A fourth grant still costs an accepted request, and
+streams that mix hits with misses stay below the requirement. The workload run of
+the testbench (test=workload) on the RTL of commit 4da4e47 sends read hits of one
+instance to lines it holds in ways 0 to 7, with one read miss of a second instance
+to a new line in its ways 8 to 15 in every k requests, back to back, with
+``xbar_rsp_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Misses
+     - Bound, lookups per 1,000 clocks
+     - Measured
+   * - One in 4
+     - 800
+     - 683
+   * - One in 8
+     - 889
+     - 768
+   * - One in 16
+     - 941
+     - 801
+
+The bound is one lookup a clock less one per tag write, counted from the misses
+that the window reports, and the run fails each window below 99% of its bound.
+This shortfall is an open item. The workload run gives 54.86 fill and 55.32
+writeback bytes a clock with 13 beats (54.80 and 55.44 with 12).
 
 The request queue has eight slots in the top (write data and byte enables) and in
 the controller (headers). A slot is used from acceptance at n until the verdict at
@@ -1285,7 +1319,8 @@ into the ``clk_axil`` flop is an ordinary one-cycle ``clk`` path.
 Both flops take the synchronizer output of the last two ``clk`` edges, so that a
 two-cycle ``rst_n`` pulse between ``clk_axil`` edges, or one while the divider
 leaves out an edge, is not lost. Against the synchronizer output alone, the main
-reset then comes one or two ``clk`` cycles later, and its release two or three.
+reset then comes one to three ``clk`` cycles later (three only while the divider
+leaves out an edge to align, as after power-up), and its release two or three.
 
 SRAM hold
 ~~~~~~~~~

@@ -300,6 +300,9 @@ Bench runs (Verilator, ten runs of ``design.json``):
    * - B5
      - e85df9e with spaced gaps and victim pairs
      - every run passes but the workload's fill 54.86 and writeback 55.32 bytes a clock, also from all four random starts and in the four-state simulator; lookups, read and write as B2
+   * - B6
+     - 4da4e47 (``RSP_BEATS`` = 13), bench with the mixed windows and the beat check after a retry
+     - every run passes but two, also from all four random starts and in the four-state simulator. test=workload: lookups, read and write as B2, fill and writeback as B5, and read hits mixed with one read miss in 4, 8 and 16 at 683, 768 and 801 lookups per 1,000 cycles against 800, 889 and 941. test=review3: the retried read of case 2 and the five reads behind it return their first beat at n+13 (limit 12)
 
 Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with

@@ -273,6 +273,7 @@ module l2s_slice_tb;
   longint window_writes [$];
   longint window_fills [$];
   longint window_writebacks [$];
+  int     window_tag_writes;
 
   // Reset state
   int power_clk_edges = 0;
@@ -451,11 +452,16 @@ module l2s_slice_tb;
   task automatic complete_if_done(logic [11:0] id);
     if (!exp_status_seen[id] || exp_beats_seen[id] != exp_beats[id]) return;
     if (!exp_hit[id]) close_line(exp_key[id][32:0]);
-    if (exp_strict[id] && exp_hit[id] && !exp_retried[id] && exp_op[id] != 2'd2 && exp_op[id] != 2'd3) begin
+    if (exp_report[id] && exp_hit[id] && exp_op[id] < 2'd2)
+      $display("[%0d] ID %h: first beat at n+%0d", cycle, id, int'(exp_first_beat[id] - exp_accept_cycle[id]));
+
+    // Hold hits with an excused status to the beat limit too, because the limit has no exception for a retry
+    if (exp_strict[id] && exp_hit[id] && exp_op[id] != 2'd2 && exp_op[id] != 2'd3) begin
       int latency = int'(exp_first_beat[id] - exp_accept_cycle[id]);
       strict_checked++;
       if (latency > HIT_BEAT_LIMIT)
-        fail_latency($sformatf("ID %h: first read beat of a hit at n+%0d, limit n+%0d", id, latency, HIT_BEAT_LIMIT));
+        fail_latency($sformatf("ID %h: first read beat of a hit%s at n+%0d, limit n+%0d", id,
+                               exp_retried[id] ? " with an excused late status" : "", latency, HIT_BEAT_LIMIT));
     end
     if (exp_hit[id] && exp_op[id] < 2'd2) begin
       int latency = int'(exp_first_beat[id] - exp_accept_cycle[id]);
@@ -566,6 +572,7 @@ module l2s_slice_tb;
     if (!hit) begin
       open_line(exp_key[id][32:0]);
       line_miss_at[exp_key[id][32:0]] = cycle;
+      if (window_on) window_tag_writes++;
     end
 
     mode = exp_status_mode[id];
@@ -1073,6 +1080,7 @@ module l2s_slice_tb;
 
   task automatic window_report();
     real lookups;
+    real bound;
     case (window_kind)
       WINDOW_READ: begin
         lookups = 1000.0 * steady_rate(window_lookups);
@@ -1090,6 +1098,17 @@ module l2s_slice_tb;
       end
       WINDOW_LOOKUPS: begin
         $display("FIGURE %s_lookups_per_kcycle %0d", window_name, int'(1000.0 * steady_rate(window_lookups)));
+      end
+      WINDOW_MIXED: begin
+        // Count one tag write for each miss, which holds in a window of reads that join no older miss
+        lookups = 1000.0 * steady_rate(window_lookups);
+        bound = 1000.0 * real'(window_lookups.size()) / real'(window_lookups.size() + window_tag_writes);
+        $display("[%0d] mixed window %s: %0d lookups, %0d tag writes, bound %0.1f lookups per kcycle", cycle,
+                 window_name, window_lookups.size(), window_tag_writes, bound);
+        $display("FIGURE mixed_lookups_per_kcycle_%s %0d", window_name, int'(lookups));
+        if (lookups < 0.99 * bound)
+          fail($sformatf("mixed_lookups_per_kcycle_%s %0.1f is below 99%% of the bound of %0.1f", window_name, lookups,
+                         bound));
       end
       default: begin
         $display("FIGURE %s_fill_bytes_per_cycle %0.2f", window_name, 64.0 * steady_rate(window_fills));
@@ -1331,6 +1350,7 @@ module l2s_slice_tb;
           window_writes.delete();
           window_fills.delete();
           window_writebacks.delete();
+          window_tag_writes = 0;
           window_on = 1'b1;
           pc += 1;
         end
