@@ -85,7 +85,9 @@
       "+test=repart",
       "+test=isolation",
       "+test=review",
-      "+test=review2"
+      "+test=review2",
+      "+test=tagwrite",
+      "+test=review3"
     ]
   },
   "flow": {
