@@ -40,7 +40,8 @@ foreach bterm [$block getBTerms] {
         if {![info exists index]} { set index 0 }
         set width [bus_width $base]
         set bank [expr {$width >= 4 ? $index / ($width / 4) : $index}]
-        set edge [list [expr {$bank < 2 ? "south" : "north"}] {}]
+        set span [expr {[info exists per_bank_span] ? $per_bank_span : ""}]
+        set edge [list [expr {$bank < 2 ? "south" : "north"}] $span]
         unset index
     } elseif {$edge eq ""} {
         foreach group $pin_groups {

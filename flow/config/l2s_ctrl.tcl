@@ -22,6 +22,9 @@ set per_bank_ports {
     bank_dc_line bank_dc_error bank_dc_groups bank_dc_way bank_dc_flip bank_dc_set bank_dc_id bank_init_done
     bank_err_ce bank_err_ue
 }
+# They keep to the west 100 um of those edges, above and below the banks' controller pins (4 to 64 um from a bank's
+# west end), so that the slice's wires cross the 12 um channel between them without long jogs.
+set per_bank_span 0-100
 set pin_groups {
     {west  {clk rst_n scan_en scan_in* scan_out* west_*}}
     {east  {east_*}}
