@@ -118,7 +118,7 @@ def run(levels, build, lefs, overrides, quiet=False):
                 print(f"check: reading {path}", flush=True)
             if level == TOP:
                 for partition in PARTITIONS:
-                    read_lef(os.path.join(build, partition, f"{partition}.lef"), masters, sites)
+                    read_lef(os.path.join(build, partition, f"{partition}_final.lef"), masters, sites)
             counts = count_level(path, masters)
         except (CountError, OSError) as error:
             verdict.line(f"hold-buffers/{level}", False, f"cannot check ({error})")
