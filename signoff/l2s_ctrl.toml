@@ -1,5 +1,6 @@
 include = "signoff/l2s_ctrl.limits.toml"
 design = "designs/l2s_ctrl.json"
+patience = 6
 
 [files]
 synth = "build/l2s_ctrl/1_synth.v"
