@@ -9,12 +9,13 @@ connect the block. The behaviour at its ports is specified in the Dodoma-L2S
 Interface, and the reasons behind the figures below are derived in the Dodoma-L2S
 Specification.
 
-The partitions and the top have been synthesized and placed in a trial. The bank
-alone has been taken through clock tree, routing and GDS in run R1, from its RTL
-without clock gates, and the controller and the top have no clock tree yet. A
-figure that no run has measured reads "not yet measured". A figure that rests on
-the abstract SRAM views is an estimate, even once it is measured, because those
-views have a single timing corner and no real array behind them.
+Every level is laid out to GDS. The bank (run R4) and the controller (run R8)
+are routed with no router violation, and the slice (layout R10) is routed with
+none against those views. The block is not signed off, and its timing misses are
+listed below. A figure that no run has measured reads "not yet measured". A
+figure that rests on the abstract SRAM views is an estimate, even once it is
+measured, because those views have a single timing corner and no real array
+behind them.
 
 Views
 -----
@@ -45,10 +46,9 @@ Every level comes with the views below, built by the Makefile from a clean check
 Outline and pins
 ----------------
 
-The outline is open. The trial placement (run P3) gives 317.2 x 793.3 um, which is 2.5:1
-against the required 2:1, because the controller holds more than twice the cells
-first estimated. The outline becomes final at RTL freeze, and you should plan the
-slice's site from that figure, not from the trial.
+The outline is 409.2 x 813.8 um (1.99:1, layout R10), with the partitions in one
+column between a 102 um west strip and a 55 um east strip, and 11.8 um channels
+between the partitions. It is fixed with the RTL at commit 4da4e47.
 
 .. list-table::
    :header-rows: 1
@@ -166,35 +166,66 @@ count from the mean clock arrival at the partition's registers.
 The top reaches every partition clock port within 300 ps and pads the controller's
 tap by 40 ps, so that all sinks arrive together.
 
-The routed bank of run R1 gives the figures below. They are estimates, because
-the SRAM clock pins and the SRAM hold come from the abstract views.
+The routed partitions give the figures below. They are estimates, because the
+SRAM clock pins and the SRAM hold come from the abstract views. Insertion and
+skew inside a partition come from the sign-off command's clock check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
      - Budget
-     - ``l2s_bank``, run R1
+     - ``l2s_bank``, run R4
+     - ``l2s_ctrl``
    * - Mean insertion, clock port to sinks (slow corner)
-     - 240 ps
-     - 208 ps
+     - 240 ps, 200 ps
+     - 194.6 ps
+     - not reported by the clock check
    * - Skew inside the partition
      - 30 ps
-     - 21.9 ps
-   * - SRAM clock pins about the mean
-     - within 15 ps
-     - -6 to +12 ps
+     - 49.0 ps
+     - 24.1 ps (run R7)
    * - Hold cells
      - under 10% of cell area
-     - 3.4% of cell area
-   * - Worst hold slack at FF
-     - 10 ps repair margin
-     - +10.0 ps
+     - 4.2%
+     - 1.8% (run R8)
+   * - Sign-off setup and hold slack
+     - 0 ps
+     - +13.4 ps, +11.7 ps
+     - +2.0 ps, +10.8 ps (run R8)
 
-The SRAM clock pins are on the register tree with the flops. Delay cells sit only
-on the two SRAM inputs that missed hold at FF, and logic delay covers the others.
-The controller's figures are not yet measured.
+The flat timing of layout R10, with the extracted parasitics of every level,
+tests these budgets. Inside every partition the paths meet the clock at the slow
+corner (banks +21.6 ps, controller +3.2 ps), so the partitions keep their own
+side of the budgets. The paths between partitions, and between the top and a
+partition, do not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing, setup at SS
+     - Slack
+     - Worst path
+   * - controller to bank
+     - -337.9 ps
+     - ``u_ctrl`` tag-row register to bank 0's pending tag row
+   * - bank to controller
+     - -120.4 ps
+     - bank 0's age row to the controller's age merge
+   * - bank to top
+     - -103.6 ps
+     - bank 3's read data to the return register of banks 2 and 3
+   * - top to bank
+     - -115.8 ps
+     - the write-data copy of bank 3 to its write register
+
+The clock reaches the partitions' registers at mean arrivals of 564.3 to 589.5 ps
+and the top's at 594.7 ps at the slow corner, so the skew across the hierarchy is
+175.7 ps and the latest sink, a write slot of the top, sees 643.3 ps, against 100
+and 595 ps. The budgets are therefore not yet proven. Hold meets at FF with
++0.3 ps.
 
 Resets
 ------
@@ -281,22 +312,22 @@ Estimates and open figures
      - Measured
    * - Cells, slice in all
      - 117,000
-     - 190,066 (trial synthesis)
+     - 265,520 placed, all copies (layouts R4, R8, R10)
    * - Utilization, bank and controller
      - 52%, 54%
-     - 51.6%, 54.4% (trial placement)
+     - 52.5%, 54.5% (runs R4, R7)
    * - Outline
      - about 2:1
-     - 317.2 x 793.3 um, 2.5:1 (run P3)
+     - 409.2 x 813.8 um, 1.99:1 (layout R10)
    * - SLVT share of cells
      - at most 35%
-     - not yet measured
+     - 28.7% of all cells (layout R8)
    * - Hold buffer area (estimate, SRAM hold from abstract views)
      - 5.7 to 6.7% of a bank's cells, limit 10%
-     - 3.4% of the bank's cell area (run R1), controller not yet measured
+     - bank 4.2%, controller 2.0%, slice 7.5% of its own cells
    * - Setup and hold slack, flat, both corners (estimate, SRAM timing)
      - 0 ps or better
-     - not yet measured
+     - setup -337.9 ps at SS, hold +0.3 ps at FF (layout R10)
    * - Status latency, first beat of a hit
      - 6 and 8 clocks (limits 7 and 12)
      - n+6 and n+8 (n+9 for a hit held once). A retried read and the reads
@@ -305,9 +336,9 @@ Estimates and open figures
        test=review3, case 2)
    * - Lookups, and read and write bytes a clock
      - 990 per 1,000 clocks, 63.0
-     - 1,000, 64.00 and 64.00 (testbench, commit 7196cfb)
+     - 1,000, 64.00 and 64.00 (testbench run B6)
    * - Fill and writeback bytes a clock
      - 63.0 each
-     - 54.32 and 54.55 (testbench, this revision), 34.92 each at commit 7196cfb
+     - 54.86 and 55.32 (testbench run B6)
 
 The block is not signed off.

@@ -276,8 +276,152 @@ the paths, causes and fixes.
      - 0
      - 70,326
      - 12,350
+   * - R7
+     - 12-21 00:40
+     - controller
+     - 22f1452
+     - routed, ECO
+     - -0.4 (sign-off +13.0)
+     - -0.5
+     - 9.3 (sign-off 10.9)
+     - 0
+     - 0
+     - 71,409
+     - 12,457
+   * - R4
+     - 12-21 01:10
+     - bank
+     - 22f1452
+     - routed, ECO
+     - -5.2 (sign-off +13.4)
+     - -118
+     - 9.6 (sign-off 11.7)
+     - 0
+     - 0
+     - 34,140
+     - 5,078
+   * - R2
+     - 12-21 00:42
+     - slice
+     - 06f566c, RTL of 22f1452
+     - routed, not clean
+     - -857.5 (on the routing guides)
+     - -2,032,479
+     - 10.9
+     - 89
+     - 275,003
+     - 
+     - 
+   * - R3
+     - 12-21 01:00
+     - slice
+     - 06f566c
+     - routed, not clean
+     - -985.3 (on the routing guides)
+     - -1,366,308
+     - 7.8
+     - 175
+     - 7,916
+     - 
+     - 
+   * - R4
+     - 12-21 01:28
+     - slice
+     - 251f71f
+     - routed, not clean
+     - -418.3 (on the routing guides)
+     - -177,827
+     - -8.5
+     - 81
+     - 2,181
+     - 
+     - 
+   * - R5
+     - 12-21 01:53
+     - slice
+     - 8057b74
+     - routed, not clean
+     - -329.9 (on the routing guides)
+     - -105,927
+     - 11.2
+     - 25
+     - 45
+     - 
+     - 
+   * - R6
+     - 12-21 01:57
+     - slice
+     - 4da4e47
+     - routing stopped
+     - 
+     - 
+     - 
+     - 
+     - 52,418 after three rounds
+     - 63,362
+     - 9,277
+   * - R7
+     - 12-21 02:18
+     - slice
+     - 4da4e47, registers held at partition pins, partitions R4 and R7
+     - routed, not clean
+     - -737.9 (on the routing guides)
+     - -995,312
+     - 8.8
+     - 559
+     - 16,821
+     - 62,757
+     - 9,334
+   * - R8
+     - 12-21 02:55
+     - slice
+     - 4da4e47, partitions R4 and R7
+     - routed, ECO, not clean
+     - -174.8 (on the routing guides)
+     - -2,552
+     - 4.5
+     - 737
+     - 4,946
+     - 57,551
+     - 10,596
+   * - R9
+     - 12-21 02:57
+     - slice
+     - as R8, placement density 0.35
+     - routed, ECO, not clean
+     - -308.0 (on the routing guides)
+     - -41,718
+     - 9.3
+     - 601
+     - 4,497
+     - 60,255
+     - 10,724
+   * - R8
+     - 12-21 03:17
+     - controller
+     - 8167891
+     - routed, ECO
+     - -2.1 (sign-off +2.0)
+     - -3.4
+     - 9.6 (sign-off 10.8)
+     - 0
+     - 0
+     - 70,858
+     - 12,371
+   * - R10
+     - 12-21 03:55
+     - slice
+     - 8167891, partitions R4 and R8
+     - routed, ECO
+     - -338.5 (extracted; flat -337.9)
+     - -42,318
+     - 2.5 (flat +0.3)
+     - 73
+     - 0
+     - 63,039
+     - 10,564
 
-Bench runs (Verilator, ten runs of ``design.json``):
+Bench runs (Verilator, the runs of ``design.json``, twelve since B5):
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +451,10 @@ Bench runs (Verilator, ten runs of ``design.json``):
 Records: ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with
 ``l2s_bank-signoff.txt`` from R2), ``ctrl-route.rst`` (R2 of the controller),
-``fill-rate.rst`` (B4), ``slice-route.rst`` (P4 and R1 of the slice, with
-``l2s_slice-signoff.txt``).
+``fill-rate.rst`` (B4), ``slice-route.rst`` (P4 and R1 to R10 of the slice, with
+``l2s_slice-signoff.txt`` from R10), ``ctrl-input-buffers.rst`` (R7 of the
+controller, with ``l2s_ctrl-signoff-r7.txt``; R8 is described in ``slice-route.rst``), ``bank-port-registers.rst`` (R4 of
+the bank, with ``l2s_bank-signoff-r4.txt``) and ``reset-x-netlist.rst``.
 
 P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
 -1.9 ps once clock gates were in) and the controller's victim window and age

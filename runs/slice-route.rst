@@ -154,8 +154,8 @@ response and request logic, which sits at the controller's height.
    * - hold at FF, wires from the routing guides
      - +10.0 ps
 
-What is not done
-----------------
+What R1 left open
+-----------------
 
 The routed layout is not clean, and extraction refuses a layout with shorts,
 so the later stages time it on wires estimated from the routing guides. The
@@ -182,3 +182,197 @@ The next fixes are, in order: spreading the write-data and read-return buses
 over the west strip (one register stage per bank on the read-return path near
 the bank would also shorten the longest wires), a wider west strip, and bank
 pins spread over more of the west edge.
+
+Routing the west strip, runs R2 to R7
+-------------------------------------
+
+Runs R2 to R7 of 2026-12-21 took the router's violations from 275,003 to 45. The
+placement of R1 showed the cause: the crossbar data pins had gathered in 160 um
+of the west edge at the controller's height, and the response buffer and the
+write slots had gathered behind them, 100 x 160 um at up to 75% density. Every
+bus trunk then ran along the partitions' west edges, and the violations sat in
+the 20 um west of those edges over the whole height (about 20,000 in each
+20 x 50 um bin). A zoomed picture showed M7 taken on every track of that column
+while M7 over the partitions was three quarters free.
+
+The fixes, one run each:
+
+* R2: the data buses of the crossbar (``xbar_rsp_data``, ``xbar_req_wdata``,
+  ``xbar_req_wstrb``) take their bits in order over sixteen 48 um parts of the
+  west edge, so the logic behind them spreads along the strip. The violations
+  stayed in the same column (275,003), which showed that the column itself was
+  the problem, not the cluster.
+* R3: global routing holds back half the vertical tracks (M3, M5, M7) of a
+  30 um band west of each partition, which the pin stubs and their vias need and
+  global routing does not count. Trunks moved west and onto M7 over the
+  partitions: 7,916 violations.
+* R4: the RTL gets a return register per bank pair and two copies of the W
+  register, and the partitions' chains go onto their own scan ports. The last
+  2,181 violations sat on the slice's own M6 pins at the west edge beside the two
+  mirrored banks, whose M6 tracks were shifted only at routing, after the pins
+  had been placed on the old ones.
+* R5: the tracks are shifted before the pins are placed, and each partition has
+  its own copy of the W register (the copy for banks 0 and 1 and the controller
+  had missed bank 0's pins by 418 ps). 45 violations remained, scattered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Router violations
+     - WNS at SS (ps)
+     - Worst path
+   * - R1
+     - e85df9e
+     - 296,757
+     - -437.1
+     - victim bus into the controller
+   * - R2
+     - 06f566c, RTL of 22f1452
+     - 275,003
+     - -857.5
+     - W register to bank 0 (-706.6 on global routes)
+   * - R3
+     - 06f566c
+     - 7,916
+     - -985.3
+     - W register to bank 0
+   * - R4
+     - 251f71f
+     - 2,181
+     - -418.3
+     - W copy to bank 0
+   * - R5
+     - 8057b74
+     - 45
+     - -329.9
+     - bank 0 to its return register; controller to bank 3 (-348.9 on global routes)
+
+WNS here is the routing stage's figure on wires estimated from the routing
+guides, before the ECO stage. R6 (4da4e47, the thirteenth response beat and 27
+scan chains) was stopped at 52,418 violations after three rounds that gained
+almost nothing. R7 held the return registers and the W copies beside the
+partition pins that they serve during global placement, with the partitions'
+runs R4 (bank) and R7 (controller); the registers then crowded the band beside
+the partitions, the slot multiplexers fell far from the copies (-332 ps from
+``u_request.wq_index_2`` on global routes), and the router stopped at 16,821
+violations with -737.9 ps. That placement step was dropped.
+
+
+Layouts R8 and R9
+-----------------
+
+R8 (4da4e47, with the partitions' runs R4 and R7) was the best layout before the
+controller's pins moved. R9, the same with a placement density of 0.35 against 0.45,
+spread the strip's cells but did not route better. Both left their violations in
+one place, the west end of the 12 um channel between bank 1 and the controller
+(x = 120 to 160 um, about 4,000 of them on M2, M4 and M6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R9
+   * - router violations after the ECO stage
+     - 4,946
+     - 4,497
+   * - WNS / TNS at SS after the ECO stage, wires from the routing guides
+     - -174.8 ps / -2,552 ps
+     - -308.0 ps / -41,718 ps
+   * - hold at FF
+     - +4.5 ps
+     - +9.3 ps
+   * - hold cells
+     - 6.8% of 10,596 um2
+     - 9.2% of 10,724 um2
+
+The cause lies in the partitions' pins. A bank puts its controller pins for the
+tag rows, the lookup and the ages within 30 um of its west end (x = 4 to 27 um
+in the bank), beside its tag macro, while the controller puts its pins for each
+bank's tag rows 48 to 87 um from its west end. Every such net of bank 1, and of
+bank 0 after it crosses bank 1 on M7, must jog 40 to 80 um east inside the
+channel, where only M2, M4 and M6 run east and west: about 800 nets across
+about 600 tracks. Routing R5 had cleared the same channel with the partitions'
+earlier runs, whose pins lay differently, so the channel is marginal whatever the
+top does. The fix is to hold the controller's per-bank pins on its north and
+south edges above and below the banks' matching pins, so that these nets cross
+the channel straight, and to lay out the controller again.
+
+The worst paths of R8 on the routing guides run from the controller into the
+banks across a partition (``u_ctrl`` to ``u_bank0/ctrl_fd_data`` and
+``ctrl_tw_row``, -285 and -381 ps on global routes), because the controller's
+pins for its broadcasts to the banks lie on its north edge and M7 over a
+partition has no room for repeaters, and from the write slots to the W register
+copies, whose select fans out over the whole strip. The second needs the slot
+multiplexer registered once in the strip before the copies, which keeps every
+edge that the partitions see.
+
+A whole sign-off run of R8 was stopped after its gate-level simulations, once
+R10 had routed clean; up to then it agreed with the run of R10 below.
+
+Layout R10
+----------
+
+The controller was laid out again (its run R8, commit 8167891) with its per-bank
+pins on the west 100 um of its north and south edges, and the slice's R10 routed
+on it with no violation in 13 rounds. With a clean layout, extraction runs, so the
+figures below are on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R10
+   * - router violations after the ECO stage
+     - 4,946
+     - 0
+   * - global route overflow
+     - 737
+     - 73
+   * - WNS / TNS at SS after routing
+     - -302.2 ps / -90,831 ps (guides)
+     - -658.2 ps / -329,997 ps (extracted)
+   * - WNS / TNS at SS after the ECO stage
+     - -174.8 ps / -2,552 ps (guides)
+     - -338.5 ps / -42,318 ps (extracted)
+   * - hold at FF after the ECO stage
+     - +4.5 ps
+     - +2.5 ps
+   * - hold cells
+     - 6.8%
+     - 7.5% of 10,564 um2
+
+After routing the worst paths ran from the write slots' select
+(``u_request.wq_index_2``) to the W register copies, up to -658 ps, and the ECO
+stage repaired them to within the figure above. The project's flat timing across
+the hierarchy (``make check-flat-timing``) then gives, at SS in mode ``func``:
+
+::
+
+    flat: crossing setup func/ss from u_ctrl slack -337.9 ps u_ctrl/u_lookup.bank_tw_row[94]$_DFF_P_/QN -> u_bank0/u_tag.pending_row[472]$_DFFE_PP_/D
+    flat: crossing setup func/ss from u_bank0 slack -120.4 ps u_bank0/u_age.ctrl_tr_age[8]$_SDFFE_PP0P_/QN -> u_ctrl/u_lookup.v_age_value[2]$_DFF_P_/D
+    flat: crossing setup func/ss from top slack -115.8 ps write_copy[4].u_copy.wd_data_n[63]$_DFF_P_/QN -> u_bank3/u_data.w5_data[63]$_DFFE_PP_/D
+    flat: inside setup func/ss u_ctrl slack 3.2 ps at u_ctrl/u_mover.bank_dc_set[14]$_DFF_P_/D
+    flat: clock clk func/ss 55634 sinks (52 macro pins) latest 643.3 ps at u_request.slot[3].data[36]$_DFF_P_/CLK earliest 467.6 ps at u_bank0/u_data.west_rd_data[360]$_SDFF_PP0_/CLK skew 175.7 ps
+
+Hold meets at FF in both modes (+0.3 ps), and setup in mode ``shift``. Setup in
+mode ``func``, the insertion of ``clk`` (643.3 ps against 595) and the skew across
+the hierarchy (175.7 ps against 100) miss. The controller's tag-row bus to bank 0
+crosses the whole of bank 1 on M7, where no repeater fits, and bank 0's age row
+crosses it the other way; the top's own registers arrive late because the gated branches of the write
+slots and the response buffer are built below the top's mean. These are the next
+work, with the slot multiplexer's register stage above.
+
+A whole sign-off run of R10 with ``--record`` started at 04:00
+(``l2s_slice-signoff.txt``). By 05:40 it had passed lock, size, design,
+structure, grid and placement; rtl, equivalence and crossings failed only on
+pending rows that nothing fails under any more (the partitions' scan inputs, the
+registers of the gap pacing and the AXI reset crossing, all mended); bench,
+coverage, mutants, gate-level simulation, power and IR drop stood open on the
+workload's fill rate and on test=review3, exactly as on the RTL. Its deck,
+routing, timing, clock and constraint checks had not reported, so they are not
+judged on this layout.
+
