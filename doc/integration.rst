@@ -181,11 +181,11 @@ skew inside a partition come from the sign-off command's clock check.
    * - Mean insertion, clock port to sinks (slow corner)
      - 240 ps, 200 ps
      - 194.6 ps
-     - not reported by the clock check
+     - 200.7 ps (run R8)
    * - Skew inside the partition
      - 30 ps
      - 49.0 ps
-     - 24.1 ps (run R7)
+     - 24.3 ps (run R8)
    * - Hold cells
      - under 10% of cell area
      - 4.2%
