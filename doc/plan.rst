@@ -1141,6 +1141,15 @@ reach bank 2, and go straight north and south from there. The OR gates of the
 victim beat bus stand in the channel under the controller, at the x of the bank
 pins that they join.
 
+The west ends of the two channels beside the controller hold the tag row pins of
+the near banks and the controller, and global routing finds them full. It then
+leads some crossings to the outer banks round through the west strip, with
+several hundred ohms of vias, instead of making their sideways run in those
+gcells. The route stage therefore looks at the first global route and gives each
+crossing that enters the strip a repeater in its loads' channel, straight below
+or above its driver. The crossing then drops straight down M7, and its sideways
+run starts from the repeater, in a channel that holds the pins of one partition.
+
 Pins
 ~~~~
 

@@ -25,7 +25,7 @@ $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/cts.sig
 	$$(call run_stage,$(call cts_script,$(1)),7_cts,$$(call backend_env,$(1)))
 
 $$($(1)_DIR)/route.sig: FORCE
-	$$(call write_signature,$$(BACKEND_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/route.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(FLOW_SETTINGS))
+	$$(call write_signature,$$(BACKEND_COMMON) $$($(1)_CONFIG) constraints/$(1).sdc flow/route.tcl flow/crossing_buffers.tcl,$$(DONT_USE_CELLS) $$(DONT_USE_EXCEPT) $$(FLOW_SETTINGS))
 
 $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/7_cts.odb $$($(1)_DIR)/route.sig
 	$$(call run_stage,flow/route.tcl,8_route,$$(call backend_env,$(1)))

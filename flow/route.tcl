@@ -86,6 +86,9 @@ estimate_parasitics -global_routing
 # Repair against the global routes
 # Moved and new cells are routed again incrementally before the detailed route.
 global_route -start_incremental
+if {[info exists crossing_buffers] && $crossing_buffers} {
+    source flow/crossing_buffers.tcl
+}
 repair_design
 set held_buffers [hold_input_buffers]
 repair_timing -setup -skip_last_gasp

@@ -59,6 +59,8 @@ set clock_layers M4-M7
 # Routing
 # Global routing may end with a few gcells over, and the detailed router is left to clear them.
 set route_overflow_allowed 1
+# Crossings that global routing leads through the west strip get a repeater in their loads' channel.
+set crossing_buffers 1
 # Half the vertical tracks of a 30 um band west of each partition are held back from global routing.
 set edge_band {30.0 0.5 {M3 M5 M7}}
 set shifted_track_layer M6
