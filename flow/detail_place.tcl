@@ -11,9 +11,10 @@ estimate_parasitics -placement
 buffer_ports -inputs
 
 # Buffer the outputs that logic drives, where a level asks for it
-# A gated valid, a partition's scan output passed straight through, or a flop whose output also feeds logic would
-# otherwise drive its pin directly. The buffer stands at the pin and is kept out of later repair, which would take it
-# out again as not paying for itself.
+# A gated valid, a partition's scan output passed straight through, a flop whose output also feeds logic, or an
+# inverter that also drives logic would otherwise drive its pin directly (repair may later turn such an inverter
+# into a gate). The buffer stands at the pin and is kept out of later repair, which would take it out again as not
+# paying for itself.
 if {[info exists output_buffer]} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $output_buffer]
@@ -29,7 +30,8 @@ if {[info exists output_buffer]} {
             }
         }
         if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} continue
-        if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} continue
+        set other_loads [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1}]
+        if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] && !$other_loads} continue
         # The port keeps its net, whose name the netlist gives the port, and the logic moves to a new one
         set name "output_buffer_[llength $buffered]"
         set inst [odb::dbInst_create $block $buffer_master $name]
