@@ -200,7 +200,7 @@ partition alone.
      - 0.50%
      - 0.50%
 
-The flat timing of layout R12 (``make check-flat-timing``), with the extracted
+The flat timing of layout R17 (``make check-flat-timing``), with the extracted
 parasitics of every level, tests these budgets. It reads each partition's clock
 port and every sink behind it:
 
@@ -214,22 +214,22 @@ port and every sink behind it:
      - Controller
    * - Corner pin to the clock port
      - 300 ps
-     - 405.0 to 466.0 ps
-     - 391.0 ps
+     - 346.0 to 374.9 ps
+     - 338.0 ps
    * - Clock port to the latest sink behind it
      - 240 ps, 200 ps
-     - 214.7 to 215.8 ps (mean 196.9 to 198.0 ps)
-     - 233.8 ps (mean 218.4 ps)
+     - 213.6 to 215.3 ps (mean 195.8 to 197.5 ps)
+     - 230.2 ps (mean 214.9 ps)
 
 The banks keep their insertion budget in the hierarchy, and the controller
-misses its own by 33.8 ps. The top misses its 300 ps to every port, because the
+misses its own by 30.2 ps. The top misses its 300 ps to every port, because the
 tree builder's tree reaches the ports through nine buffer levels, so the budgets
 are not yet proven as a whole.
 
 Inside every partition the paths meet the clock at the slow corner (worst +9.5
 ps, in the controller), so the partitions keep their own side of the port
-budgets. The paths between partitions, and between the top and a partition, do
-not all meet it. The worst path from each owner at the slow corner:
+budgets. The paths between partitions, and between the top and a partition,
+meet it too. The worst path from each owner at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -238,26 +238,27 @@ not all meet it. The worst path from each owner at the slow corner:
    * - From
      - Slack
      - Worst path
-   * - controller
-     - -343.9 ps
-     - the tag-row register to bank 0's pending tag row
-   * - bank 0
-     - -255.6 ps
-     - victim data into the controller's buffer macro
    * - bank 3
-     - -135.6 ps
+     - +2.0 ps
      - victim data into the controller's buffer macro
+   * - controller
+     - +4.4 ps
+     - the tag-row flip register to bank 0's pending tag row
    * - top
-     - -4.7 ps
+     - +20.9 ps
      - the write-data copy of bank 0 to its write register
+   * - bank 0
+     - +33.9 ps
+     - read data into the return register below the controller
    * - bank 2, bank 1
-     - +40.5 ps, +111.7 ps
+     - +80.5 ps, +113.1 ps
      - victim data and tag rows into the controller
 
-The nets between the controller and the outer banks cross a whole bank, and the
-router leads many of them round through the west strip, because the west end of
-the channel beside the controller has no horizontal track left. Hold meets at
-FF with +10.8 ps in both modes.
+The crossings to the outer banks meet the clock because the route stage gives
+every crossing that global routing would lead round through the west strip a
+repeater in the far channel. The top itself misses by 14.4 ps on
+``mem_rd_valid`` and 9.8 ps on ``mem_wb_valid``, whose gates follow a register
+of the memory-side reset copy. Hold meets at FF with +10.8 ps in both modes.
 
 Resets
 ------

@@ -552,6 +552,78 @@ the paths, causes and fixes.
      - 0
      - 58,580
      - 10,273
+   * - C6
+     - 12-21 17:58
+     - slice
+     - R14's tree with a repeater on each crossing led through the strip whose loads are partition pins
+     - routed, ECO
+     - -116.7
+     - -1,294
+     - 14.3
+     - 141
+     - 0
+     - 
+     - 
+   * - C7
+     - 12-21 18:27
+     - slice
+     - as C6, loads in one channel of any kind (the victim bus OR gates too)
+     - routed, ECO
+     - -0.4
+     - -0.5
+     - 13.7
+     - 141
+     - 0
+     - 
+     - 
+   * - R15
+     - 12-21 18:16
+     - slice
+     - f3dadc9 with outputs buffered where an inverter also drives logic
+     - routed, ECO stopped
+     - -286.8 (after routing)
+     - -38,893
+     - 11.4
+     - 121
+     - 1,054
+     - 
+     - 
+   * - R16
+     - 12-21 19:11
+     - slice
+     - cb3dfa5 (crossing repeaters), partitions R6 and R11 rebuilt
+     - routed, ECO
+     - -0.4 (as C7)
+     - -0.5
+     - 13.7
+     - 141
+     - 0
+     - 
+     - 
+   * - R17
+     - 12-21 19:10
+     - slice
+     - b067262 (crossing repeaters and output buffers), partitions R6 and R11 rebuilt
+     - routed, ECO
+     - -0.3
+     - -0.3
+     - 12.7
+     - 121
+     - 0
+     - 58,268
+     - 10,319
+   * - R18
+     - 12-21 20:18
+     - slice
+     - b067262 with the memory-side reset copy brought into the east strip
+     - detailed route, stopped
+     - -0.8 (after the tree)
+     - -0.8
+     - 10.4
+     - 
+     - 974
+     - 
+     - 
    * - F1
      - 12-21 13:40
      - slice
@@ -623,10 +695,14 @@ The slice's layouts R11 and R12 hold 58,902 to 59,573 cells of their own; their
 partitions are counted in their own rows. R11 was routed before the grid and
 stream fixes of 131876e, R12 after them and with the ECO stage's second hold
 repair. Trial layouts D1 (``slice-drc.rst``), C1 to C4 (``slice-crossings.rst``)
-and T1 to T6 (``slice-clock-trunk.rst``) started from R10.
+and T1 to T6 (``slice-clock-trunk.rst``) started from R10, C6 and C7 from R14's
+clock tree. R15 was stopped in its ECO stage once C7 had shown the crossing
+repeaters, and R16 was stopped after its ECO stage, which gave C7's figures.
+R18 was stopped in detailed routing, which stayed at about 974 violations from
+its 14th round on.
 
-Records: ``slice-route.rst`` also holds the rebuild of R12 and layouts R13 and
-R14, ``slice-crossings.rst`` also runs C5 and F1 to F3 (with
+Records: ``slice-route.rst`` also holds the rebuild of R12 and layouts R13 to
+R17, ``slice-crossings.rst`` also runs C5 to C7 and F1 to F3 (with
 ``facing-pins.patch``), ``partition-ir.rst`` (bank R4 to R6, controller R9 to R11),
 ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with

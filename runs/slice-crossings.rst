@@ -1,4 +1,4 @@
-Slice crossings between partitions, runs C1 to C4
+Slice crossings between partitions, runs C1 to C7
 =================================================
 
 Runs C1 to C4 of ``l2s_slice``, 2026-12-21 06:15 to 08:55, start from layout
@@ -322,3 +322,92 @@ R13, it gives F3's flow. F2 spread only ``ctrl_fd_data``, in five parts over 40 
 250 um, and F1 spread nothing and left out the controller's port register step. The next step is to give the far banks' channel
 buffers and via stacks room of their own, away from the near banks' tag row
 pins, before the controller's output registers are placed by their pins.
+
+
+Runs C6 and C7: repeaters on the crossings that global routing leads round
+--------------------------------------------------------------------------
+
+Runs of 2026-12-21 evening. Both start from layout R14's clock tree (commit
+a4afe4e, bank R6, controller R11) and change only the route stage.
+
+Cause, measured on R14
+~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 3,054 routed nets that reach a pin of bank 0 or bank 3 on its
+controller-side edge, 185 have wires in the west strip, 129 of them tag row
+bits. M7 over the banks next to the controller is not full where they should
+cross: at mid-height of bank 1 it carries 21 to 55 wires in every 5 um of x, and
+at x = 105 to 130 um, where most of them belong, 21 to 40, against about 69
+tracks. The worst net, from the channel buffer of ``bank_tw_row[119]`` at
+x = 179.8 um under the controller to bank 0's pin at x = 119.9 um, runs west on
+M6 along the channel to x = 99 um, down the strip in a staircase of M6 and M7
+with about 100 vias, and back east above bank 0. The global route's overflow
+lies in the same place, the west end of both channels beside the controller
+(x = 130 to 133 um, 28 tracks and 31 used on each gcell edge). Each such net has
+to make its sideways run from its buffer to its pin somewhere, and global
+routing finds the way round through the strip cheaper than a turn in those
+gcells.
+
+Fix
+~~~
+
+``flow/crossing_buffers.tcl``, called by the route stage after the first global
+route, takes each net whose guides enter the west strip, whose driver stands in
+one channel and whose loads all stand in another, and puts a repeater
+(``crossing_buffer_N``) in the loads' channel straight below or above the
+driver. The new net to the loads is kept from repair, as the channel nets are.
+The incremental global route that follows the repair then routes the crossing as
+a straight drop on M7, and the sideways run starts from the repeater, in a
+channel that holds the pins of one partition. C6 took only nets whose loads are
+partition pins. C7 also takes nets whose loads are gates in a channel, which
+adds the OR gates of the victim beat bus under the controller: in C6 the worst
+path was bank 0's ``ctrl_vd_data[37]`` to its OR gate at x = 134 um, whose wire
+still went round through the strip (394 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R14
+     - C6
+     - C7
+   * - crossings given a repeater
+     - none
+     - 285
+     - 340
+   * - global route overflow
+     - 141
+     - 141
+     - 141
+   * - WNS at SS after repair on the global routes
+     - -383.2 ps
+     - -397.6 ps
+     - -288.8 ps
+   * - WNS / TNS at SS after routing (extracted)
+     - -405.1 / -40,727 ps
+     - -217.3 / -18,947 ps
+     - -254.1 / -15,938 ps
+   * - router violations after routing
+     - 0
+     - 0
+     - 0
+   * - nets to the outer banks' controller-side pins with wires in the strip
+     - 185
+     - 0
+     - 0
+   * - WNS / TNS at SS after the ECO stage
+     - -336.0 / -10,810 ps
+     - -116.7 / -1,294 ps
+     - -0.4 / -0.5 ps
+   * - hold at FF after the ECO stage
+     - +14.5 ps
+     - +14.3 ps
+     - +13.7 ps
+   * - router violations after the ECO stage
+     - 0
+     - 0
+     - 0
+
+After routing, C7's worst paths lie inside the top, from the write queue index
+``u_request.wq_index_2`` to the W register copies of banks 2 and 3, which the
+ECO stage's repair then mends. C7 is taken into the flow (commit cb3dfa5).

@@ -529,3 +529,85 @@ the detours and one output without a buffer, ``mem_link_up``, whose driver was
 an inverter with three more loads at placement and became an AND2 in repair.
 The deck and routing checks were not run, and the clock and constraint audit
 checks had not reported when this record was written.
+
+
+Layouts R15 to R17
+------------------
+
+Layouts of 2026-12-21 evening, every level built by ``make`` in its own clean
+build folder. The partitions came out as the bank's R6 and the controller's R11
+each time, to the picosecond.
+
+R15 (f3dadc9 with the output buffer rule widened) buffers every slice output
+whose driver is a gate, or an inverter or buffer that also drives logic: 296
+outputs against R14's 257, ``mem_link_up`` among them. Its placement gave
++7.1 ps (-289.6 ps on global routes), but detailed routing ended with 1,054
+violations and -286.8 ps, and it was stopped in its ECO stage once trial C7
+(``slice-crossings.rst``) had shown the crossing repeaters. R16 is commit
+cb3dfa5 (the crossing repeaters alone) and gave C7's figures exactly. R17 is
+commit b067262, both changes together, and is the slice's layout from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R14
+     - R17
+   * - outputs with a buffer at the pin
+     - 257
+     - 296
+   * - crossings given a repeater in the route stage
+     - none
+     - 351
+   * - WNS at SS on global routes after placement
+     - -328.3 ps
+     - -289.6 ps
+   * - WNS / TNS at SS after routing, router violations
+     - -405.1 / -40,727 ps, 0
+     - -319.4 / -15,105 ps, 0
+   * - WNS / TNS at SS after the ECO stage (flow)
+     - -336.0 / -10,810 ps
+     - -0.3 / -0.3 ps
+   * - hold at FF after the ECO stage (flow)
+     - +14.5 ps
+     - +12.7 ps
+   * - slice cells, hold cells
+     - 58,580, 7.7%
+     - 58,268, 7.1%
+   * - flat setup at SS, ``func`` (WNS / TNS)
+     - -335.4 / -81,250 ps
+     - -14.4 / -34.6 ps
+   * - flat worst crossing at SS
+     - -335.4 ps (controller to bank 0)
+     - +2.0 ps (bank 3 to the controller)
+   * - flat hold at FF, both modes
+     - +10.8 ps
+     - +10.8 ps
+   * - flat insertion of ``clk`` / ``clk_axil``, skew
+     - 662.2 / 625.6 ps, 170.6 ps
+     - 605.2 / 552.5 ps, 155.7 ps
+   * - partition clock ports, slow corner
+     - 380.3 to 433.8 ps
+     - 338.0 to 374.9 ps
+   * - controller's latest sink behind its port
+     - 228.6 ps
+     - 230.2 ps
+
+On R17 every path between partitions meets the clock in flat timing. The only
+flat misses left are two outputs of the memory side, ``mem_rd_valid`` by 14.4 ps
+and ``mem_wb_valid`` by 9.8 ps, both from the register of the memory-side reset
+copy, which stands at x = 40 um in the west strip while its gates and the pins
+are at the east edge (a 100 ps buffer and a 74 ps inverter on the way). The
+flow's own timing of the same layout gives -0.3 ps there. The flat check takes
+the port budget from a sink at the mean arrival of the whole hierarchy, here a
+register inside the controller. The clock came out about 57 ps earlier
+at the latest sink than on R14 with the same tree builder, because placement
+moved, but it still misses the insertion, skew and port limits.
+
+R18 tried to mend those two outputs by bringing the reset copy's register into
+the east strip after global placement (the level's ``port_register_band``
+setting, as the bank uses for its read-data registers). Its placement and tree
+came out at +7.9 and -0.8 ps, but detailed routing stopped converging at about
+974 violations, 967 of them M7 shorts along x = 220 um over bank 2 on six
+channel nets of the controller's north channel and bank 3's channel. It was
+stopped after 18 rounds and the setting was not kept.
