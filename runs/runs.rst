@@ -624,6 +624,66 @@ the paths, causes and fixes.
      - 974
      - 
      - 
+   * - R17b
+     - 12-21 21:11
+     - all
+     - 37ae63c (the flow of b067262), every level rebuilt from an empty build folder
+     - routed, ECO
+     - bank -0.7, controller +1.6, slice -0.3 (as R6, R11, R17)
+     - -0.3
+     - 12.7
+     - 121
+     - 0
+     - 58,268
+     - 10,319
+   * - E1
+     - 12-21 21:46
+     - slice
+     - R17b's route, the ECO moving the memory-side reset copy and 4 cells of its output paths to the east pins
+     - ECO
+     - -16.7
+     - -68.5
+     - 12.7
+     - 
+     - 0
+     - 
+     - 
+   * - E2
+     - 12-21 21:47
+     - slice
+     - as E1, with 5 ps of setup margin in the ECO's repairs
+     - ECO
+     - -0.8
+     - -0.8
+     - 12.7
+     - 
+     - 0
+     - 
+     - 
+   * - E3
+     - 12-22 00:56
+     - slice
+     - R17b's route, the ECO's first repair timed on the open extractor's parasitics
+     - ECO
+     - -47.4 (open extractor; -0.3 on the router's)
+     - -534.1
+     - 12.5
+     - 
+     - 0
+     - 
+     - 
+   * - E4
+     - 12-22 01:06
+     - slice
+     - as E3, every extraction of the ECO by the open extractor, slew repair with 10% margin
+     - ECO
+     - -28.6 (open extractor)
+     - -317.9
+     - 12.5
+     - 
+     - 0
+     - 
+     - 
    * - F1
      - 12-21 13:40
      - slice
@@ -701,6 +761,39 @@ repeaters, and R16 was stopped after its ECO stage, which gave C7's figures.
 R18 was stopped in detailed routing, which stayed at about 974 violations from
 its 14th round on.
 
+R17b rebuilt every level from an empty build folder on a new machine and
+reproduced R6, R11 and R17 to the tenth of a picosecond at every stage; its
+whole sign-off run is ``l2s_slice-signoff.txt``. E1 and E2 started from R17b's
+route and tried to bring the memory-side reset copy
+(``u_clock_reset.main_reset_mem_q``, at x = 40 um in the west strip) to the
+east pins in the ECO, with its inverter, two repeaters and an AND gate of its
+output paths, on a clock leaf there (arrival 539.3 ps against 580.7 ps). The
+moved register's hold loop and scan links then cross the slice instead, and
+the only sideways room is in the channels: the first repair saw -2,715 ps on
+that crossing, with wires of up to 180 fF, and set it apart, so that the route
+after it read -306.9 ps and the second repair ended at -16.7 ps (E1) and
+-0.8 ps (E2, with 5 ps of margin) on other paths. The move was not kept: a
+crossing of the slice needs its repeaters from the placement's repair, as R18
+tried, and R18 did not route. The trial scripts are in
+``register-move.patch``.
+
+The whole sign-off run on R17b read -53.6 ps of setup at SS (70 of 42,077
+endpoints, u_bank3/ctrl_vd_data[15] to u_ctrl/bank_vd_data[15] through two
+channel repeaters and a victim-bus OR gate) and 114 pins over the slew limit at
+the ends of the controller's fill-data crossings to banks 0 and 3, where the
+flow's own timing read -0.3 ps. The flow's timer, given sign-off's parasitics of
+the same layout, reads the same -53.6 ps, so the gap lies in the extraction:
+on that path's 170 um net the router's extractor gives 42.2 fF in 50 nodes,
+and sign-off's 45.0 fF in 9. E3 and E4 therefore timed the ECO on parasitics
+of the open extractor, run apart on the stage's DEF with the platform's via
+resistances (``open-extraction.patch``), which give the same 45.0 fF. E3 did
+so only for the routed layout and read -47.4 ps on the open extractor's
+parasitics after the ECO; E4 for every extraction of the stage, with slew
+repair, and read -28.6 ps on 51 endpoints and 100 pins over the slew limit.
+Repair may not touch the crossing nets, whose repeaters the placement stage
+plans, so the rest needs those repeaters sized or spaced for the sign-off
+parasitics. Neither trial was kept.
+
 Records: ``slice-route.rst`` also holds the rebuild of R12 and layouts R13 to
 R17, ``slice-crossings.rst`` also runs C5 to C7 and F1 to F3 (with
 ``facing-pins.patch``), ``partition-ir.rst`` (bank R4 to R6, controller R9 to R11),
@@ -709,7 +802,7 @@ R17, ``slice-crossings.rst`` also runs C5 to C7 and F1 to F3 (with
 ``l2s_bank-signoff.txt`` from R2), ``ctrl-route.rst`` (R2 of the controller),
 ``fill-rate.rst`` (B4), ``slice-route.rst`` (P4 and R1 to R10 of the slice, with
 ``l2s_slice-signoff-r1.txt`` and ``-r10.txt``; ``l2s_slice-signoff.txt`` holds
-the group runs on R14), ``ctrl-input-buffers.rst`` (R7 of the
+the whole run on R17b; ``l2s_slice-signoff-r14.txt`` the group runs on R14), ``ctrl-input-buffers.rst`` (R7 of the
 controller, with ``l2s_ctrl-signoff-r7.txt``; R8 is described in ``slice-route.rst``), ``bank-port-registers.rst`` (R4 of
 the bank, with ``l2s_bank-signoff-r4.txt``) and ``reset-x-netlist.rst``.
 
