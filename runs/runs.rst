@@ -794,6 +794,17 @@ Repair may not touch the crossing nets, whose repeaters the placement stage
 plans, so the rest needs those repeaters sized or spaced for the sign-off
 parasitics. Neither trial was kept.
 
+Sign-off's exceptions check asks for a proof or an assertion of the
+functional multicycle path from ``scan_in``. The slice bench therefore drives
+new noise on ``scan_in`` every clock of every run, from a generator of its own.
+On 12-22 between 01:40 and 02:03, with ``--only`` runs in folders of their own:
+a copy of the RTL in which ``scan_in[70]`` gated the memory-side reset failed
+all 12 bench runs (``mem_link_up`` fell before the main domain took the
+reset); the design's own RTL passed 14 of its 15 bench items, failing only
+test=review3 as before, with the same workload figures (fill 54.86 and
+writeback 55.32 bytes a clock); and both netlists of layout R17b passed 22 of
+24 gate-level items, failing only test=review3 as before.
+
 Records: ``slice-route.rst`` also holds the rebuild of R12 and layouts R13 to
 R17, ``slice-crossings.rst`` also runs C5 to C7 and F1 to F3 (with
 ``facing-pins.patch``), ``partition-ir.rst`` (bank R4 to R6, controller R9 to R11),

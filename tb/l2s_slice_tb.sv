@@ -68,7 +68,7 @@ module l2s_slice_tb;
   logic [31:0]  axil_rdata;
   logic [1:0]   axil_rresp;
   logic         scan_en;
-  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   l2s_slice dut (
@@ -352,6 +352,17 @@ module l2s_slice_tb;
   end
 
   assign clk_phase = phase_bit;
+
+  // Drive the scan inputs with noise while scan_en is low
+  // The functional constraints give scan_in four cycles to cross the die, on the grounds that nothing captures it
+  // while scan_en is low. Every run therefore drives a new pattern on it each clock, from a generator of its own so
+  // that the run's other random choices stay as they were, and the run's checks against the reference model would
+  // see any state or output that it reached. The gate-level runs carry it through the stitched chains.
+  logic [31:0] scan_noise = 32'h0000_0001;
+  always @(negedge clk) begin
+    scan_noise <= {scan_noise[30:0], scan_noise[31] ^ scan_noise[21] ^ scan_noise[1] ^ scan_noise[0]};
+    if (!scan_en) scan_in <= SCAN_CHAINS'({3{scan_noise}});
+  end
 
   // Drive xbar_rsp_ready
   always @(posedge clk) xbar_rsp_ready <= ($urandom_range(99) < rsp_percent);
@@ -1229,7 +1240,6 @@ module l2s_slice_tb;
     xbar_req_wdata = '0;
     xbar_req_wstrb = '0;
     scan_en = 1'b0;
-    scan_in = '0;
     rst_n = 1'b0;
     rst_axil_n = 1'b0;
 
