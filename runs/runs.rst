@@ -763,7 +763,13 @@ its 14th round on.
 
 R17b rebuilt every level from an empty build folder on a new machine and
 reproduced R6, R11 and R17 to the tenth of a picosecond at every stage; its
-whole sign-off run is ``l2s_slice-signoff.txt``. E1 and E2 started from R17b's
+whole sign-off run is ``l2s_slice-signoff.txt``. The project's own checks, run
+again on R17b (12-22 02:00 to 02:17), gave R17's figures to the tenth of a
+picosecond: flat setup -14.4 ps in ``func`` at SS, insertion 605.2 ps, skew
+155.7 ps, partition ports 338.0 to 374.9 ps, the controller 230.2 ps behind
+its port, hold +10.8 ps; floorplan 28 of 28, cells 7 of 7, the four-state
+reset checks and the scan shift of 8, 32 and 91 chains pass, and every
+self-test catches its cases. E1 and E2 started from R17b's
 route and tried to bring the memory-side reset copy
 (``u_clock_reset.main_reset_mem_q``, at x = 40 um in the west strip) to the
 east pins in the ECO, with its inverter, two repeaters and an AND gate of its
