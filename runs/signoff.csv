@@ -35,3 +35,23 @@ l2s_ctrl,setup_slack_ns,0.009891
 l2s_ctrl,synth_cells,58379
 l2s_ctrl,timed_endpoints,85126
 l2s_ctrl,wire_length_um,755810
+l2s_slice,bench_cycles,35547
+l2s_slice,bench_fill_bytes_per_cycle,54.86
+l2s_slice,bench_lookups_per_kcycle,1000
+l2s_slice,bench_read_bytes_per_cycle,64
+l2s_slice,bench_write_bytes_per_cycle,64
+l2s_slice,bench_writeback_bytes_per_cycle,55.32
+l2s_slice,cell_area_um2,10318.6
+l2s_slice,core_area_um2,331689
+l2s_slice,die_area_um2,333009
+l2s_slice,excepted_endpoints,281
+l2s_slice,exceptions,7
+l2s_slice,hold_slack_ns,0.012475
+l2s_slice,max_delays_ns,0.8333
+l2s_slice,multicycles,7
+l2s_slice,period_ns,0.8333
+l2s_slice,power_mw,29.5152
+l2s_slice,setup_slack_ns,-0.053609
+l2s_slice,synth_cells,27291
+l2s_slice,timed_endpoints,86597
+l2s_slice,wire_length_um,2.57104e+06
