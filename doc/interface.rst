@@ -936,8 +936,9 @@ when the sequence runs.
    * - R1
      - Read of sector 1 one clock after a read miss on sector 0 of the same line,
        with a write to the line accepted in between
-     - The later requests join the fetch (status hit 0, same way), one line read
-       is sent, and the read of sector 1 returns the written bytes.
+     - One line read is sent. The write is retried until the fetch has ended and
+       then hits (status hit 1, same way), and so does the read of sector 1 behind
+       it, which returns the written bytes.
    * - R1
      - Write hit on a clean line in the oldest way, then a miss in the same set that
        picks that way
@@ -995,7 +996,8 @@ when the sequence runs.
    * - S3
      - Read A misses and takes way W with dirty line X, and a full write of A's
        line is accepted three clocks later
-     - The write joins A's fetch. X is written back intact, and a later read of
+     - The write is retried until A's fetch has ended and then hits. X is written
+       back intact, A returns the line from before the write, and a later read of
        A's line returns the written data.
    * - S4
      - Read misses at full rate, with a read hit accepted just after a miss
