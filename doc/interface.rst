@@ -867,7 +867,9 @@ an output is taken as the value sampled at the edge.
    * - Outputs
      - Ignored at
      - Low from
-   * - ``xbar_`` and ``mem_`` outputs
+   * - ``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_rsp_last``,
+       ``xbar_rsp_error``, ``xbar_sts_valid``, ``mem_rd_valid``,
+       ``mem_wb_valid``, ``mem_fill_credit``, ``mem_link_up``
      - The first five rising edges of ``clk``
      - The sixth rising edge of ``clk``
    * - ``axil_`` outputs
@@ -875,9 +877,10 @@ an output is taken as the value sampled at the edge.
      - The fourth rising edge of the 600 MHz clock (the seventh or eighth of
        ``clk``)
 
-Before those edges the crossbar, the memory channel and the configuration master
-count no transfer, credit or change of ``mem_link_up``. From those edges on the
-outputs stay low until the resets end, and the rules above apply as after any
+The other ``xbar_`` and ``mem_`` outputs are undefined until their valid is first
+high. Before those edges the crossbar, the memory channel and the configuration
+master count no transfer, credit or change of ``mem_link_up``. From those edges on
+the outputs stay low until the resets end, and the rules above apply as after any
 other reset.
 
 The edges follow from the synchronizer depth and the divider. ``rst_n`` reaches the
