@@ -479,9 +479,11 @@ Ordering
      - Any order.
    * - Line reads on ``mem_rd``
      - In the order of the misses that allocated them.
-   * - A read on ``mem_rd`` and an earlier writeback of the same line
+   * - A read on ``mem_rd`` and an earlier writeback of the same line in the same
+       set
      - The slice sends the read only after the writeback beats have been sent, and
-       the channel must return data that includes them.
+       the channel must return data that includes them. Between instances whose set
+       groups place the line in different sets, the order is free.
    * - Fill beats
      - The two beats of a read ID in either order, interleaved with other IDs.
    * - Writeback beats
