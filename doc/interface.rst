@@ -583,7 +583,8 @@ ignore writes.
      - REPART_STATUS
      - RO
      - 0
-     - [0] busy, [13:8] set being walked, [16] last REPART write refused
+     - [0] busy, [13:8] set being walked (0 once the last set is walked), [16]
+       last REPART write refused
    * - 0x110
      - TAG_CE_COUNT
      - RO, write clears
