@@ -710,7 +710,8 @@ busy, the write is accepted and:
    walks sets 0 to 63 (REPART_STATUS[13:8]). Every line of i in D is written back
    if dirty and invalidated, and LINES_i falls accordingly.
 #. The ages of D are cleared in every set.
-#. HIT_MASK_i loses D, and the busy bits clear.
+#. Once the writebacks of the flushed lines have been sent, HIT_MASK_i loses D,
+   and the busy bits clear.
 
 During the walk, requests of every instance go on. Instance i still hits its lines
 in D until the walk reaches them, and its misses allocate only in its remaining
