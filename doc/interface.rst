@@ -148,7 +148,8 @@ accepted at edge n close acceptance at edge n+1.
        into the sector at PA[39:6]
    * - 3
      - Reserved
-     - Changes no cache state and returns one beat with an error
+     - Ignores the tags, so a tag error stays for the next lookup of the set.
+       Changes no cache state and returns one beat with an error
 
 Write data and byte enables are ignored for opcodes other than 2. A write with
 every byte enable set is a full write. Any other write is partial, including one
