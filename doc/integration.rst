@@ -89,26 +89,26 @@ the insertion delay inside the block does not enter the port budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 44 16 40
 
    * - Figure
      - Limit
-     - Measured
+     - Layout R19
    * - Insertion, corner pin to any ``clk`` sink (slow corner)
      - 595 ps
-     - 688.6 ps (layout R12, flat)
+     - 636.6 ps (flat timing)
    * - Insertion, corner pin to any ``clk_axil`` sink (slow corner)
      - 714 ps
-     - 605.9 ps (layout R12, flat)
+     - 571.4 ps (flat timing)
    * - Skew across the hierarchy
      - 100 ps
-     - 185.8 ps (layout R12, flat)
-   * - Port registers about the mean arrival
+     - 169.3 ps (flat timing)
+   * - Port registers about the mean arrival (slow corner)
      - 30 ps
-     - not yet measured
+     - 57.7 ps (sign-off, which allows 41.7 ps)
    * - Mean insertion to the sinks (planned)
      - 540 ps
-     - 603.0 to 662.9 ps by partition, 625.9 ps at the top's registers (layout R12, flat)
+     - 537.8 ps at the port registers (sign-off), not recorded by partition
 
 Port budgets
 ------------
@@ -134,8 +134,39 @@ Port budgets
      - 750 ps (min 20 ps in, 0 ps out)
      - BUFx4_ASAP7_75t_R, 4 fF
 
-Every input goes straight into a flop and every output comes straight from a flop,
-so you can count on the whole budget outside.
+The ports below pass gates inside the block. Every other input goes straight into
+a flop, and every other output comes straight from one. The constraints time these
+gates within the budgets above, but the memory-side outputs among them miss in
+layout R19 (see the flat timing under Partition budgets), so for those you cannot
+yet count on the whole budget outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Gates inside the block
+   * - ``xbar_req_valid``
+     - Qualified by ``xbar_req_ready`` into the request register, the write-data
+       slots and the flop of ``xbar_req_ready``
+   * - ``xbar_req_header[1:0]`` (opcode), ``xbar_req_header[17]`` (PA[6]),
+       ``xbar_req_wstrb``
+     - Decoded into the flop of ``xbar_req_ready`` and the request register's
+       opcode and full-write bits
+   * - ``xbar_rsp_ready``
+     - No pin register. It loads the response output register and enters the
+       buffer counts and the flop of ``xbar_req_ready``
+   * - ``mem_rd_credit``, ``mem_fill_valid``, ``mem_wb_credit``
+     - Gated by ``mem_link_up`` before their flop
+   * - ``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_sts_valid``
+     - The main reset gate after their flop
+   * - ``xbar_rsp_last``, ``xbar_rsp_error``
+     - Gated by ``xbar_rsp_valid``
+   * - ``mem_rd_valid``, ``mem_wb_valid``, ``mem_fill_credit``, ``mem_link_up``
+     - The reset gate of the memory side's reset copy after their flop
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``,
+       ``axil_rvalid``
+     - Closed for a cycle after each handshake, and gated by the resets
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
