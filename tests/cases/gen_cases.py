@@ -541,20 +541,45 @@ def case_workload():
     case = Case("workload", 7)
     rng = case.rng
     model = case.model
-    case.channel(CHANNEL_LATENCY, 60)
+    ages = m.WayPredictor()
+    case.channel(CHANNEL_LATENCY, 40)
     case.track(True)
-    dirty = [address(0, s, t) for t in range(16) for s in range(64)]
 
+    # Follow the ages of instance 0, which holds every way and meets no fill in flight when it hits
+    def expect(pa):
+        hit, way = ages.access(0, pa, 0xFFFF, 0xFFFF)
+        return dict(way=way, status=m.STS_HIT if hit else m.STS_MISS)
+
+    # Write the second sector while the line's fetch is open, which joins it and leaves the ages alone
+    def make_dirty(lines):
+        for pa in lines:
+            case.write(0, pa, **expect(pa))
+            case.write(0, pa | 64, same_way=True)
+        case.quiesce()
+        for s in range(64):
+            assert {key[1] for key in ages.owner[s]} == {m.line_of(pa) for pa in lines if (pa >> 7) & 63 == s}
+
+    # Make the oldest way of set s one of bank s mod 4 by touching the ways older than it, oldest first
+    def age_bank_first():
+        for s in range(64):
+            age = ages.age[s]
+            oldest = max(range(4 * (s % 4), 4 * (s % 4) + 4), key=lambda w: (age[w], -w))
+            older = sorted((w for w in range(16) if age[w] > age[oldest]), key=lambda w: -age[w])
+            for way in older:
+                pa = ages.owner[s][way][1] << 7
+                case.read(0, pa, **expect(pa))
+        case.quiesce()
+
+    dirty = [address(0, s, t) for t in range(16) for s in range(64)]
     case.label("make 1024 lines dirty")
-    warm_dirty(case, 0, dirty)
-    case.quiesce()
+    make_dirty(dirty)
 
     case.label("read hit window")
     case.window(WINDOW_READ)
     for _ in range(1024):
         pa = rng.choice(dirty) | (rng.getrandbits(1) << 6)
         assert model.present(0, pa) is True
-        case.read(0, pa, strict=True, status=m.STS_HIT)
+        case.read(0, pa, strict=True, **expect(pa))
     case.wait_idle()
     case.window_end()
     case.quiesce()
@@ -564,29 +589,37 @@ def case_workload():
     for _ in range(1024):
         pa = rng.choice(dirty) | (rng.getrandbits(1) << 6)
         assert model.dirty(0, pa) is True
-        case.write(0, pa, strict=True, status=m.STS_HIT)
+        case.write(0, pa, strict=True, **expect(pa))
     case.wait_idle()
     case.window_end()
     case.quiesce()
 
-    # Every set holds 16 lines dirty in both sectors and takes 16 misses, so each victim is dirty
-    for pa in dirty:
-        assert model.dirty(0, pa) is True and model.dirty(0, pa | 64) is True
-
-    case.label("fill and writeback window")
-    case.window(WINDOW_FILL)
-    for t in range(16):
-        for s in range(64):
-            pa = address(0, s, 16 + t, rng.getrandbits(1))
-            assert model.present(0, pa) is False
-            case.read(0, pa, status=m.STS_MISS)
-    case.wait_idle()
-    case.quiesce()
-    case.window_end()
+    # Send 1024 misses to new lines in sets 0 to 63 in turn, each evicting a line dirty in both sectors
+    streams = (
+        ("", "read sector misses, sectors alternating", False, lambda s: s & 1),
+        ("sector0", "read sector misses, all of sector 0", False, lambda s: 0),
+        ("line_read", "line read misses", True, lambda s: 0),
+    )
+    for index, (name, text, line, sector) in enumerate(streams):
+        if index:
+            case.label("make 1024 new lines dirty")
+            dirty = [address(0, s, 16 * (index + 1) + t) for t in range(16) for s in range(64)]
+            make_dirty(dirty)
+        age_bank_first()
+        case.label("fill and writeback window, " + text)
+        case.window(WINDOW_MISSES if name else WINDOW_FILL, name)
+        for t in range(16):
+            for s in range(64):
+                pa = address(0, s, 16 * (index + 1) + 0x100 + t, sector(s))
+                assert model.present(0, pa) is False
+                case.read(0, pa, line=line, **expect(pa))
+        case.wait_idle()
+        case.quiesce()
+        case.window_end()
 
     case.label("read back of the victims")
     for pa in dirty[::7]:
-        case.read(0, pa, line=True)
+        case.read(0, pa, line=True, **expect(pa))
     case.quiesce()
 
     return case
