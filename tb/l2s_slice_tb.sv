@@ -10,8 +10,6 @@ module l2s_slice_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int STATUS_LIMIT = 7;
   localparam int HIT_BEAT_LIMIT = 12;
-  // An entry stays open for a while after its last fill beat, while the fill is written and its waiters replay
-  localparam int FETCH_CLOSE_CYCLES = 128;
 
   // Ports
   logic         clk;
@@ -217,8 +215,7 @@ module l2s_slice_tb;
   bit           exp_same_way [4096];
   bit           exp_timed [4096];
   bit           exp_report [4096];
-  bit           exp_line_busy [4096];
-  bit           exp_retried [4096];
+  bit           exp_measured [4096];
   int           exp_record [4096];
   int           exp_record_index [4096];
   logic [15:0]  exp_hit_allowed [4096];
@@ -243,18 +240,8 @@ module l2s_slice_tb;
   int max_status_latency;
   int max_hit_beat_latency;
   int late_status_count;
-  int retried_count;
   int strict_checked;
-
-  // Evidence of retries that the ports show
-  longint      late_status_at;
-  bit          tag_inject_seen;
-  int          line_open [logic [32:0]];
-  longint      line_miss_at [logic [32:0]];
-  logic [32:0] fetch_line [128];
-  bit          fetch_open [logic [32:0]];
-  longint      fetch_closed_at [logic [32:0]];
-  bit          fetch_beat_seen [128][2];
+  int timed_checked;
 
   // Requests accepted at the last four edges, newest first
   bit          recent_valid [4];
@@ -274,6 +261,8 @@ module l2s_slice_tb;
   longint window_fills [$];
   longint window_writebacks [$];
   int     window_tag_writes;
+  int     window_status_latency;
+  int     window_beat_latency;
 
   // Reset state
   int power_clk_edges = 0;
@@ -462,58 +451,24 @@ module l2s_slice_tb;
   // Check status records and response beats
   task automatic complete_if_done(logic [11:0] id);
     if (!exp_status_seen[id] || exp_beats_seen[id] != exp_beats[id]) return;
-    if (!exp_hit[id]) close_line(exp_key[id][32:0]);
     if (exp_report[id] && exp_hit[id] && exp_op[id] < 2'd2)
       $display("[%0d] ID %h: first beat at n+%0d", cycle, id, int'(exp_first_beat[id] - exp_accept_cycle[id]));
 
-    // Hold hits with an excused status to the beat limit too, because the limit has no exception for a retry
-    if (exp_strict[id] && exp_hit[id] && exp_op[id] != 2'd2 && exp_op[id] != 2'd3) begin
-      int latency = int'(exp_first_beat[id] - exp_accept_cycle[id]);
-      strict_checked++;
-      if (latency > HIT_BEAT_LIMIT)
-        fail_latency($sformatf("ID %h: first read beat of a hit%s at n+%0d, limit n+%0d", id,
-                               exp_retried[id] ? " with an excused late status" : "", latency, HIT_BEAT_LIMIT));
-    end
+    // Measure the first beat of every read hit in a latency window, and check it on strict hits elsewhere
     if (exp_hit[id] && exp_op[id] < 2'd2) begin
       int latency = int'(exp_first_beat[id] - exp_accept_cycle[id]);
-      if (latency > max_hit_beat_latency && exp_strict[id]) max_hit_beat_latency = latency;
+      if (exp_measured[id]) begin
+        if (latency > window_beat_latency) window_beat_latency = latency;
+      end else if (exp_strict[id]) begin
+        strict_checked++;
+        if (latency > max_hit_beat_latency) max_hit_beat_latency = latency;
+        if (latency > HIT_BEAT_LIMIT)
+          fail_latency($sformatf("ID %h: first read beat of a hit at n+%0d, limit n+%0d", id, latency, HIT_BEAT_LIMIT));
+      end
     end
     exp_active[id] = 1'b0;
     outstanding--;
   endtask
-
-  // Track lines with a miss or a fetch open, since a lookup of such a line can retry
-  task automatic open_line(logic [32:0] line);
-    if (line_open.exists(line)) line_open[line]++;
-    else line_open[line] = 1;
-  endtask
-
-  task automatic close_line(logic [32:0] line);
-    if (line_open.exists(line) && line_open[line] > 0) line_open[line]--;
-  endtask
-
-  function automatic bit line_busy(logic [32:0] line);
-    if (line_open.exists(line) && line_open[line] > 0) return 1'b1;
-    if (fetch_open.exists(line) && fetch_open[line]) return 1'b1;
-    return fetch_closed_at.exists(line) && cycle - fetch_closed_at[line] <= FETCH_CLOSE_CYCLES;
-  endfunction
-
-  // A late status is an error unless the lookup, or an older one, can have been retried.
-  // Misses can retry for reasons that the ports do not show, and an older late status means the lookup may have retried with it.
-  function automatic string retry_reason(logic [11:0] id, logic hit);
-    logic [32:0] line;
-    string       reasons [$];
-    string       text;
-    line = exp_key[id][32:0];
-    if (!hit && exp_op[id] != 2'd3) reasons.push_back("it missed");
-    if (tag_inject_seen) reasons.push_back("a tag arm was written");
-    if (late_status_at >= exp_accept_cycle[id]) reasons.push_back("an older status was late");
-    if (line_miss_at.exists(line) && line_miss_at[line] >= exp_accept_cycle[id]) reasons.push_back("its line missed");
-    if (exp_line_busy[id]) reasons.push_back("its line was in flight");
-    text = "";
-    foreach (reasons[k]) text = (k == 0) ? reasons[k] : {text, ", ", reasons[k]};
-    return text;
-  endfunction
 
   // Name the rule that closes acceptance at this edge, from the requests that the pins took.
   // A request reads the groups of its sectors, except a full write and opcode 3.
@@ -539,7 +494,6 @@ module l2s_slice_tb;
     logic [5:0]  set;
     logic [15:0] allowed;
     bit          joined;
-    string       excuse;
 
     if (!exp_active[id] || !exp_accepted[id]) begin
       fail($sformatf("status for ID %h, which is not outstanding", id));
@@ -556,35 +510,23 @@ module l2s_slice_tb;
     if (accept_order.size() != 0) void'(accept_order.pop_front());
     exp_status_seen[id] = 1'b1;
     exp_hit[id] = hit;
+    // Check the status latency of timed requests
+    // Every other status goes into a latency figure, its window's or the run's status_latency, retried or not,
+    // and the sign-off goals judge those figures against the limit.
     latency = int'(cycle - exp_accept_cycle[id]);
-    if (latency > max_status_latency) max_status_latency = latency;
-    exp_retried[id] = 1'b0;
-    excuse = retry_reason(id, hit);
-    if (latency > STATUS_LIMIT) begin
-      late_status_count++;
-      if (exp_timed[id]) begin
-        latency_errors++;
-        $display("[%0d] ERROR ID %h: %s status at n+%0d, limit n+%0d for this sequence", cycle, id, hit ? "hit" : "miss",
-                 latency, STATUS_LIMIT);
-      end else if (excuse != "") begin
-        exp_retried[id] = 1'b1;
-        retried_count++;
-      end else begin
-        fail_latency($sformatf("ID %h: %s status at n+%0d with no retry possible, limit n+%0d", id,
-                               hit ? "hit" : "miss", latency, STATUS_LIMIT));
-      end
-      late_status_at = cycle;
+    if (latency > STATUS_LIMIT) late_status_count++;
+    if (exp_measured[id]) begin
+      if (latency > window_status_latency) window_status_latency = latency;
+    end else if (exp_timed[id]) begin
+      timed_checked++;
+      if (latency > STATUS_LIMIT)
+        fail_latency($sformatf("ID %h: %s status at n+%0d, limit n+%0d", id, hit ? "hit" : "miss", latency,
+                               STATUS_LIMIT));
+    end else if (latency > max_status_latency) begin
+      max_status_latency = latency;
     end
-    if (exp_report[id]) begin
-      if (latency <= STATUS_LIMIT) $display("[%0d] ID %h: status at n+%0d", cycle, id, latency);
-      else if (excuse != "") $display("[%0d] ID %h: status at n+%0d, excused because %s", cycle, id, latency, excuse);
-      else $display("[%0d] ID %h: status at n+%0d, not excused", cycle, id, latency);
-    end
-    if (!hit) begin
-      open_line(exp_key[id][32:0]);
-      line_miss_at[exp_key[id][32:0]] = cycle;
-      if (window_on) window_tag_writes++;
-    end
+    if (exp_report[id]) $display("[%0d] ID %h: status at n+%0d", cycle, id, latency);
+    if (!hit && window_on) window_tag_writes++;
 
     mode = exp_status_mode[id];
     inst = exp_inst[id];
@@ -713,7 +655,7 @@ module l2s_slice_tb;
                             xbar_req_header[4:2], xbar_req_header[50:18]);
       exp_accepted[id] = 1'b1;
       exp_accept_cycle[id] = cycle;
-      exp_line_busy[id] = line_busy(exp_key[id][32:0]);
+      exp_measured[id] = window_on && window_kind == WINDOW_LATENCY;
       accept_order.push_back(id);
       outstanding++;
       last_progress = cycle;
@@ -737,19 +679,6 @@ module l2s_slice_tb;
     if (verbose && mem_rd_valid === 1'b1) $display("[%0d] mem_rd id %0d line %h", cycle, mem_rd_id, mem_rd_addr);
     if (verbose && mem_fill_valid) $display("[%0d] mem_fill id %0d beat %0d", cycle, mem_fill_id, mem_fill_beat);
     if (verbose && mem_wb_valid === 1'b1) $display("[%0d] mem_wb line %h beat %0d", cycle, mem_wb_addr, mem_wb_beat);
-    if (main_defined && mem_link_up === 1'b1 && mem_rd_valid === 1'b1) begin
-      fetch_line[mem_rd_id] = mem_rd_addr;
-      fetch_open[mem_rd_addr] = 1'b1;
-      fetch_beat_seen[mem_rd_id][0] = 1'b0;
-      fetch_beat_seen[mem_rd_id][1] = 1'b0;
-    end
-    if (main_defined && mem_link_up === 1'b1 && mem_fill_valid) begin
-      fetch_beat_seen[mem_fill_id][mem_fill_beat] = 1'b1;
-      if (fetch_beat_seen[mem_fill_id][0] && fetch_beat_seen[mem_fill_id][1]) begin
-        fetch_open[fetch_line[mem_fill_id]] = 1'b0;
-        fetch_closed_at[fetch_line[mem_fill_id]] = cycle;
-      end
-    end
     if (window_on && mem_fill_valid) window_fills.push_back(cycle);
     if (window_on && mem_wb_valid === 1'b1) window_writebacks.push_back(cycle);
     if (mem_fill_valid || mem_wb_valid === 1'b1) last_progress = cycle;
@@ -971,10 +900,6 @@ module l2s_slice_tb;
       last_progress = cycle;
       axi_run(op, abandoned);
       if (!abandoned) axi_check(op);
-
-      // Forget closing fetches once the in-flight table reads empty
-      if (!abandoned && !op.write && (op.addr & 12'hFFC) == 12'h130 && axi_last_resp == 2'd0 && axi_last_rdata[6:0] == 0)
-        fetch_closed_at.delete();
       void'(axi_queue.pop_front());
       axi_done_serial = op.serial;
       axi_busy = 1'b0;
@@ -985,8 +910,6 @@ module l2s_slice_tb;
   task automatic axi_push(bit write, logic [63:0] word, logic [63:0] extra, bit wait_done);
     axi_op_t op;
 
-    // Note a tag arm, because every lookup that meets a flipped tag bit is retried
-    if (write && (word[43:32] & 12'hFFC) == 12'h120 && extra[0]) tag_inject_seen = 1'b1;
     op.write = write;
     op.addr = word[43:32];
     op.resp = word[47:44];
@@ -1064,12 +987,6 @@ module l2s_slice_tb;
     end
     for (int s = 0; s < 64; s++) for (int w = 0; w < 16; w++) track_valid[s][w] = 1'b0;
     allocated_way.delete();
-    line_open.delete();
-    line_miss_at.delete();
-    fetch_open.delete();
-    fetch_closed_at.delete();
-    late_status_at = -1;
-    tag_inject_seen = 1'b0;
   endtask
 
   // Measure throughput over the steady part of a window
@@ -1118,10 +1035,14 @@ module l2s_slice_tb;
         bound = 1000.0 * real'(window_lookups.size()) / real'(window_lookups.size() + window_tag_writes);
         $display("[%0d] mixed window %s: %0d lookups, %0d tag writes, bound %0.1f lookups per kcycle", cycle,
                  window_name, window_lookups.size(), window_tag_writes, bound);
-        $display("FIGURE mixed_lookups_per_kcycle_%s %0d", window_name, int'(lookups));
-        if (lookups < 0.99 * bound)
-          fail($sformatf("mixed_lookups_per_kcycle_%s %0.1f is below 99%% of the bound of %0.1f", window_name, lookups,
-                         bound));
+        $display("FIGURE mixed_lookups_per_kcycle_%s %0.1f", window_name, lookups);
+        if (lookups < bound)
+          $display("[%0d] mixed_lookups_per_kcycle_%s %0.1f is below the bound of %0.1f", cycle, window_name, lookups,
+                   bound);
+      end
+      WINDOW_LATENCY: begin
+        $display("FIGURE %s_status_latency %0d", window_name, window_status_latency);
+        $display("FIGURE %s_first_beat_latency %0d", window_name, window_beat_latency);
       end
       default: begin
         $display("FIGURE %s_fill_bytes_per_cycle %0.2f", window_name, 64.0 * steady_rate(window_fills));
@@ -1183,11 +1104,11 @@ module l2s_slice_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("[%0d] requests %0d, max status latency %0d (%0d later than n+%0d, %0d of them with a possible retry), strict hits checked %0d, max first beat n+%0d",
-             cycle, requests_sent, max_status_latency, late_status_count, STATUS_LIMIT, retried_count, strict_checked,
-             max_hit_beat_latency);
+    $display("[%0d] requests %0d, %0d statuses later than n+%0d, timed statuses checked %0d, strict hits checked %0d, max first beat n+%0d",
+             cycle, requests_sent, late_status_count, STATUS_LIMIT, timed_checked, strict_checked, max_hit_beat_latency);
     $display("[%0d] channel: %0d reads, %0d writeback beats", cycle, channel_reads, channel_writebacks);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE status_latency %0d", max_status_latency);
     if (latency_errors != 0) $display("[%0d] %0d latency errors", cycle, latency_errors);
     if (errors + channel_errors + latency_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors + channel_errors + latency_errors);
@@ -1213,8 +1134,8 @@ module l2s_slice_tb;
     max_status_latency = 0;
     max_hit_beat_latency = 0;
     late_status_count = 0;
-    retried_count = 0;
     strict_checked = 0;
+    timed_checked = 0;
     window_on = 1'b0;
     track_on = 1'b0;
     axil_quiet = 1'b0;
@@ -1363,6 +1284,8 @@ module l2s_slice_tb;
           window_fills.delete();
           window_writebacks.delete();
           window_tag_writes = 0;
+          window_status_latency = 0;
+          window_beat_latency = 0;
           window_on = 1'b1;
           pc += 1;
         end

@@ -70,6 +70,7 @@ package l2s_tb_pkg;
   localparam int WINDOW_LOOKUPS = 3;
   localparam int WINDOW_MISSES = 4;
   localparam int WINDOW_MIXED = 5;
+  localparam int WINDOW_LATENCY = 6;
 
   function automatic logic [63:0] mix(logic [63:0] value);
     logic [63:0] product;

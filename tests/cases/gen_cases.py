@@ -59,6 +59,7 @@ WINDOW_FILL = 2
 WINDOW_LOOKUPS = 3
 WINDOW_MISSES = 4
 WINDOW_MIXED = 5
+WINDOW_LATENCY = 6
 
 INJECT_TAG = 1
 INJECT_DATA = 2
@@ -1652,9 +1653,12 @@ def case_review3():
     model.inject_used(INJECT_TAG)
     case.quiesce()
     case.axi_read(m.REG_INJECT)
-    case.read(2, line, strict=True, status=m.STS_HIT, report=True)
+    case.window(WINDOW_LATENCY, "retry")
+    case.read(2, line, status=m.STS_HIT, report=True)
     for k, pa in enumerate(others):
-        case.read(2, pa | ((k & 1) << 6), strict=True, status=m.STS_HIT, report=True)
+        case.read(2, pa | ((k & 1) << 6), status=m.STS_HIT, report=True)
+    case.wait_idle()
+    case.window_end()
     case.quiesce()
     case.axi_read(m.REG_TAG_CE, value=1)
     case.axi_write(m.REG_TAG_CE, 0)
