@@ -1286,11 +1286,16 @@ def case_review():
     case.read(0, address(0, 5, 0x700))
     case.read(0, address(0, 5, 0x701), line=True)
     case.quiesce()
+
+    # Start the second review from empty tags
+    case.label("reset before the second review")
+    case.reset_main()
+    case.poll(m.REG_STATUS, 0x3, 0x3)
+    review_second(case)
     return case
 
 
-def case_review2():
-    case = Case("review2", 31)
+def review_second(case):
     ways = {0: 0x00FF, 1: 0x0F00, 2: 0xF000}
     case.setup(ways)
     case.channel(CHANNEL_LATENCY, 50)
@@ -1420,7 +1425,6 @@ def case_review2():
         case.read(0, address(0, 2, 0x900 + k))
         case.wait_axi()
     case.quiesce()
-    return case
 
 
 def case_tagwrite():
@@ -1753,7 +1757,6 @@ BUILDERS = {
     "repart": case_repart,
     "isolation": case_isolation,
     "review": case_review,
-    "review2": case_review2,
     "tagwrite": case_tagwrite,
     "review3": case_review3,
 }
