@@ -85,7 +85,6 @@
       "+test=repart",
       "+test=isolation",
       "+test=review",
-      "+test=review2",
       "+test=tagwrite",
       "+test=review3"
     ]
