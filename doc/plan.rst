@@ -795,8 +795,13 @@ no goal holds:
      - 42.7
      - 23.80 and 23.80
 
-A line read uses two beat slots of the response path, so line reads run at one
-every two clocks, which is again 64 bytes a clock.
+A line read hit closes the next edge for its second beat, so line read hits run
+at one every two clocks, again 64 bytes a clock. A line read miss takes more: a
+lookup slot, the closed edge for its second beat, a gap for its tag write and two
+free slots in a row for the replay of its two beats. Line read misses therefore
+fall well short of one line every two clocks. In run B8 (test=workload) they fill
+and write back 25.61 bytes a clock, one line every five clocks, which is an open
+item.
 
 Read hits mixed with read misses also fall short of one lookup a clock less one
 per tag write. The replay grants of the misses take room in the response buffer,
@@ -813,8 +818,10 @@ The workload run of the testbench measured these rates:
      - Commit 7196cfb
      - Run B4
      - Run B5
+     - Run B8
    * - Lookups per 1,000 clocks
      - 990
+     - 1,000
      - 1,000
      - 1,000
      - 1,000
@@ -823,23 +830,49 @@ The workload run of the testbench measured these rates:
      - 64.00
      - 64.00
      - 64.00
+     - 64.00
    * - Write bytes a clock
      - 63.0
      - 64.00
      - 64.00
      - 64.00
-   * - Fill bytes a clock
+     - 64.00
+   * - Fill bytes a clock, read sector misses
      - 63.0
      - 34.92
      - 54.32
      - 54.86
-   * - Writeback bytes a clock
+     - 56.06
+   * - Writeback bytes a clock, read sector misses
      - 63.0
      - 34.92
      - 54.55
      - 55.32
+     - 56.03
+   * - Fill and writeback bytes a clock, read misses of sector 0
+     - 63.0
+     -
+     -
+     -
+     - 46.35 and 46.15
+   * - Fill and writeback bytes a clock, line read misses
+     - 63.0
+     -
+     -
+     -
+     - 25.61 and 25.61
 
-Fill and writeback are still open, at one miss every 2.33 clocks against two.
+Up to run B5 the fill window sent read misses of random sectors, with the memory
+answering after 60 clocks, to sets whose oldest ways the hit windows had left in
+any bank. In run B8 each of the three miss streams follows its own setup: instance
+0 holds all 16 ways of every set with lines dirty in both sectors, the oldest way
+of set s lies in bank s mod 4, the misses go to new lines in sets 0, 1, 2 and on,
+back to back, and the memory answers every read after 40 clocks. Read sector
+misses alternate between the sectors. Credits never run short and
+``xbar_rsp_ready`` stays high.
+
+Fill and writeback are open for all three streams. Read sector misses come at one
+every 2.28 clocks against two, misses of sector 0 alone at one every 2.76 clocks.
 The gaps for tag writes at the pins had brought the rate to 49.74 before the
 changes of run B5.
 
@@ -921,8 +954,8 @@ hold more than two beats most of the time. Twelve beats were enough before the
 return registers added a clock to the round trip, and the thirteenth beat, which
 costs about 1,050 cells in the top, makes up for the beat that each read now
 holds for that clock. A fourth grant still costs an accepted request, and
-streams that mix hits with misses stay below the requirement. The workload run of
-the testbench (test=workload) on the RTL of commit 4da4e47 sends read hits of one
+streams that mix hits with misses stay below the requirement. The review run of
+the testbench (test=review3) sends read hits of one
 instance to lines it holds in ways 0 to 7, with one read miss of a second instance
 to a new line in its ways 8 to 15 in every k requests, back to back, with
 ``xbar_rsp_ready`` high:
@@ -932,20 +965,24 @@ to a new line in its ways 8 to 15 in every k requests, back to back, with
 
    * - Misses
      - Bound, lookups per 1,000 clocks
-     - Measured
+     - Run B6
+     - Run B8
    * - One in 4
      - 800
      - 683
+     - 680.8
    * - One in 8
-     - 889
+     - 888.9
      - 768
+     - 764.7
    * - One in 16
-     - 941
+     - 941.2
      - 801
+     - 802.9
 
 The bound is one lookup a clock less one per tag write, counted from the misses
-that the window reports, and the run fails each window below 99% of its bound.
-This shortfall is an open item. The workload run gives 54.86 fill and 55.32
+that the window reports. Each window prints its rate as a figure, and a goal of
+the slice's sign-off holds it to its bound. This shortfall is an open item. The workload run gives 54.86 fill and 55.32
 writeback bytes a clock with 13 beats (54.80 and 55.44 with 12).
 
 The request queue has eight slots in the top (write data and byte enables) and in
