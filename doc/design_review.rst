@@ -320,11 +320,11 @@ not held to a goal.
        retried one and those accepted at the five edges after it) and keep their
        latency as an open item against the requirement.
      - bench test=review3, case 2, which prints the status latency of each
-       request and whether the bench excuses it
+       request, and the figure retry_status_latency, which a goal of the
+       slice's sign-off holds to 7 clocks
      - e85df9e: L, retried once for a corrected tag error, and the reads accepted
-       at the five edges after it each report at n+11, later reads at n+6. The
-       bench excuses all six, because a tag arm was written and, for A to E,
-       because an older status was late. Open
+       at the five edges after it each report at n+11, later reads at n+6. Run
+       B8: the figure is 11 and the goal fails. Open
    * - L3
      - A stream of hits that repeats a full write of sector 0, a read of sector 1
        and a read of sector 0 writes no tag, but every read of sector 0 that
@@ -451,10 +451,12 @@ the same results.
        n+12, and that would need its own review. The documents list the beat
        with the status as an open item, and the testbench now holds every hit
        that it checks to the beat limit, with or without an excused status.
-     - bench test=review3, case 2, which prints and checks the first beat of
-       each read
-     - IDs e6c to e71 report at n+11 and capture their first beat at n+13, and
-       the run fails on these six. Later reads capture theirs at n+8. Open
+     - bench test=review3, case 2, which prints the first beat of each read,
+       and the figure retry_first_beat_latency, which a goal of the slice's
+       sign-off holds to 12 clocks
+     - IDs e6c to e71 report at n+11 and capture their first beat at n+13.
+       Later reads capture theirs at n+8. Run B8: the figure is 13 and the goal
+       fails. Open
    * - T2
      - Read hits mixed with read misses to new lines, back to back with
        ``xbar_rsp_ready`` high. The controller holds more than two replay
@@ -466,11 +468,11 @@ the same results.
      - ``RSP_BEATS`` raised to 13, about 1,050 cells. The streams still fall
        short of one lookup a clock less one per tag write, which the documents
        list as an open item.
-     - bench test=workload, windows with one miss in 4, 8 and 16 requests, each
-       checked against its bound (figures ``mixed_lookups_per_kcycle_k4``,
-       ``_k8`` and ``_k16``)
+     - bench test=review3, windows with one miss in 4, 8 and 16 requests,
+       whose figures ``mixed_lookups_per_kcycle_k4``, ``_k8`` and ``_k16`` goals
+       of the slice's sign-off hold to their bounds
      - 683, 768 and 801 lookups per 1,000 clocks against bounds of 800, 889 and
-       941. The run fails on these three windows and on fill and writeback.
+       941 (run B6), 680.8, 764.7 and 802.9 in run B8. The three goals fail.
        Open
    * - T3
      - The Interface said that the main domain takes the reset at t+2 or t+3
