@@ -520,8 +520,7 @@ module l2s_slice_tb;
     end else if (exp_timed[id]) begin
       timed_checked++;
       if (latency > STATUS_LIMIT)
-        fail_latency($sformatf("ID %h: %s status at n+%0d, limit n+%0d", id, hit ? "hit" : "miss", latency,
-                               STATUS_LIMIT));
+        fail_latency($sformatf("ID %h: status at n+%0d, limit n+%0d", id, latency, STATUS_LIMIT));
     end else if (latency > max_status_latency) begin
       max_status_latency = latency;
     end
