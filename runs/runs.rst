@@ -800,7 +800,7 @@ Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7 and ele
      - every run passes but test=review3: the beat after a retry (n+13) and the mixed windows at 681, 765 and 803 lookups per 1,000 cycles; the workload reports 1,000 lookups, read 64.00, write 64.00, fill 54.86 and writeback 55.32 bytes a clock
    * - B8
      - RTL as B7, bench with latency figures, three fill streams and test=review2 merged into test=review (eleven runs)
-     - every run passes, 12.5 s in all. Figures for the slice's goals: status after a retry n+11 and first beat n+13 (test=review3); worst status of untimed requests n+616 (test=stress, n+69 to n+541 in the others); mixed windows 680.8, 764.7 and 802.9 lookups per 1,000 cycles; workload fill and writeback 56.06 and 56.03 bytes a clock for read sector misses, 46.35 and 46.15 for misses of sector 0, 25.61 and 25.61 for line read misses, lookups, read and write as B7
+     - every run passes, 12.5 s in all, also from all four random starts and in the four-state simulator. Figures for the slice's goals: status after a retry n+11 and first beat n+13 (test=review3); worst status of untimed requests n+616 (test=stress, n+69 to n+541 in the others); mixed windows 680.8, 764.7 and 802.9 lookups per 1,000 cycles; workload fill and writeback 56.06 and 56.03 bytes a clock for read sector misses, 46.35 and 46.15 for misses of sector 0, 25.61 and 25.61 for line read misses, lookups, read and write as B7
 
 The slice's layouts R11 and R12 hold 58,902 to 59,573 cells of their own; their
 partitions are counted in their own rows. R11 was routed before the grid and
