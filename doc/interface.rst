@@ -95,11 +95,19 @@ and no protection signals.
    "Read address", "axil_arvalid (in), axil_arready (out), axil_araddr[11:0] (in)"
    "Read data", "axil_rvalid (out), axil_rready (in), axil_rdata[31:0] (out), axil_rresp[1:0] (out)"
 
-Every ``xbar_``, ``mem_`` and ``axil_`` input is registered at the pin, and every
-output comes from a flop, gated only by the reset (see Resets). The opcode, PA[6]
-and the byte enables of a request also pass a few gates on their way into the
-flop of ``xbar_req_ready`` (see Flow control and throughput). These paths are
-timed within the crossbar input delay of 415 ps.
+The data, ID, address and header bits are registered at the pin, and the data,
+ID and address outputs come straight from a flop. These ports pass gates inside
+the block, within their port's budget:
+
+* ``xbar_req_valid``, and the opcode, PA[6] and byte enables of a request, on
+  their way into the flop of ``xbar_req_ready`` (see Flow control and
+  throughput).
+* ``xbar_rsp_ready``, which has no pin register.
+* ``mem_rd_credit``, ``mem_fill_valid`` and ``mem_wb_credit``, which are gated
+  by ``mem_link_up`` before their flop.
+* The ready, valid, credit and link outputs, after their flop, through the reset
+  gate (see Resets), and ``xbar_rsp_last`` and ``xbar_rsp_error``, which are
+  gated by ``xbar_rsp_valid``.
 
 Requests
 --------
@@ -811,9 +819,9 @@ also a rising edge of ``clk_axil``, so that the AXI4-Lite readies, which run on
 edge t of ``clk``, the main domain takes the reset at edge e, the first edge from
 t+2 on that is also a ``clk_axil`` edge (t+2 or t+3, or t+4 while the divider
 aligns to ``clk_phase``, as after power-up). From edge e on,
-``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_sts_valid``, ``mem_rd_valid``,
-``mem_wb_valid``, ``mem_fill_credit``, ``mem_link_up``, ``axil_awready``,
-``axil_wready`` and ``axil_arready`` are low, so no transfer is accepted after edge
+``xbar_req_ready``, ``xbar_rsp_valid``, ``xbar_rsp_last``, ``xbar_rsp_error``,
+``xbar_sts_valid``, ``mem_rd_valid``, ``mem_wb_valid``, ``mem_fill_credit``,
+``mem_link_up``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low, so no transfer is accepted after edge
 e. The logic behind these ports first acts on the reset at edge e+1. A transfer at
 edge e itself can still be accepted. A crossbar request is then lost in the reset,
 and an AXI4-Lite access is answered with SLVERR.
