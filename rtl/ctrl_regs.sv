@@ -55,10 +55,10 @@ module ctrl_regs (
   logic [3:0]  set_group [8];
   logic [10:0] lines [8];
 
-  logic [15:0] tag_ce_count;
-  logic [15:0] tag_ue_count;
-  logic [15:0] data_ce_count;
-  logic [15:0] data_ue_count;
+  logic [31:0] tag_ce_count;
+  logic [31:0] tag_ue_count;
+  logic [31:0] data_ce_count;
+  logic [31:0] data_ue_count;
 
   logic [24:0] inject;
   logic        repart_refused;
@@ -204,10 +204,10 @@ module ctrl_regs (
         12'h004: read_data[2:0] = {walk_busy, link_up, init_done};
         12'h100: read_data = '0;
         12'h104: read_data[16:0] = {repart_refused, 2'b00, walk_set, 7'b0, walk_busy};
-        12'h110: read_data[15:0] = tag_ce_count;
-        12'h114: read_data[15:0] = tag_ue_count;
-        12'h118: read_data[15:0] = data_ce_count;
-        12'h11C: read_data[15:0] = data_ue_count;
+        12'h110: read_data = tag_ce_count;
+        12'h114: read_data = tag_ue_count;
+        12'h118: read_data = data_ce_count;
+        12'h11C: read_data = data_ue_count;
         12'h120: read_data[24:0] = inject;
         12'h130: read_data[7:0] = ift_used;
         12'h134: read_data[7:0] = 8'd64 - {1'b0, buffer_free};
@@ -321,21 +321,21 @@ module ctrl_regs (
       data_ce_count <= '0;
       data_ue_count <= '0;
     end else begin
-      if (tag_ce_event && tag_ce_count != 16'hFFFF) begin
-        tag_ce_count <= tag_ce_count + 16'd1;
+      if (tag_ce_event && tag_ce_count != '1) begin
+        tag_ce_count <= tag_ce_count + 32'd1;
       end
-      if (tag_ue_event && tag_ue_count != 16'hFFFF) begin
-        tag_ue_count <= tag_ue_count + 16'd1;
+      if (tag_ue_event && tag_ue_count != '1) begin
+        tag_ue_count <= tag_ue_count + 32'd1;
       end
-      if (data_ce_count > 16'hFFFF - 16'(data_ce_events)) begin
-        data_ce_count <= 16'hFFFF;
+      if (data_ce_count > 32'hFFFF_FFFF - 32'(data_ce_events)) begin
+        data_ce_count <= '1;
       end else begin
-        data_ce_count <= data_ce_count + 16'(data_ce_events);
+        data_ce_count <= data_ce_count + 32'(data_ce_events);
       end
-      if (data_ue_count > 16'hFFFF - 16'(data_ue_events)) begin
-        data_ue_count <= 16'hFFFF;
+      if (data_ue_count > 32'hFFFF_FFFF - 32'(data_ue_events)) begin
+        data_ue_count <= '1;
       end else begin
-        data_ue_count <= data_ue_count + 16'(data_ue_events);
+        data_ue_count <= data_ue_count + 32'(data_ue_events);
       end
       if (access_valid && access_write && write_counter) begin
         case (access_addr[3:2])
