@@ -202,7 +202,6 @@ module ctrl_regs (
       case (access_addr)
         12'h000: read_data = DEVICE_ID;
         12'h004: read_data[2:0] = {walk_busy, link_up, init_done};
-        12'h100: read_data = '0;
         12'h104: read_data[16:0] = {repart_refused, 2'b00, walk_set, 7'b0, walk_busy};
         12'h110: read_data = tag_ce_count;
         12'h114: read_data = tag_ue_count;
