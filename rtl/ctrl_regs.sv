@@ -50,6 +50,9 @@ module ctrl_regs (
 
   localparam logic [31:0] DEVICE_ID = 32'h4C32_5301;
 
+  // INJECT fields: arms and sticky, bit A, bit B, two-bit flip
+  localparam logic [24:0] INJECT_FIELDS = 25'h1FF_FF07;
+
   logic [15:0] hit_mask [8];
   logic [15:0] fill_mask [8];
   logic [3:0]  set_group [8];
@@ -292,7 +295,7 @@ module ctrl_regs (
         inject[1] <= 1'b0;
       end
       if (access_valid && access_write && write_inject) begin
-        inject <= access_wdata[24:0];
+        inject <= access_wdata[24:0] & INJECT_FIELDS;
       end
     end
   end
