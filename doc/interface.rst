@@ -641,11 +641,17 @@ A refused write has no effect and answers SLVERR.
        inside HIT_MASK_i.
    * - HIT_MASK_i
      - The new value overlaps the fill mask of another instance, or does not contain
-       FILL_MASK_i, or removes a way while LINES_i is not 0.
+       FILL_MASK_i, or removes a way while LINES_i is not 0 or a request of instance
+       i is between acceptance and its status record.
    * - SET_GROUP_i
-     - The value changes while LINES_i is not 0.
+     - The value changes while LINES_i is not 0 or a request of instance i is
+       between acceptance and its status record.
    * - ID, STATUS, LINES_i, REPART_STATUS, IFT_USED, BUF_USED, unmapped addresses
      - Always.
+
+A request that has been accepted but has not yet given its status record can
+still allocate a line that LINES_i does not count yet, so these two writes are
+refused while instance i has such a request. Send them while the instance is idle.
 
 To move ways between instances, you therefore write FILL_MASK before HIT_MASK when
 you shrink an instance that holds no lines, and you use REPART when it holds lines.

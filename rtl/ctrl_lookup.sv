@@ -286,6 +286,10 @@ module ctrl_lookup #(
   logic         rewind;
   logic         queue_pending;
   logic         queue_unretired;
+  logic [7:0]   queue_owners;
+  logic [7:0]   arriving_owner;
+  logic [7:0]   requests_queued;
+  logic [7:0]   requests_open;
   logic [2:0]   queue_slot;
   logic [51:0]  queue_header;
   logic [1:0]   queue_error_pass;
@@ -486,6 +490,7 @@ module ctrl_lookup #(
     .lines_inc_inst   (v_lines_inst),
     .lines_dec_mask   (v_lines_dec),
     .lines_dec_inst   (v_lines_dec_inst),
+    .requests_open    (requests_open),
     .init_done        (&bank_init_done),
     .link_up          (link_ready),
     .ift_used         (ift_used),
@@ -550,11 +555,29 @@ module ctrl_lookup #(
     .error_flag      (v_error_flag),
     .pending         (queue_pending),
     .unretired       (queue_unretired),
+    .owners          (queue_owners),
     .read_slot       (queue_slot),
     .read_header     (queue_header),
     .read_error_pass (queue_error_pass),
     .read_error_flag (queue_error_flag)
   );
+
+  // Track the instances with a request between acceptance and the count of its allocation.
+  // A request stays in the queue until its verdict retires it, and LINES_i counts an allocation
+  // one edge after that, so the slots and the header at the pins are registered once. The
+  // header at the pins is also taken directly, because Q can issue it with the old set group
+  // in the cycle in which a policy write is decided.
+  assign arriving_owner = west_req_valid ? 8'd1 << west_req_header[4:2] : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      requests_queued <= '0;
+    end else begin
+      requests_queued <= queue_owners | arriving_owner;
+    end
+  end
+
+  assign requests_open = requests_queued | arriving_owner;
 
   // Choose the next lookup: rewinds, then requests, then the walker in a free slot.
   // The walker and the mover may also take the slot of a lookup that a rewind issues again,

@@ -41,6 +41,7 @@ module ctrl_regs (
   input  logic [2:0]   lines_inc_inst,
   input  logic [15:0]  lines_dec_mask,
   input  logic [47:0]  lines_dec_inst,
+  input  logic [7:0]   requests_open,
 
   input  logic         init_done,
   input  logic         link_up,
@@ -83,6 +84,7 @@ module ctrl_regs (
   logic        write_refused;
   logic [31:0] read_data;
   logic        read_mapped;
+  logic        lines_held;
 
   logic [15:0] other_hit;
   logic [15:0] other_fill;
@@ -142,6 +144,9 @@ module ctrl_regs (
     end
   end
 
+  // Count lines that are still on their way into LINES_i as held
+  assign lines_held = lines[policy_inst] != '0 || requests_open[policy_inst];
+
   // Check writes against the isolation rules
   always_comb begin
     write_hit_mask = 1'b0;
@@ -154,7 +159,8 @@ module ctrl_regs (
     if (is_policy) begin
       case (policy_field)
         2'd0: begin
-          write_refused = walk_busy || (fill_mask[policy_inst] & ~access_wdata[15:0]) != '0 || (access_wdata[15:0] & other_fill) != '0;
+          write_refused = walk_busy || (fill_mask[policy_inst] & ~access_wdata[15:0]) != '0 || (access_wdata[15:0] & other_fill) != '0
+                          || (lines_held && (hit_mask[policy_inst] & ~access_wdata[15:0]) != '0);
           write_hit_mask = !write_refused;
         end
         2'd1: begin
@@ -162,7 +168,7 @@ module ctrl_regs (
           write_fill_mask = !write_refused;
         end
         2'd2: begin
-          write_refused = walk_busy || (lines[policy_inst] != '0 && set_group[policy_inst] != {access_wdata[5:4], access_wdata[1:0]});
+          write_refused = walk_busy || (lines_held && set_group[policy_inst] != {access_wdata[5:4], access_wdata[1:0]});
           write_set_group = !write_refused;
         end
         default: begin

@@ -17,6 +17,7 @@ module ctrl_request_queue (
 
   output logic        pending,
   output logic        unretired,
+  output logic [7:0]  owners,
   output logic [2:0]  read_slot,
   output logic [51:0] read_header,
   output logic [1:0]  read_error_pass,
@@ -41,6 +42,18 @@ module ctrl_request_queue (
 
   assign pending = read_pointer != write_pointer;
   assign unretired = retire_pointer != write_pointer;
+
+  // Mark the instances of the unretired slots
+  always_comb begin
+    logic [3:0] used;
+    used = write_pointer - retire_pointer;
+    owners = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if ({1'b0, 3'(slot[2:0] - retire_pointer[2:0])} < used) begin
+        owners = owners | (8'd1 << headers[slot][4:2]);
+      end
+    end
+  end
 
   // Advance the pointers
   always_ff @(posedge clk) begin
