@@ -678,8 +678,10 @@ INJECT inverts stored bits so that you can test the check bits.
 - With the tag arm set, the next tag row write inverts bit A of the way entry that
   the write is for, and bit B too when bit 24 is set. That is the allocated way,
   the way whose dirty bit is set, the scrubbed or invalidated way, or the walked
-  way. Bits 0 to 35 of the entry are data and bits 36 to 42 are check bits. The
-  writes of the initialization after reset are never affected.
+  way. Bits 0 to 35 of the entry are data and bits 36 to 42 are their check
+  bits. Bits 43 to 47 are a copy of the instance and valid bits (bits 2 to 6), and
+  bits 48 to 52 are the copy's check bits. The writes of the initialization after
+  reset are never affected.
 - With the data arm set, the first sector that the next fill writes into the data
   array gets bit A of codeword 0 inverted, and bit B too when bit 24 is set.
   Codeword 0 holds bytes 0 to 7 of the sector, in 72 bits (0 to 71). Crossbar
@@ -741,7 +743,8 @@ codeword.
        lookup is retried. The response has no error.
    * - Uncorrectable tag error, or a second error in the same way on the retry
      - The way is invalidated and its line is lost without a writeback.
-       TAG_UE_COUNT counts it and the lookup goes on as a miss. When the way is in
+       TAG_UE_COUNT counts it, LINES_i of the instance that owned the line falls
+       by one, and the lookup goes on as a miss. When the way is in
        the requester's hit mask, every beat of the response has
        ``xbar_rsp_error`` = 1 (a write acknowledge included), because the lost
        line may have been a dirty copy of the requested one.
@@ -762,7 +765,12 @@ codeword.
    * - Opcode 3, empty fill mask
      - ``xbar_rsp_error`` = 1 on every beat, as under Responses.
 
-The slice cannot tell whose line a tag error destroyed. A later read of another
+Each way entry keeps a second copy of its instance and valid bits with check bits
+of their own, so LINES_i stays exact after any error of up to two bits in an
+entry. An error in the copy counts as a corrected tag error, even with two bits
+flipped, because the entry itself is intact.
+
+The slice cannot tell which line a tag error destroyed. A later read of another
 instance that misses on that line gets the memory copy without an error flag, so
 TAG_UE_COUNT is the signal that dirty data may have been lost.
 

@@ -529,6 +529,17 @@ controller invalidate that way, count it, and let the lookup go on as a miss. Th
 response of that lookup carries an error when the lost line may have been a dirty
 copy of the requested line.
 
+The controller counts the lines of each instance (LINES_i) from the instance and
+valid bits of the entries that its verdicts replace or invalidate. An error in
+those bits would make an invalidation take a line from the wrong instance, or
+from none. The bank therefore sends these five bits from the entry's copy, unless
+the copy is uncorrectable, and from the corrected entry otherwise. With at most two
+flipped bits in an entry, one of the two is intact. An error in the copy alone is
+reported as a corrected tag error, so the scrub rewrites the whole entry, and a
+way with an error in either part never hits. The 10-bit decode of the copy drives
+the select, so the 43-bit decode passes one more mux on its way to the bank
+boundary.
+
 Data check bits are decoded on every read of the array. Corrected data goes on,
 and the bank pulses a count for the controller. An uncorrectable codeword flags the
 beat with an error on a read, sets the poison bit of the row on an eviction, and is
@@ -602,8 +613,10 @@ and 50 ps hold.
      - Side by side, 64 rows of 512 bits, one sector a row
 
 A tag way entry is 64 bits. Bits [35:0] are the data {tag[28:0], inst[2:0],
-valid[1:0], dirty[1:0]}, bits [42:36] are seven SEC-DED check bits over them,
-and bits [63:43] are zero. Valid and dirty bit s belong to sector s. The tag is
+valid[1:0], dirty[1:0]}, and bits [42:36] are seven SEC-DED check bits over them
+(Hsiao (43,36)). Bits [47:43] hold a copy of {inst, valid}, bits [52:48] are five
+SEC-DED check bits of the copy's own (Hsiao (10,5)), and bits [63:53] are zero and
+never read. Valid and dirty bit s belong to sector s. The tag is
 PA[39:11], which includes the two set bits that a set group can remap, so lines
 stay distinct after a remap.
 

@@ -36,6 +36,12 @@ module bank_tag (
   // Hsiao (43,36): the 35 weight-3 columns in ascending order, then 7'h1F
   localparam logic [251:0] COLUMNS = 252'h3fc3464c586c54a54664a931a2c370d193158a94a64a8ce1a3258a931c34587;
 
+  // Hsiao (10,5) over the copy of the instance and valid bits
+  localparam logic [24:0] COPY_COLUMNS = {5'b11001, 5'b10110, 5'b01101, 5'b01011, 5'b00111};
+
+  // Stored bits of a way entry: main entry and check bits, then the copy and its check bits
+  localparam int ENTRY_BITS = 53;
+
   // Pending row writes. A row waits at most three edges for the free slot of the gap that
   // its own verdict asks for, so the rows of three verdicts in a row can wait together, and a
   // walker lookup that takes a free slot first adds a fourth. Scrubs and flushes are verdicts
@@ -50,9 +56,9 @@ module bank_tag (
   logic [3:0]   lookup_hit_mask;
   logic [1:0]   lookup_sectors;
 
-  logic [171:0] incoming_row;
+  logic [4*ENTRY_BITS-1:0] incoming_row;
   logic [PENDING_ROWS-1:0][5:0]   pending_set;
-  logic [PENDING_ROWS-1:0][171:0] pending_row;
+  logic [PENDING_ROWS-1:0][4*ENTRY_BITS-1:0] pending_row;
   logic [PENDING_BITS-1:0] pending_count;
   logic [INDEX_BITS-1:0]   pending_head;
   logic [INDEX_BITS-1:0]   pending_tail;
@@ -61,9 +67,9 @@ module bank_tag (
   logic [PENDING_ROWS-1:0] newest_match;
   logic         drain;
   logic         bypass_found;
-  logic [171:0] bypass_next;
+  logic [4*ENTRY_BITS-1:0] bypass_next;
   logic [3:0]   macro_keep;
-  logic [171:0] bypass_row;
+  logic [4*ENTRY_BITS-1:0] bypass_row;
 
   logic         macro_enable;
   logic         macro_write;
@@ -72,7 +78,7 @@ module bank_tag (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] macro_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [171:0] read_row;
+  logic [4*ENTRY_BITS-1:0] read_row;
 
   logic [143:0] corrected_row;
   logic [3:0]   correctable;
@@ -114,12 +120,13 @@ module bank_tag (
   end
 
   // Encode the four way entries as they arrive
-  // Bits 43 to 63 of a way entry are never read, so they are written as zero, and a flip
+  // Bits 53 to 63 of a way entry are never read, so they are written as zero, and a flip
   // aimed at them is dropped.
   for (genvar way = 0; way < 4; way++) begin : g_encode
-    logic [6:0]  check;
-    logic [42:0] flip_a;
-    logic [42:0] flip_b;
+    logic [6:0] check;
+    logic [4:0] copy_check;
+    logic [ENTRY_BITS-1:0] flip_a;
+    logic [ENTRY_BITS-1:0] flip_b;
 
     secded_encode #(
       .DATA_BITS  (36),
@@ -130,9 +137,19 @@ module bank_tag (
       .check (check)
     );
 
-    assign flip_a = (ctrl_tw_flip[0] && ctrl_tw_flip_way == way) ? 43'(64'd1 << ctrl_tw_flip_a) : '0;
-    assign flip_b = (ctrl_tw_flip[1] && ctrl_tw_flip_way == way) ? 43'(64'd1 << ctrl_tw_flip_b) : '0;
-    assign incoming_row[43*way +: 43] = {check, ctrl_tw_row[36*way +: 36]} ^ flip_a ^ flip_b;
+    secded_encode #(
+      .DATA_BITS  (5),
+      .CHECK_BITS (5),
+      .COLUMNS    (COPY_COLUMNS)
+    ) u_encode_copy (
+      .data  (ctrl_tw_row[36*way+2 +: 5]),
+      .check (copy_check)
+    );
+
+    assign flip_a = (ctrl_tw_flip[0] && ctrl_tw_flip_way == way) ? ENTRY_BITS'(64'd1 << ctrl_tw_flip_a) : '0;
+    assign flip_b = (ctrl_tw_flip[1] && ctrl_tw_flip_way == way) ? ENTRY_BITS'(64'd1 << ctrl_tw_flip_b) : '0;
+    assign incoming_row[ENTRY_BITS*way +: ENTRY_BITS] = {copy_check, ctrl_tw_row[36*way+2 +: 5], check, ctrl_tw_row[36*way +: 36]}
+                                                        ^ flip_a ^ flip_b;
   end
 
   // Write the oldest pending row whenever no lookup takes the macro
@@ -181,7 +198,7 @@ module bank_tag (
     bypass_found = pending_match != '0;
     bypass_next = '0;
     for (int index = 0; index < PENDING_ROWS; index++) begin
-      bypass_next = bypass_next | (newest_match[index] ? pending_row[index] : 172'd0);
+      bypass_next = bypass_next | (newest_match[index] ? pending_row[index] : '0);
     end
   end
 
@@ -208,7 +225,7 @@ module bank_tag (
   assign macro_address = ctrl_lk_valid ? ctrl_lk_set : (init_busy ? init_set : pending_set[pending_head]);
 
   for (genvar way = 0; way < 4; way++) begin : g_write
-    assign macro_write_data[64*way +: 64] = init_busy ? 64'd0 : {21'b0, pending_row[pending_head][43*way +: 43]};
+    assign macro_write_data[64*way +: 64] = init_busy ? 64'd0 : 64'(pending_row[pending_head][ENTRY_BITS*way +: ENTRY_BITS]);
   end
 
   sram_tag_64x256 u_tag_ram (
@@ -222,7 +239,8 @@ module bank_tag (
 
   // Take the pending row in place of the macro's, one gate ahead of the check
   for (genvar way = 0; way < 4; way++) begin : g_read
-    assign read_row[43*way +: 43] = (macro_read_data[64*way +: 43] & {43{macro_keep[way]}}) | bypass_row[43*way +: 43];
+    assign read_row[ENTRY_BITS*way +: ENTRY_BITS] = (macro_read_data[64*way +: ENTRY_BITS] & {ENTRY_BITS{macro_keep[way]}})
+                                                    | bypass_row[ENTRY_BITS*way +: ENTRY_BITS];
   end
 
   // Correct each way, and compare the stored bits directly.
@@ -230,11 +248,16 @@ module bank_tag (
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic [35:0] stored;
     logic [35:0] entry;
+    logic        entry_ce;
+    logic        entry_ue;
+    logic [4:0]  owner;
+    logic        copy_ce;
+    logic        copy_ue;
     logic        clean;
     logic        tag_equal;
     logic        sectors_valid;
 
-    assign stored = read_row[43*way +: 36];
+    assign stored = read_row[ENTRY_BITS*way +: 36];
 
     secded_decode #(
       .DATA_BITS  (36),
@@ -242,14 +265,34 @@ module bank_tag (
       .COLUMNS    (COLUMNS)
     ) u_decode (
       .data          (stored),
-      .check         (read_row[43*way+36 +: 7]),
+      .check         (read_row[ENTRY_BITS*way+36 +: 7]),
       .corrected     (entry),
-      .correctable   (correctable[way]),
-      .uncorrectable (uncorrectable[way])
+      .correctable   (entry_ce),
+      .uncorrectable (entry_ue)
     );
 
-    assign corrected_row[36*way +: 36] = entry;
-    assign clean = !correctable[way] && !uncorrectable[way];
+    secded_decode #(
+      .DATA_BITS  (5),
+      .CHECK_BITS (5),
+      .COLUMNS    (COPY_COLUMNS)
+    ) u_decode_copy (
+      .data          (read_row[ENTRY_BITS*way+43 +: 5]),
+      .check         (read_row[ENTRY_BITS*way+48 +: 5]),
+      .corrected     (owner),
+      .correctable   (copy_ce),
+      .uncorrectable (copy_ue)
+    );
+
+    // Take the instance and valid bits from the copy unless the copy itself is lost.
+    // The controller counts lines by these fields, and with at most two flipped bits in
+    // the entry either the copy or the main entry is intact. The short decode drives the
+    // select, so the main decode only passes one more mux.
+    assign corrected_row[36*way +: 36] = {entry[35:7], copy_ue ? entry[6:2] : owner, entry[1:0]};
+
+    // Report an error in the copy as correctable, so that the scrub rewrites the entry whole
+    assign correctable[way] = entry_ce || (!entry_ue && (copy_ce || copy_ue));
+    assign uncorrectable[way] = entry_ue;
+    assign clean = !entry_ce && !entry_ue && !copy_ce && !copy_ue;
     assign tag_equal = {stored[35:7], stored[6:4]} == {lookup_tag, lookup_inst};
     assign sectors_valid = (lookup_sectors != 2'b00) && ((stored[3:2] & lookup_sectors) == lookup_sectors);
     assign hit[way] = lookup_valid && lookup_hit_mask[way] && tag_equal && sectors_valid && clean;

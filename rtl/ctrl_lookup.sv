@@ -446,6 +446,8 @@ module ctrl_lookup #(
   logic [35:0]  alloc_entry_new;
   logic [35:0]  new_row [16];
   logic [15:0]  zero_ways;
+  logic [15:0]  written_ways;
+  logic [15:0]  dropped_ways;
   logic [3:0]   tw_banks;
   logic [1:0]   scrub_way;
 
@@ -1271,6 +1273,16 @@ module ctrl_lookup #(
 
   assign scrub_way = 2'(encode(lowest(error_ways)));
 
+  // Find the valid lines that a tag write zeroes for an uncorrectable error left to the last
+  // pass. The verdict no longer acts on that error, but the line is gone and LINES must drop.
+  always_comb begin
+    for (int way = 0; way < 16; way++) begin
+      written_ways[way] = tw_banks[way / 4];
+    end
+  end
+
+  assign dropped_ways = error_found ? 16'(0) : ue_seen & written_ways & ~fix_onehot & stored_valid;
+
   // Gate the dirty ways before the victim pick, which then only enables the last OR
   assign walk_flush = verdict == V_WALK_FLUSH;
   assign new_dirty_known = walk_flush ? known_row[1:0] != 2'b00 : known_dirty != 2'b00;
@@ -1342,10 +1354,10 @@ module ctrl_lookup #(
         v_lines_dec <= '0;
       end else begin
         case (verdict)
-          V_ALLOC: v_lines_dec <= victim & way_valid;
-          V_WALK_FLUSH: v_lines_dec <= depart_pick;
+          V_ALLOC: v_lines_dec <= (victim & stored_valid) | dropped_ways;
+          V_WALK_FLUSH: v_lines_dec <= depart_pick | dropped_ways;
           V_SCRUB: v_lines_dec <= invalidate & stored_valid;
-          default: v_lines_dec <= '0;
+          default: v_lines_dec <= dropped_ways;
         endcase
       end
 
@@ -1407,6 +1419,7 @@ module ctrl_lookup #(
     v_error_pass <= (c3.error_pass == 2'd2) ? 2'd2 : c3.error_pass + 2'd1;
     v_error_flag <= c3.error_flag || (invalidate & c3.hit_mask) != '0;
     v_lines_inst <= c3.inst;
+    // The bank sends a damaged way's owner from the entry's own copy, so the owner holds
     for (int way = 0; way < 16; way++) begin
       v_lines_dec_inst[3*way +: 3] <= row_view[way][6:4];
     end
