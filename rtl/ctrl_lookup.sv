@@ -446,8 +446,9 @@ module ctrl_lookup #(
   logic [35:0]  alloc_entry_new;
   logic [35:0]  new_row [16];
   logic [15:0]  zero_ways;
-  logic [15:0]  written_ways;
-  logic [15:0]  dropped_ways;
+  logic [15:0]  v_lines_lost;
+  logic [3:0]   v_tw_banks;
+  logic [15:0]  lines_dropped;
   logic [3:0]   tw_banks;
   logic [1:0]   scrub_way;
 
@@ -490,7 +491,7 @@ module ctrl_lookup #(
     .data_ue          (bank_err_ue),
     .lines_inc_valid  (v_lines_inc),
     .lines_inc_inst   (v_lines_inst),
-    .lines_dec_mask   (v_lines_dec),
+    .lines_dec_mask   (v_lines_dec | lines_dropped),
     .lines_dec_inst   (v_lines_dec_inst),
     .requests_open    (requests_open),
     .init_done        (&bank_init_done),
@@ -1273,16 +1274,6 @@ module ctrl_lookup #(
 
   assign scrub_way = 2'(encode(lowest(error_ways)));
 
-  // Find the valid lines that a tag write zeroes for an uncorrectable error left to the last
-  // pass. The verdict no longer acts on that error, but the line is gone and LINES must drop.
-  always_comb begin
-    for (int way = 0; way < 16; way++) begin
-      written_ways[way] = tw_banks[way / 4];
-    end
-  end
-
-  assign dropped_ways = error_found ? 16'(0) : ue_seen & written_ways & ~fix_onehot & stored_valid;
-
   // Gate the dirty ways before the victim pick, which then only enables the last OR
   assign walk_flush = verdict == V_WALK_FLUSH;
   assign new_dirty_known = walk_flush ? known_row[1:0] != 2'b00 : known_dirty != 2'b00;
@@ -1318,6 +1309,7 @@ module ctrl_lookup #(
       bank_vb_read_ok <= '0;
       bank_vb_write <= '0;
       bank_tw_valid <= '0;
+      v_tw_banks <= '0;
       bank_tw_flip <= '0;
       bank_age_valid <= '0;
       alloc_valid <= 1'b0;
@@ -1354,10 +1346,10 @@ module ctrl_lookup #(
         v_lines_dec <= '0;
       end else begin
         case (verdict)
-          V_ALLOC: v_lines_dec <= (victim & stored_valid) | dropped_ways;
-          V_WALK_FLUSH: v_lines_dec <= depart_pick | dropped_ways;
+          V_ALLOC: v_lines_dec <= victim & way_valid;
+          V_WALK_FLUSH: v_lines_dec <= depart_pick;
           V_SCRUB: v_lines_dec <= invalidate & stored_valid;
-          default: v_lines_dec <= dropped_ways;
+          default: v_lines_dec <= '0;
         endcase
       end
 
@@ -1379,6 +1371,7 @@ module ctrl_lookup #(
       end
 
       bank_tw_valid <= rewind ? 4'b0000 : tw_banks;
+      v_tw_banks <= rewind ? 4'b0000 : tw_banks;
       v_tag_gap <= !rewind && tw_banks != '0;
       v_retire <= !rewind && c3.live && !c3.walker && (verdict == V_EMPTY || verdict == V_JOIN || verdict == V_PARK || verdict == V_HIT || verdict == V_ALLOC);
       bank_tw_flip <= (inject_tag_arm && (inject_sticky || !v_tag_flip_used)) ? {4{inject_two_bits, 1'b1}} : 8'd0;
@@ -1419,6 +1412,7 @@ module ctrl_lookup #(
     v_error_pass <= (c3.error_pass == 2'd2) ? 2'd2 : c3.error_pass + 2'd1;
     v_error_flag <= c3.error_flag || (invalidate & c3.hit_mask) != '0;
     v_lines_inst <= c3.inst;
+    v_lines_lost <= error_found ? 16'(0) : ue_seen & stored_valid;
     // The bank sends a damaged way's owner from the entry's own copy, so the owner holds
     for (int way = 0; way < 16; way++) begin
       v_lines_dec_inst[3*way +: 3] <= row_view[way][6:4];
@@ -1479,6 +1473,16 @@ module ctrl_lookup #(
     flush_set <= c3.set;
     flush_dirty <= fix_row[1:0];
     flush_addr <= {fix_row[35:7], c3.set[3:0]};
+  end
+
+  // Drop the lines that a tag write zeroes or replaces for an uncorrectable error left to the
+  // last pass. The verdict no longer acts on that error, but the line is gone. The term is
+  // formed here from a copy of the written banks, to keep it off the victim pick and the port
+  // flops. A hit or park keeps the line in the way that it writes.
+  always_comb begin
+    for (int way = 0; way < 16; way++) begin
+      lines_dropped[way] = v_lines_lost[way] && v_tw_banks[way / 4] && !(v_fix_ways[way] && !v_taken);
+    end
   end
 
   // Count an injected tag flip as used once a tag write has carried it
