@@ -92,6 +92,10 @@ module ctrl_regs (
   logic [3:0]  data_ce_seen;
   logic [3:0]  data_ue_seen;
   logic [2:0]  data_ce_events;
+  logic [2:0]  data_ce_added;
+  logic [2:0]  data_ue_added;
+  logic [32:0] data_ce_sum;
+  logic [32:0] data_ue_sum;
   logic [4:0]  lines_removed [8];
   logic [7:0]  lines_added;
   logic [2:0]  data_ue_events;
@@ -322,6 +326,21 @@ module ctrl_regs (
     data_ue_events = 3'(data_ue_seen[0]) + 3'(data_ue_seen[1]) + 3'(data_ue_seen[2]) + 3'(data_ue_seen[3]);
   end
 
+  // Register the sums once more, so that each 32-bit add starts at a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_ce_added <= '0;
+      data_ue_added <= '0;
+    end else begin
+      data_ce_added <= data_ce_events;
+      data_ue_added <= data_ue_events;
+    end
+  end
+
+  // Saturate on the carry out of the add
+  assign data_ce_sum = {1'b0, data_ce_count} + 33'(data_ce_added);
+  assign data_ue_sum = {1'b0, data_ue_count} + 33'(data_ue_added);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_ce_count <= '0;
@@ -335,16 +354,8 @@ module ctrl_regs (
       if (tag_ue_event && tag_ue_count != '1) begin
         tag_ue_count <= tag_ue_count + 32'd1;
       end
-      if (data_ce_count > 32'hFFFF_FFFF - 32'(data_ce_events)) begin
-        data_ce_count <= '1;
-      end else begin
-        data_ce_count <= data_ce_count + 32'(data_ce_events);
-      end
-      if (data_ue_count > 32'hFFFF_FFFF - 32'(data_ue_events)) begin
-        data_ue_count <= '1;
-      end else begin
-        data_ue_count <= data_ue_count + 32'(data_ue_events);
-      end
+      data_ce_count <= data_ce_sum[32] ? '1 : data_ce_sum[31:0];
+      data_ue_count <= data_ue_sum[32] ? '1 : data_ue_sum[31:0];
       if (access_valid && access_write && write_counter) begin
         case (access_addr[3:2])
           2'd0: tag_ce_count <= '0;
