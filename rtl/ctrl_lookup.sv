@@ -286,6 +286,10 @@ module ctrl_lookup #(
   logic         rewind;
   logic         queue_pending;
   logic         queue_unretired;
+  logic [7:0]   queue_owners;
+  logic [7:0]   arriving_owner;
+  logic [7:0]   requests_queued;
+  logic [7:0]   requests_open;
   logic [2:0]   queue_slot;
   logic [51:0]  queue_header;
   logic [1:0]   queue_error_pass;
@@ -442,6 +446,9 @@ module ctrl_lookup #(
   logic [35:0]  alloc_entry_new;
   logic [35:0]  new_row [16];
   logic [15:0]  zero_ways;
+  logic [15:0]  v_lines_lost;
+  logic [3:0]   v_tw_banks;
+  logic [15:0]  lines_dropped;
   logic [3:0]   tw_banks;
   logic [1:0]   scrub_way;
 
@@ -484,8 +491,9 @@ module ctrl_lookup #(
     .data_ue          (bank_err_ue),
     .lines_inc_valid  (v_lines_inc),
     .lines_inc_inst   (v_lines_inst),
-    .lines_dec_mask   (v_lines_dec),
+    .lines_dec_mask   (v_lines_dec | lines_dropped),
     .lines_dec_inst   (v_lines_dec_inst),
+    .requests_open    (requests_open),
     .init_done        (&bank_init_done),
     .link_up          (link_ready),
     .ift_used         (ift_used),
@@ -550,11 +558,29 @@ module ctrl_lookup #(
     .error_flag      (v_error_flag),
     .pending         (queue_pending),
     .unretired       (queue_unretired),
+    .owners          (queue_owners),
     .read_slot       (queue_slot),
     .read_header     (queue_header),
     .read_error_pass (queue_error_pass),
     .read_error_flag (queue_error_flag)
   );
+
+  // Track the instances with a request between acceptance and the count of its allocation.
+  // A request stays in the queue until its verdict retires it, and LINES_i counts an allocation
+  // one edge after that, so the slots and the header at the pins are registered once. The
+  // header at the pins is also taken directly, because Q can issue it with the old set group
+  // in the cycle in which a policy write is decided.
+  assign arriving_owner = west_req_valid ? 8'd1 << west_req_header[4:2] : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      requests_queued <= '0;
+    end else begin
+      requests_queued <= queue_owners | arriving_owner;
+    end
+  end
+
+  assign requests_open = requests_queued | arriving_owner;
 
   // Choose the next lookup: rewinds, then requests, then the walker in a free slot.
   // The walker and the mover may also take the slot of a lookup that a rewind issues again,
@@ -1283,6 +1309,7 @@ module ctrl_lookup #(
       bank_vb_read_ok <= '0;
       bank_vb_write <= '0;
       bank_tw_valid <= '0;
+      v_tw_banks <= '0;
       bank_tw_flip <= '0;
       bank_age_valid <= '0;
       alloc_valid <= 1'b0;
@@ -1344,6 +1371,7 @@ module ctrl_lookup #(
       end
 
       bank_tw_valid <= rewind ? 4'b0000 : tw_banks;
+      v_tw_banks <= rewind ? 4'b0000 : tw_banks;
       v_tag_gap <= !rewind && tw_banks != '0;
       v_retire <= !rewind && c3.live && !c3.walker && (verdict == V_EMPTY || verdict == V_JOIN || verdict == V_PARK || verdict == V_HIT || verdict == V_ALLOC);
       bank_tw_flip <= (inject_tag_arm && (inject_sticky || !v_tag_flip_used)) ? {4{inject_two_bits, 1'b1}} : 8'd0;
@@ -1384,6 +1412,8 @@ module ctrl_lookup #(
     v_error_pass <= (c3.error_pass == 2'd2) ? 2'd2 : c3.error_pass + 2'd1;
     v_error_flag <= c3.error_flag || (invalidate & c3.hit_mask) != '0;
     v_lines_inst <= c3.inst;
+    v_lines_lost <= error_found ? 16'(0) : ue_seen & stored_valid;
+    // The bank sends a damaged way's owner from the entry's own copy, so the owner holds
     for (int way = 0; way < 16; way++) begin
       v_lines_dec_inst[3*way +: 3] <= row_view[way][6:4];
     end
@@ -1443,6 +1473,16 @@ module ctrl_lookup #(
     flush_set <= c3.set;
     flush_dirty <= fix_row[1:0];
     flush_addr <= {fix_row[35:7], c3.set[3:0]};
+  end
+
+  // Drop the lines that a tag write zeroes or replaces for an uncorrectable error left to the
+  // last pass. The verdict no longer acts on that error, but the line is gone. The term is
+  // formed here from a copy of the written banks, to keep it off the victim pick and the port
+  // flops. A hit or park keeps the line in the way that it writes.
+  always_comb begin
+    for (int way = 0; way < 16; way++) begin
+      lines_dropped[way] = v_lines_lost[way] && v_tw_banks[way / 4] && !(v_fix_ways[way] && !v_taken);
+    end
   end
 
   // Count an injected tag flip as used once a tag write has carried it

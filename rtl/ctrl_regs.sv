@@ -41,6 +41,7 @@ module ctrl_regs (
   input  logic [2:0]   lines_inc_inst,
   input  logic [15:0]  lines_dec_mask,
   input  logic [47:0]  lines_dec_inst,
+  input  logic [7:0]   requests_open,
 
   input  logic         init_done,
   input  logic         link_up,
@@ -50,15 +51,18 @@ module ctrl_regs (
 
   localparam logic [31:0] DEVICE_ID = 32'h4C32_5301;
 
+  // INJECT fields: arms and sticky, bit A, bit B, two-bit flip
+  localparam logic [24:0] INJECT_FIELDS = 25'h1FF_FF07;
+
   logic [15:0] hit_mask [8];
   logic [15:0] fill_mask [8];
   logic [3:0]  set_group [8];
   logic [10:0] lines [8];
 
-  logic [15:0] tag_ce_count;
-  logic [15:0] tag_ue_count;
-  logic [15:0] data_ce_count;
-  logic [15:0] data_ue_count;
+  logic [31:0] tag_ce_count;
+  logic [31:0] tag_ue_count;
+  logic [31:0] data_ce_count;
+  logic [31:0] data_ue_count;
 
   logic [24:0] inject;
   logic        repart_refused;
@@ -80,6 +84,7 @@ module ctrl_regs (
   logic        write_refused;
   logic [31:0] read_data;
   logic        read_mapped;
+  logic        lines_held;
 
   logic [15:0] other_hit;
   logic [15:0] other_fill;
@@ -87,6 +92,10 @@ module ctrl_regs (
   logic [3:0]  data_ce_seen;
   logic [3:0]  data_ue_seen;
   logic [2:0]  data_ce_events;
+  logic [2:0]  data_ce_added;
+  logic [2:0]  data_ue_added;
+  logic [32:0] data_ce_sum;
+  logic [32:0] data_ue_sum;
   logic [4:0]  lines_removed [8];
   logic [7:0]  lines_added;
   logic [2:0]  data_ue_events;
@@ -139,6 +148,9 @@ module ctrl_regs (
     end
   end
 
+  // Count lines that are still on their way into LINES_i as held
+  assign lines_held = lines[policy_inst] != '0 || requests_open[policy_inst];
+
   // Check writes against the isolation rules
   always_comb begin
     write_hit_mask = 1'b0;
@@ -151,7 +163,8 @@ module ctrl_regs (
     if (is_policy) begin
       case (policy_field)
         2'd0: begin
-          write_refused = walk_busy || (fill_mask[policy_inst] & ~access_wdata[15:0]) != '0 || (access_wdata[15:0] & other_fill) != '0;
+          write_refused = walk_busy || (fill_mask[policy_inst] & ~access_wdata[15:0]) != '0 || (access_wdata[15:0] & other_fill) != '0
+                          || (lines_held && (hit_mask[policy_inst] & ~access_wdata[15:0]) != '0);
           write_hit_mask = !write_refused;
         end
         2'd1: begin
@@ -159,7 +172,7 @@ module ctrl_regs (
           write_fill_mask = !write_refused;
         end
         2'd2: begin
-          write_refused = walk_busy || (lines[policy_inst] != '0 && set_group[policy_inst] != {access_wdata[5:4], access_wdata[1:0]});
+          write_refused = walk_busy || (lines_held && set_group[policy_inst] != {access_wdata[5:4], access_wdata[1:0]});
           write_set_group = !write_refused;
         end
         default: begin
@@ -202,12 +215,11 @@ module ctrl_regs (
       case (access_addr)
         12'h000: read_data = DEVICE_ID;
         12'h004: read_data[2:0] = {walk_busy, link_up, init_done};
-        12'h100: read_data = '0;
         12'h104: read_data[16:0] = {repart_refused, 2'b00, walk_set, 7'b0, walk_busy};
-        12'h110: read_data[15:0] = tag_ce_count;
-        12'h114: read_data[15:0] = tag_ue_count;
-        12'h118: read_data[15:0] = data_ce_count;
-        12'h11C: read_data[15:0] = data_ue_count;
+        12'h110: read_data = tag_ce_count;
+        12'h114: read_data = tag_ue_count;
+        12'h118: read_data = data_ce_count;
+        12'h11C: read_data = data_ue_count;
         12'h120: read_data[24:0] = inject;
         12'h130: read_data[7:0] = ift_used;
         12'h134: read_data[7:0] = 8'd64 - {1'b0, buffer_free};
@@ -293,7 +305,7 @@ module ctrl_regs (
         inject[1] <= 1'b0;
       end
       if (access_valid && access_write && write_inject) begin
-        inject <= access_wdata[24:0];
+        inject <= access_wdata[24:0] & INJECT_FIELDS;
       end
     end
   end
@@ -314,6 +326,21 @@ module ctrl_regs (
     data_ue_events = 3'(data_ue_seen[0]) + 3'(data_ue_seen[1]) + 3'(data_ue_seen[2]) + 3'(data_ue_seen[3]);
   end
 
+  // Register the sums once more, so that each 32-bit add starts at a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_ce_added <= '0;
+      data_ue_added <= '0;
+    end else begin
+      data_ce_added <= data_ce_events;
+      data_ue_added <= data_ue_events;
+    end
+  end
+
+  // Saturate on the carry out of the add
+  assign data_ce_sum = {1'b0, data_ce_count} + 33'(data_ce_added);
+  assign data_ue_sum = {1'b0, data_ue_count} + 33'(data_ue_added);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_ce_count <= '0;
@@ -321,22 +348,14 @@ module ctrl_regs (
       data_ce_count <= '0;
       data_ue_count <= '0;
     end else begin
-      if (tag_ce_event && tag_ce_count != 16'hFFFF) begin
-        tag_ce_count <= tag_ce_count + 16'd1;
+      if (tag_ce_event && tag_ce_count != '1) begin
+        tag_ce_count <= tag_ce_count + 32'd1;
       end
-      if (tag_ue_event && tag_ue_count != 16'hFFFF) begin
-        tag_ue_count <= tag_ue_count + 16'd1;
+      if (tag_ue_event && tag_ue_count != '1) begin
+        tag_ue_count <= tag_ue_count + 32'd1;
       end
-      if (data_ce_count > 16'hFFFF - 16'(data_ce_events)) begin
-        data_ce_count <= 16'hFFFF;
-      end else begin
-        data_ce_count <= data_ce_count + 16'(data_ce_events);
-      end
-      if (data_ue_count > 16'hFFFF - 16'(data_ue_events)) begin
-        data_ue_count <= 16'hFFFF;
-      end else begin
-        data_ue_count <= data_ue_count + 16'(data_ue_events);
-      end
+      data_ce_count <= data_ce_sum[32] ? '1 : data_ce_sum[31:0];
+      data_ue_count <= data_ue_sum[32] ? '1 : data_ue_sum[31:0];
       if (access_valid && access_write && write_counter) begin
         case (access_addr[3:2])
           2'd0: tag_ce_count <= '0;
