@@ -315,10 +315,14 @@ module l2s_slice_tb;
   logic phase_hold;
   wire  master_edge = phase_bit;
 
+  // Each item of a directed run has its own error limit, so that every item reports
+  string item_prefix = "";
+  int    item_first_error = 0;
+
   task automatic fail(string text);
-    $display("[%0d] ERROR %s", cycle, text);
+    $display("[%0d] ERROR %s%s", cycle, item_prefix, text);
     errors++;
-    if (errors >= error_limit) finish_run();
+    if (errors - item_first_error >= error_limit) finish_run();
   endtask
 
   // Latency misses are counted without ending the run, so the throughput figures still print
@@ -1142,6 +1146,33 @@ module l2s_slice_tb;
     return text;
   endfunction
 
+  // Read an item name packed eight characters a word, without the padding
+  function automatic string item_text(int first, int count);
+    string       text;
+    logic [63:0] packed_word;
+    text = "";
+    for (int k = 0; k < count; k++) begin
+      packed_word = program_words[first + k];
+      for (int b = 7; b >= 0; b--) text = $sformatf("%s%c", text, packed_word[8*b +: 8]);
+    end
+    while (text.len() > 0 && text[text.len() - 1] == " ") text = text.substr(0, text.len() - 2);
+    return text;
+  endfunction
+
+  // Send one request record again and again, with the ID counting up
+  task automatic repeat_request(ref int pc, input int count);
+    int first;
+    int next;
+    first = pc + 1;
+    next = first;
+    for (int n = 0; n < count; n++) begin
+      next = first;
+      send_request(next);
+      program_words[first + 1][16:5] = program_words[first + 1][16:5] + 12'd1;
+    end
+    pc = next;
+  endtask
+
   // Compare the isolation passes
   task automatic compare_records(int first, int second, int count);
     int mismatches = 0;
@@ -1385,6 +1416,21 @@ module l2s_slice_tb;
           for (int s = 0; s < 64; s++) for (int w = 0; w < 16; w++) track_valid[s][w] = 1'b0;
           pc += 1;
         end
+        CMD_ITEM: begin
+          text = item_text(pc + 1, int'(word[7:0]));
+          $display("[%0d] %s", cycle, text);
+          item_prefix = {text, ": "};
+          item_first_error = errors;
+          pc += 1 + int'(word[7:0]);
+        end
+        // Stop at the clk edge before the clk_axil edge that first samples the access, because the master drives it
+        // at the falling edge after a clk_axil edge. A request driven next is first sampled at that clk_axil edge.
+        CMD_AXI_OFFERED: begin
+          do @(posedge clk); while (axil_awvalid !== 1'b1 && axil_arvalid !== 1'b1);
+          if (verbose) $display("[%0d] AXI4-Lite access offered, first sampled at the next edge", cycle);
+          pc += 1;
+        end
+        CMD_REPEAT: repeat_request(pc, int'(word[31:0]));
         default: begin
           fail($sformatf("unknown command %h at word %0d of %s", word, pc, case_path));
           finish_run();

@@ -26,6 +26,9 @@ package l2s_tb_pkg;
   localparam logic [7:0] CMD_LABEL = 8'h12;
   localparam logic [7:0] CMD_TRACK = 8'h13;
   localparam logic [7:0] CMD_WAIT_AXI = 8'h14;
+  localparam logic [7:0] CMD_ITEM = 8'h15;
+  localparam logic [7:0] CMD_AXI_OFFERED = 8'h16;
+  localparam logic [7:0] CMD_REPEAT = 8'h17;
   localparam logic [7:0] CMD_END = 8'hFF;
 
   // Response beat checks
