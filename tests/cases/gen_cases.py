@@ -32,6 +32,9 @@ CMD_WINDOW_END = 0x11
 CMD_LABEL = 0x12
 CMD_TRACK = 0x13
 CMD_WAIT_AXI = 0x14
+CMD_ITEM = 0x15
+CMD_AXI_OFFERED = 0x16
+CMD_REPEAT = 0x17
 CMD_END = 0xFF
 
 CHANNEL_RD_CREDITS = 0
@@ -206,6 +209,22 @@ class Case:
 
     def wait_axi(self):
         self.command(CMD_WAIT_AXI)
+
+    def item(self, text):
+        """Name the item that later error lines belong to, each with its own error limit."""
+        count, words = self.text_words(text)
+        self.command(CMD_ITEM, count, *words)
+
+    def axi_offered(self):
+        """Wait until the queued access is offered; a request that follows is sampled with it."""
+        self.command(CMD_AXI_OFFERED)
+
+    def read_repeated(self, count, inst, pa, **kw):
+        """Send one read count times back to back, each with its own ID."""
+        self.command(CMD_REPEAT, count)
+        rid = self.read(inst, pa, **kw)
+        self.next_id = (rid + count) & 0xFFF
+        self.requests += count - 1
 
     def masks(self, inst, hit=None, fill=None):
         hit = self.model.hit_mask[inst] if hit is None else hit
@@ -1706,6 +1725,123 @@ def case_review3():
     return case
 
 
+def case_faults():
+    case = Case("faults", 43)
+    model = case.model
+
+    def restart():
+        case.reset_main()
+        case.masks(0)
+        case.poll(m.REG_STATUS, 0x3, 0x3)
+
+    # Race 24 full writes against an accepted or refused SET_GROUP_0 change
+    for k in range(24):
+        case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
+        restart()
+        lines = [address(0, s, 0x100 + 2 * k) for s in range(16)]
+        lines += [address(0, s, 0x101 + 2 * k) for s in range(8)]
+        case.axi_write(m.reg_set_group(0), 0x03 | ((1 + k % 3) << 4), nowait=True, resp=RESP_EITHER)
+        case.axi_offered()
+        case.wait(k)
+        for pa in lines:
+            case.write(0, pa)
+        case.wait_axi()
+        for pa in lines:
+            case.read(0, pa)
+        case.quiesce()
+        case.axi_read(m.reg_lines(0), value=len(lines))
+
+    # Remove way 0, which holds line X, from HIT_MASK_0
+    case.item("item 2, HIT_MASK_0 removes a way that holds a line")
+    restart()
+    case.axi_write(m.reg_fill_mask(0), 0x0003)
+    case.axi_write(m.reg_hit_mask(0), 0x0003)
+    case.masks(0)
+    line = address(0, 9, 0x200)
+    case.write(0, line, way=0)
+    case.quiesce()
+    case.axi_read(m.reg_lines(0), value=1)
+    case.axi_write(m.reg_fill_mask(0), 0x0002)
+    case.masks(0)
+
+    # The model stops counting lines once the fill mask changes, so give the refusal here
+    case.axi_write(m.reg_hit_mask(0), 0x0002, resp=m.RESP_SLVERR)
+    case.axi_read(m.reg_hit_mask(0), value=0x0003)
+    case.read(0, line, status=m.STS_HIT, way=0)
+    case.quiesce()
+
+    # Remove way 2, which never held a line, while way 0 holds one
+    case.item("item 2, HIT_MASK_0 removes an empty way")
+    restart()
+    case.axi_write(m.reg_fill_mask(0), 0x0003)
+    case.axi_write(m.reg_hit_mask(0), 0x0007)
+    case.masks(0)
+    line = address(0, 10, 0x200)
+    case.write(0, line, way=0)
+    case.quiesce()
+    case.axi_read(m.reg_lines(0), value=1)
+    assert case.axi_write(m.reg_hit_mask(0), 0x0003) == m.RESP_SLVERR
+    case.axi_read(m.reg_hit_mask(0), value=0x0007)
+    case.read(0, line, status=m.STS_HIT, way=0)
+    case.quiesce()
+
+    # Flip two bits of instance 0's way entry, then let instance 1 find the error
+    for first, second in ((4, 5), (2, 3), (5, 6), (4, 20)):
+        case.item("item 3, tag error in entry bits %d and %d" % (first, second))
+        restart()
+        case.setup({0: 0x00FF, 1: 0xFF00})
+        line = address(0, 5, 0x300)
+        case.read(0, line, status=m.STS_MISS, way=0)
+        case.quiesce()
+        case.axi_read(m.reg_lines(0), value=1)
+        case.axi_write(m.REG_INJECT, INJECT_TAG | INJECT_TWO | (first << 8) | (second << 16))
+        case.write(0, line | 64, status=m.STS_HIT, way=0)
+        model.inject_used(INJECT_TAG)
+        case.wait_idle(30)
+        case.read(1, address(1, 5, 0x301), status=m.STS_MISS)
+        case.quiesce()
+        case.axi_read(m.REG_TAG_UE, value=1)
+        model.lose_data(0, m.line_of(line), 0)
+        model.lose_data(0, m.line_of(line), 1)
+        case.axi_read(m.reg_lines(0), value=0)
+        for inst in range(1, m.INSTANCES):
+            case.axi_read(m.reg_lines(inst))
+        case.take_ways(0, 0x00FF)
+        case.axi_read(m.reg_lines(0), value=0)
+        case.axi_write(m.reg_set_group(0), 0x13)
+        case.axi_read(m.reg_set_group(0))
+
+    # Count corrected reads past 0xFFFF
+    case.item("item 4, DATA_CE_COUNT past 0xFFFF")
+    restart()
+    line = address(0, 12, 0x400)
+    case.axi_write(m.REG_INJECT, INJECT_DATA | (9 << 8))
+    case.read(0, line, status=m.STS_MISS)
+    model.inject_used(INJECT_DATA)
+    case.quiesce()
+    case.axi_read(m.REG_DATA_CE, compare=COMPARE_GE, value=1)
+    case.axi_write(m.REG_DATA_CE, 0)
+    case.read_repeated(65636, 0, line)
+    case.quiesce()
+    case.axi_read(m.REG_DATA_CE, value=65636)
+
+    case.item("item 5, read of REPART")
+    restart()
+    case.axi_read(m.REG_REPART)
+
+    # Arm bits are written only while the slice is idle, and cleared at once
+    case.item("item 6, INJECT bits that it does not list")
+    case.axi_write(m.REG_INJECT, 0x000000F8)
+    case.axi_read(m.REG_INJECT, value=0)
+    case.axi_write(m.REG_INJECT, 0xFFFFFFFC)
+    case.axi_read(m.REG_INJECT, value=0x01FFFF04)
+    case.axi_write(m.REG_INJECT, 0x00000003)
+    case.axi_read(m.REG_INJECT, value=0x00000003)
+    case.axi_write(m.REG_INJECT, 0)
+    case.axi_read(m.REG_INJECT, value=0)
+    return case
+
+
 BUILDERS = {
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
@@ -1719,6 +1855,7 @@ BUILDERS = {
     "review2": case_review2,
     "tagwrite": case_tagwrite,
     "review3": case_review3,
+    "faults": case_faults,
 }
 
 
