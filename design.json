@@ -90,7 +90,8 @@
       "+test=review",
       "+test=review2",
       "+test=tagwrite",
-      "+test=review3"
+      "+test=review3",
+      "+test=faults"
     ]
   },
   "flow": {

@@ -15,7 +15,8 @@ BENCH_FILES := $(shell cat tb/files.f)
 
 # List one word per run, with its plusargs joined by commas
 BENCH_RUNS ?= test=random,seed=1 test=random,seed=2 test=workload test=reset,phase=1 test=stress \
-              test=errors test=repart test=isolation test=review test=review2 test=tagwrite test=review3
+              test=errors test=repart test=isolation test=review test=review2 test=tagwrite test=review3 \
+              test=faults
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
