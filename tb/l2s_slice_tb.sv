@@ -933,7 +933,8 @@ module l2s_slice_tb;
     string what;
     if (op.write) what = $sformatf("AXI4-Lite write %h", op.addr);
     else what = $sformatf("AXI4-Lite read %h", op.addr);
-    if (op.write && op.resp == RESP_EITHER) $display("[%0d] %s answered %0s", cycle, what, axi_last_resp == 2'd0 ? "OKAY" : "SLVERR");
+    if (op.write && op.resp == RESP_EITHER)
+      $display("[%0d] %s answered %0s", cycle, what, axi_last_resp == 2'd0 ? "OKAY" : "SLVERR");
     if (op.resp != RESP_EITHER && axi_last_resp != op.resp[1:0]) begin
       fail($sformatf("%s: response %0d, expected %0d", what, axi_last_resp, op.resp));
       return;

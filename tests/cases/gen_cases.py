@@ -1725,6 +1725,8 @@ def case_review3():
     return case
 
 
+# Directed checks of the register block and of LINES_i, one item each, every one from a main reset. An item's
+# error lines begin with its name, and each item has its own error limit, so that a failing item does not stop the others.
 def case_faults():
     case = Case("faults", 43)
     model = case.model
@@ -1829,7 +1831,8 @@ def case_faults():
     restart()
     case.axi_read(m.REG_REPART)
 
-    # Arm bits are written only while the slice is idle, and cleared at once
+    # Write the arm bits only while the slice is idle and clear them at once, because any tag row write or fill
+    # would take the flip
     case.item("item 6, INJECT bits that it does not list")
     case.axi_write(m.REG_INJECT, 0x000000F8)
     case.axi_read(m.REG_INJECT, value=0)
