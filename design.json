@@ -89,7 +89,8 @@
       "+test=isolation",
       "+test=review",
       "+test=tagwrite",
-      "+test=review3"
+      "+test=review3",
+      "+test=faults"
     ]
   },
   "flow": {

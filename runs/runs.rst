@@ -769,7 +769,7 @@ the paths, causes and fixes.
      - 56,337
      - 10,081
 
-Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7 and eleven from B8):
+Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven in B8 and twelve from B9):
 
 .. list-table::
    :header-rows: 1
@@ -801,6 +801,9 @@ Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7 and ele
    * - B8
      - RTL as B7, bench with latency figures, three fill streams and test=review2 merged into test=review (eleven runs)
      - every run passes, 12.5 s in all, also from all four random starts and in the four-state simulator. Figures for the slice's goals: status after a retry n+11 and first beat n+13 (test=review3); worst status of untimed requests n+616 (test=stress, n+69 to n+541 in the others); mixed windows 680.8, 764.7 and 802.9 lookups per 1,000 cycles; workload fill and writeback 56.06 and 56.03 bytes a clock for read sector misses, 46.35 and 46.15 for misses of sector 0, 25.61 and 25.61 for line read misses, lookups, read and write as B7
+   * - B9
+     - 990609e, bench as B7 with the directed run test=faults added (thirteen runs)
+     - every run passes but test=review3, as B7, and test=faults, which fails in each of its six items: 11 of the 576 reads after a racing SET_GROUP_0 write return memory's data (offsets 1 to 6, with 23 of the 24 register writes answered OKAY and LINES_0 at 25 or 26 against 24), both HIT_MASK_0 writes that remove a way answer OKAY while LINES_0 is 1, LINES_0 stays 1 after the tag error for each of the four bit pairs and SET_GROUP_0 is then refused, DATA_CE_COUNT reads 0x0000FFFF against 65,636, a read of REPART answers OKAY, and INJECT reads back 0x000000F8. test=faults fails the same 44 checks from all four random starts and in the four-state simulator, where the other runs were not repeated
 
 The slice's layouts R11 and R12 hold 58,902 to 59,573 cells of their own; their
 partitions are counted in their own rows. R11 was routed before the grid and
