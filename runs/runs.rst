@@ -804,6 +804,9 @@ Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven
    * - B9
      - 990609e, bench as B7 with the directed run test=faults added (thirteen runs)
      - every run passes but test=review3, as B7, and test=faults, which fails in each of its six items: 11 of the 576 reads after a racing SET_GROUP_0 write return memory's data (offsets 1 to 6, with 23 of the 24 register writes answered OKAY and LINES_0 at 25 or 26 against 24), both HIT_MASK_0 writes that remove a way answer OKAY while LINES_0 is 1, LINES_0 stays 1 after the tag error for each of the four bit pairs and SET_GROUP_0 is then refused, DATA_CE_COUNT reads 0x0000FFFF against 65,636, a read of REPART answers OKAY, and INJECT reads back 0x000000F8. test=faults fails the same 44 checks from all four random starts and in the four-state simulator, where the other runs were not repeated
+   * - B10
+     - 85288ec (register block and line count mended), bench as B8 with test=faults (twelve runs)
+     - every run passes, 19.3 s in all; test=faults passes in all six items. The figures of every other run are those of B8
 
 The slice's layouts R11 and R12 hold 58,902 to 59,573 cells of their own; their
 partitions are counted in their own rows. R11 was routed before the grid and
