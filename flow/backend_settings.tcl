@@ -6,7 +6,10 @@
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_gate_cell ICGx2_ASAP7_75t_SL
-set cts_max_skew 25
+# A level may bound the skew more tightly in its own settings.
+if {![info exists cts_max_skew]} {
+    set cts_max_skew 25
+}
 
 # Hold
 # The margin is the 6 ps that hold inside a partition loses in flat timing, and 4 ps for the gap between this

@@ -83,21 +83,60 @@ set mean [mean_clock_arrival clk ss]
 puts [format "flow: %d leaves, mean register arrival %.1f ps" [dict size $leaf_info] $mean]
 
 # List the registers that miss an output
-set misses {}
-foreach path [find_timing_paths -path_delay max -scene ss -to [all_outputs] -slack_max 0 -group_path_count 1000 \
-        -endpoint_path_count 1] {
-    regexp {^(.*)/[^/]+$} [get_full_name [$path startpoint]] -> register_name
-    set register [$block findInst $register_name]
-    if {$register eq "NULL" || ![[$register getMaster] isSequential]} continue
-    lappend misses [list $register [get_full_name [$path endpoint]] [sta::time_sta_ui [$path slack]]]
+proc port_misses {} {
+    set block [ord::get_db_block]
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -scene ss -to [all_outputs] -slack_max 0 -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        regexp {^(.*)/[^/]+$} [get_full_name [$path startpoint]] -> register_name
+        set register [$block findInst $register_name]
+        if {$register eq "NULL" || ![[$register getMaster] isSequential]} continue
+        lappend misses [list $register [get_full_name [$path endpoint]] [sta::time_sta_ui [$path slack]]]
+    }
+    return $misses
 }
+set misses [port_misses]
 puts "flow: [llength $misses] port registers miss setup"
+
+# Upsize the leaf buffers of the registers that miss
+# The tree builder hangs some groups on a small buffer below a leaf, 45 to 50 ps after their neighbours: on the
+# routed controller most of the tag row's output registers sat on such BUFx4 leaves and missed by up to 11.2 ps,
+# and upsizing the registers themselves only loaded those leaves more. Each such buffer takes the tree's largest
+# buffer, which is kept only if its port gains and the registers on the leaf lose no setup at their inputs.
+set db [ord::get_db]
+set leaf_master [$db findMaster [lindex $cts_buffers end]]
+set upsized_leaves {}
+foreach miss $misses {
+    lassign $miss register port slack
+    set leaf_net [[register_clock $register] getNet]
+    set buffer [[$leaf_net getFirstOutput] getInst]
+    if {[$buffer findITerm A] eq "NULL" || [$buffer getMaster] eq $leaf_master} continue
+    if {[lsearch -exact $upsized_leaves $buffer] >= 0} continue
+    set original [$buffer getMaster]
+    set leaf_inputs {}
+    foreach sink [dict get $leaves [$leaf_net getName]] {
+        regexp {^(.*)/[^/]+$} $sink -> sink_name
+        lappend leaf_inputs {*}[data_pins [$block findInst $sink_name]]
+    }
+    set inputs_before [worst_setup -to $leaf_inputs]
+    $buffer swapMaster $leaf_master
+    set port_after [worst_setup -to [get_ports $port]]
+    if {$port_after > $slack && [worst_setup -to $leaf_inputs] >= min($inputs_before, 0)} {
+        lappend upsized_leaves $buffer
+        puts [format "flow: %s to %s, port slack %.1f to %.1f ps" [$buffer getName] [$leaf_master getName] \
+            $slack $port_after]
+    } else {
+        $buffer swapMaster $original
+    }
+}
+puts "flow: [llength $upsized_leaves] leaf buffers upsized"
+set misses [port_misses]
+puts "flow: [llength $misses] port registers still miss setup"
 
 # Upsize each register that misses
 # A larger flop drives the port path faster and loads its leaf more, so each size is timed before it is kept. Its
 # siblings on the leaf may lose a little, because they often miss too and are upsized in turn.
 set load_tolerance 2.0
-set db [ord::get_db]
 set resized {}
 set left {}
 foreach miss $misses {
@@ -232,15 +271,15 @@ foreach register $moved {
 puts "flow: $delayed loads of moved registers took a $sram_delay_cell"
 
 # Repair hold behind the changed registers and place them
-if {[llength $resized] || [llength $moved]} {
+if {[llength $upsized_leaves] || [llength $resized] || [llength $moved]} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
     detailed_placement
     check_placement -verbose
 }
 
-# Take the wires off the upsized registers' nets
+# Take the wires off the nets of the upsized cells
 # The stage's own comparison finds nets whose pins changed or moved, and a new master can keep its place.
-foreach register $resized {
+foreach register [concat $upsized_leaves $resized] {
     foreach iterm [$register getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue

@@ -46,6 +46,12 @@ set macro_straps 1
 set signal_layers M2-M6
 set place_density 0.60
 
+# Clock tree
+# With 25 ps the tree builder spent its skew on the register inputs and hung the tag row's output registers on
+# small leaves 45 to 55 ps after the mean arrival, from which the 688 ps output budget counts, and the routed
+# controller missed by 11.2 ps on those ports. Within 15 ps it missed by 1.5 ps after the ECO.
+set cts_max_skew 15
+
 # Timing repair
 # Hold the input port buffers through every setup repair after placement. The routing stage's repair took out the
 # buffers of east_rd_credit and west_rsp_grant in run R6, which the electrical check then failed.
