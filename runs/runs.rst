@@ -768,6 +768,54 @@ the paths, causes and fixes.
      - 0
      - 56,337
      - 10,081
+   * - R20a
+     - 12-23 00:08
+     - bank, controller
+     - 4208d28 (register block, line counts and the tag entry's owner copy mended), flow as R19
+     - routed, ECO
+     - bank -3.8, controller -11.2
+     - bank -13.9, controller -968.1
+     - bank 11.8, controller 9.9
+     - 0
+     - 0
+     - 34,862 / 71,570
+     - 5,244 / 12,502
+   * - K1
+     - 12-23 00:15
+     - controller
+     - R20a with the routed ECO's port register step (upsize, or move to an earlier leaf)
+     - routed, ECO
+     - -20.6
+     - -158.4
+     - 1.8
+     - 0
+     - 0
+     - 72,212
+     - 12,567
+   * - K2
+     - 12-23 00:21
+     - controller
+     - K1 with the leaf buffers of late port registers upsized first (bank: -2.5 ps, TNS -5.4 ps)
+     - routed, ECO
+     - -18.3
+     - -83.9
+     - -2.0
+     - 0
+     - 0
+     - 72,186
+     - 12,559
+   * - K3
+     - 12-23 00:27
+     - controller
+     - K2 with the tree's skew bound at 15 ps instead of 25 ps (10 ps gave the same tree)
+     - routed, ECO
+     - -1.5
+     - -7.5
+     - 10.9
+     - 0
+     - 0
+     - 72,120
+     - 12,545
 
 Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven in B8 and twelve from B9):
 
