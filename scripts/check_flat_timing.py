@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-SESSIONS = [("func", "ss", "setup"), ("shift", "ss", "setup"), ("func", "ff", "hold"), ("shift", "ff", "hold")]
+SESSIONS = [("func", "ss", "setup"), ("shift", "ss", "setup"), ("func", "ss", "hold"), ("shift", "ss", "hold"),
+            ("func", "ff", "setup"), ("shift", "ff", "setup"), ("func", "ff", "hold"), ("shift", "ff", "hold")]
 INSERTION_LIMIT = {"clk": 595.0, "clk_axil": 714.0}
 SKEW_LIMIT = 100.0
 PORT_LIMIT = 300.0
@@ -67,17 +68,25 @@ class Verdict:
 def judge(report_dir, quiet=False):
     verdict = Verdict(quiet)
     slow_func = None
+    summaries = {}
     for mode, corner, check in SESSIONS:
         key = f"flat-timing/{check}/{mode}/{CORNER_NAMES[corner]}"
         path = os.path.join(report_dir, f"{mode}_{corner}.txt")
         try:
-            values = read_summary(path)
+            if (mode, corner) not in summaries:
+                try:
+                    summaries[(mode, corner)] = read_summary(path)
+                except SummaryError as error:
+                    summaries[(mode, corner)] = error
+            values = summaries[(mode, corner)]
+            if isinstance(values, SummaryError):
+                raise values
             wns = number(values, f"{check}_wns", path)
             tns = number(values, f"{check}_tns", path)
-            crossings = {name[len("crossing_"):]: words for name, words in values.items()
-                         if name.startswith("crossing_")}
+            prefix = f"crossing_{check}_"
+            crossings = {name[len(prefix):]: words for name, words in values.items() if name.startswith(prefix)}
             if len(crossings) != 6:
-                raise SummaryError(f"{path}: {len(crossings)} owners with crossing paths, 6 expected")
+                raise SummaryError(f"{path}: {len(crossings)} owners with {check} crossing paths, 6 expected")
         except SummaryError as error:
             verdict.line(key, False, f"cannot check ({error})")
             continue
@@ -89,8 +98,9 @@ def judge(report_dir, quiet=False):
         figure = f"WNS {wns:.1f} ps, TNS {tns:.1f} ps"
         if worst:
             figure += f", worst crossing {worst[0]:.1f} ps from {worst[1]} ({worst[2]} to {worst[3]})"
-        inside = [(float(words[0]), name[len("inside_"):]) for name, words in values.items()
-                  if name.startswith("inside_") and words != ["none"]]
+        prefix = f"inside_{check}_"
+        inside = [(float(words[0]), name[len(prefix):]) for name, words in values.items()
+                  if name.startswith(prefix) and words != ["none"]]
         if inside:
             figure += f", worst inside a copy {min(inside)[0]:.1f} ps in {min(inside)[1]}"
         if placed_only:
@@ -154,11 +164,12 @@ def judge(report_dir, quiet=False):
 
 # Self-test on made-up summaries
 
-def good_summary(mode, corner, check):
-    lines = [f"session {mode} {corner}", "top_netlist build/l2s_slice/final.v", "top_spef build/l2s_slice/final.spef",
-             f"{check}_wns 12.0", f"{check}_tns 0.0"]
-    for owner in ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_ctrl", "top"):
-        lines.append(f"crossing_{owner} 30.0 {owner}/a/QN b/D")
+def good_summary(mode, corner):
+    lines = [f"session {mode} {corner}", "top_netlist build/l2s_slice/final.v", "top_spef build/l2s_slice/final.spef"]
+    for check in ("setup", "hold"):
+        lines += [f"{check}_wns 12.0", f"{check}_tns 0.0"]
+        for owner in ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_ctrl", "top"):
+            lines.append(f"crossing_{check}_{owner} 30.0 {owner}/a/QN b/D")
     lines += ["insertion_clk 580.0 u_bank3/r/CLK", "earliest_clk 500.0 top/r/CLK", "skew_clk 80.0",
               "sinks_clk 48000 52", "mean_clk_u_bank0 545.0 4373", "insertion_clk_axil 600.0 a/CLK",
               "earliest_clk_axil 560.0 b/CLK", "skew_clk_axil 40.0", "sinks_clk_axil 167 0"]
@@ -168,41 +179,63 @@ def good_summary(mode, corner, check):
     return lines
 
 
+def replace(pattern, text):
+    return lambda lines: [re.sub(pattern, text, line) for line in lines]
+
+
+CLOCK_KEYS = {"flat-clock/insertion/clk", "flat-clock/insertion/clk_axil", "flat-clock/skew",
+              "flat-clock/partition-ports", "flat-clock/partition-insertion"}
+PORT_KEYS = {"flat-clock/partition-ports", "flat-clock/partition-insertion"}
+
+# Each case damages the summary of one session and names exactly the checks that must fail
 SELFTEST_CASES = [
-    ("undamaged", None, None),
-    ("insertion of 600 ps", ("func", "ss"), lambda lines: [re.sub(r"^insertion_clk \S+", "insertion_clk 600.0", line)
-                                                          for line in lines]),
-    ("shift setup missed", ("shift", "ss"), lambda lines: [line.replace("setup_wns 12.0", "setup_wns -5.0")
-                                                          for line in lines]),
-    ("hold session cut short", ("func", "ff"), lambda lines: lines[:-3]),
-    ("top without parasitics", ("shift", "ff"), lambda lines: [line.replace("top_spef build/l2s_slice/final.spef",
-                                                                            "top_spef none") for line in lines]),
-    ("unparsed line", ("func", "ss"), lambda lines: lines[:4] + ["skew_clk"] + lines[4:]),
+    ("undamaged", None, None, set()),
+    ("insertion of 600 ps", ("func", "ss"), replace(r"^insertion_clk \S+", "insertion_clk 600.0"),
+     {"flat-clock/insertion/clk"}),
+    ("shift setup missed at SS", ("shift", "ss"), replace(r"^setup_wns 12.0", "setup_wns -5.0"),
+     {"flat-timing/setup/shift/SS"}),
+    ("func hold missed at SS", ("func", "ss"), replace(r"^hold_wns 12.0", "hold_wns -2.0"),
+     {"flat-timing/hold/func/SS"}),
+    ("shift hold missed at SS", ("shift", "ss"), replace(r"^hold_wns 12.0", "hold_wns -0.4"),
+     {"flat-timing/hold/shift/SS"}),
+    ("func setup missed at FF", ("func", "ff"), replace(r"^setup_wns 12.0", "setup_wns -1.5"),
+     {"flat-timing/setup/func/FF"}),
+    ("shift setup at FF without crossings", ("shift", "ff"),
+     lambda lines: [line for line in lines if not line.startswith("crossing_setup_")],
+     {"flat-timing/setup/shift/FF"}),
+    ("FF session cut short", ("func", "ff"), lambda lines: lines[:-3],
+     {"flat-timing/setup/func/FF", "flat-timing/hold/func/FF"}),
+    ("top without parasitics", ("shift", "ff"),
+     replace(r"^top_spef build/l2s_slice/final.spef", "top_spef none"),
+     {"flat-timing/setup/shift/FF", "flat-timing/hold/shift/FF"}),
+    ("unparsed line", ("func", "ss"), lambda lines: lines[:4] + ["skew_clk"] + lines[4:],
+     {"flat-timing/setup/func/SS", "flat-timing/hold/func/SS"} | CLOCK_KEYS),
     ("controller insertion of 210 ps", ("func", "ss"),
-     lambda lines: [re.sub(r"^port_clk_u_ctrl .*", "port_clk_u_ctrl 290.0 195.0 210.0", line) for line in lines]),
+     replace(r"^port_clk_u_ctrl .*", "port_clk_u_ctrl 290.0 195.0 210.0"), {"flat-clock/partition-insertion"}),
     ("bank port reached at 310 ps", ("func", "ss"),
-     lambda lines: [re.sub(r"^port_clk_u_bank2 \S+", "port_clk_u_bank2 310.0", line) for line in lines]),
+     replace(r"^port_clk_u_bank2 \S+", "port_clk_u_bank2 310.0"), {"flat-clock/partition-ports"}),
     ("a partition port missing", ("func", "ss"),
-     lambda lines: [line for line in lines if not line.startswith("port_clk_u_bank1 ")]),
+     lambda lines: [line for line in lines if not line.startswith("port_clk_u_bank1 ")], PORT_KEYS),
 ]
 
 
 def selftest(work):
     failures = 0
-    for description, target, damage in SELFTEST_CASES:
+    for description, target, damage, expected in SELFTEST_CASES:
         folder = os.path.join(work, re.sub(r"\W+", "_", description))
         os.makedirs(folder, exist_ok=True)
-        for mode, corner, check in SESSIONS:
-            lines = good_summary(mode, corner, check)
+        for mode, corner in sorted({(mode, corner) for mode, corner, check in SESSIONS}):
+            lines = good_summary(mode, corner)
             if target == (mode, corner):
                 lines = damage(lines)
             with open(os.path.join(folder, f"{mode}_{corner}.txt"), "w") as out:
                 out.write("\n".join(lines) + "\n")
         verdict = judge(folder, quiet=True)
-        expected = damage is not None
-        correct = bool(verdict.failed) == expected
-        result = (f"{len(verdict.failed)} checks fail, first {verdict.failed[0][0]}" if verdict.failed
-                  else "every check passes")
+        failed = {key for key, figure in verdict.failed}
+        correct = failed == expected and verdict.checked == len(SESSIONS) + len(CLOCK_KEYS)
+        result = f"fails {', '.join(sorted(failed))}" if failed else "every check passes"
+        if not correct:
+            result += f"; expected {', '.join(sorted(expected)) or 'no failure'}"
         print(f"selftest: flat timing {description}: {result} {'PASS' if correct else 'FAIL'}", flush=True)
         failures += 0 if correct else 1
     print(f"selftest: {len(SELFTEST_CASES) - failures} of {len(SELFTEST_CASES)} cases judged right "

@@ -39,7 +39,7 @@ check-cells:
 check-cells-selftest:
 	$(check_cells) --selftest $(CHECKS_DIR)/cells_selftest -- l2s_bank
 
-# Flat timing of the slice, one session for each mode and corner
+# Flat timing of the slice, one session for each mode and corner, each timing setup and hold
 FLAT_DIR = $(CHECKS_DIR)/flat
 FLAT_LEVEL_LIBS = $(MACRO_LIBS_l2s_bank) $(MACRO_LIBS_l2s_ctrl)
 FLAT_PARTITION_FILES = $(foreach partition,$(PARTITIONS),$(partition) {$(BUILD)/$(partition)/final.v $(BUILD)/$(partition)/final.spef})

@@ -78,76 +78,80 @@ foreach owner $owners {
     puts "flat: $owner has [llength $registers($owner)] registers and macros"
 }
 
-# Report the slack of this session
-# Setup is judged at the slow corner and hold at the fast one.
-set side [expr {$corner eq "ss" ? "max" : "min"}]
-set check [expr {$side eq "max" ? "setup" : "hold"}]
-set wns [sta::worst_slack -$side]
-set tns [sta::total_negative_slack -$side]
-puts [format "flat: %s %s wns %.1f ps tns %.1f ps" $check $tag $wns $tns]
+# Open the summary
 set summary [open $report_dir/${mode}_${corner}.txt w]
 puts $summary "session $mode $corner"
 puts $summary "top_netlist $::env(FLAT_TOP_NETLIST)"
 puts $summary "top_spef [expr {$::env(FLAT_TOP_SPEF) eq "" ? "none" : $::env(FLAT_TOP_SPEF)}]"
-puts $summary [format "%s_wns %.1f" $check $wns]
-puts $summary [format "%s_tns %.1f" $check $tns]
-report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $report_dir/${check}_${mode}_${corner}.rpt
 
-# Report the worst paths between owners
-set crossing_report [open $report_dir/${check}_${mode}_${corner}_crossing.rpt w]
-foreach owner $owners {
-    set sources $registers($owner)
-    if {$owner eq "top"} {
-        lappend sources {*}[all_inputs]
-    }
-    set sinks {}
-    foreach other $owners {
-        if {$other ne $owner} {
-            lappend sinks {*}$registers($other)
-        }
-    }
-    if {$owner ne "top"} {
-        lappend sinks {*}[all_outputs]
-    }
-    set paths [find_timing_paths -path_delay $side -from $sources -to $sinks -group_path_count 3 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-        puts "flat: crossing $check $tag from $owner none"
-        puts $summary "crossing_$owner none"
-        continue
-    }
-    set worst [lindex $paths 0]
-    foreach path $paths {
-        if {[get_property $path slack] < [get_property $worst slack]} {
-            set worst $path
-        }
-    }
-    set start [get_full_name [get_property $worst startpoint]]
-    set end [get_full_name [get_property $worst endpoint]]
-    puts [format "flat: crossing %s %s from %s slack %.1f ps %s -> %s" $check $tag $owner \
-        [get_property $worst slack] $start $end]
-    puts $summary [format "crossing_%s %.1f %s %s" $owner [get_property $worst slack] $start $end]
-    with_output_to_variable text {
-        report_checks -path_delay $side -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
-            -format full_clock_expanded -digits 1
-    }
-    puts $crossing_report "From $owner\n$text"
-}
-close $crossing_report
+# Time setup and hold at this corner
+# The fast corner can still miss setup on a path whose wire is slow there too, and the slow corner can miss hold
+# where a late clock meets a short path, so every session times both checks.
+foreach {check side} {setup max hold min} {
+    set wns [sta::worst_slack -$side]
+    set tns [sta::total_negative_slack -$side]
+    puts [format "flat: %s %s wns %.1f ps tns %.1f ps" $check $tag $wns $tns]
+    puts $summary [format "%s_wns %.1f" $check $wns]
+    puts $summary [format "%s_tns %.1f" $check $tns]
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $report_dir/${check}_${mode}_${corner}.rpt
 
-# Report the worst path inside each copy, to compare with the partition's own timing
-foreach owner [dict keys $copies] {
-    set paths [find_timing_paths -path_delay $side -from $registers($owner) -to $registers($owner) \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-        puts $summary "inside_$owner none"
-        continue
+    # Report the worst paths between owners
+    set crossing_report [open $report_dir/${check}_${mode}_${corner}_crossing.rpt w]
+    foreach owner $owners {
+        set sources $registers($owner)
+        if {$owner eq "top"} {
+            lappend sources {*}[all_inputs]
+        }
+        set sinks {}
+        foreach other $owners {
+            if {$other ne $owner} {
+                lappend sinks {*}$registers($other)
+            }
+        }
+        if {$owner ne "top"} {
+            lappend sinks {*}[all_outputs]
+        }
+        set paths [find_timing_paths -path_delay $side -from $sources -to $sinks -group_path_count 3 \
+            -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            puts "flat: crossing $check $tag from $owner none"
+            puts $summary "crossing_${check}_$owner none"
+            continue
+        }
+        set worst [lindex $paths 0]
+        foreach path $paths {
+            if {[get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
+        set start [get_full_name [get_property $worst startpoint]]
+        set end [get_full_name [get_property $worst endpoint]]
+        puts [format "flat: crossing %s %s from %s slack %.1f ps %s -> %s" $check $tag $owner \
+            [get_property $worst slack] $start $end]
+        puts $summary [format "crossing_%s_%s %.1f %s %s" $check $owner [get_property $worst slack] $start $end]
+        with_output_to_variable text {
+            report_checks -path_delay $side -from [get_property $worst startpoint] \
+                -to [get_property $worst endpoint] -format full_clock_expanded -digits 1
+        }
+        puts $crossing_report "From $owner\n$text"
     }
-    set worst [lindex $paths 0]
-    puts [format "flat: inside %s %s %s slack %.1f ps at %s" $check $tag $owner [get_property $worst slack] \
-        [get_full_name [get_property $worst endpoint]]]
-    puts $summary [format "inside_%s %.1f %s" $owner [get_property $worst slack] \
-        [get_full_name [get_property $worst endpoint]]]
+    close $crossing_report
+
+    # Report the worst path inside each copy, to compare with the partition's own timing
+    foreach owner [dict keys $copies] {
+        set paths [find_timing_paths -path_delay $side -from $registers($owner) -to $registers($owner) \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            puts $summary "inside_${check}_$owner none"
+            continue
+        }
+        set worst [lindex $paths 0]
+        puts [format "flat: inside %s %s %s slack %.1f ps at %s" $check $tag $owner [get_property $worst slack] \
+            [get_full_name [get_property $worst endpoint]]]
+        puts $summary [format "inside_%s_%s %.1f %s" $check $owner [get_property $worst slack] \
+            [get_full_name [get_property $worst endpoint]]]
+    }
 }
 
 # Measure the clock arrival at every sink
