@@ -2,7 +2,9 @@
 # The tree builder clusters sinks by place, and a cluster can take two groups of registers a partition channel or a
 # strip's length apart, whose wire then slows the edge at the far group past the clock slew limit. Such a net's sinks
 # are cut in two at the widest gap along its longer side, and the group farther from the driver gets a buffer of
-# the driver's own cell at its centre, fed from the leaf net.
+# the driver's own cell at its centre. The new buffer is fed from the net that feeds the leaf's own buffer, so that
+# the far group stays at the leaf's depth: fed from the leaf net, it was one stage late, and on layout R19 six of
+# its request port registers stood 57.7 ps after the mean of the port registers, against 41.7 ps.
 #
 # Settings (the level's ECO settings): clock_slew_target in ps, at the slow corner; clock_leaf_bypass, the partition
 # clock pins whose leaf buffer is taken out (see bypass_clock_leaves).
@@ -15,6 +17,16 @@ proc clock_leaf_sinks {net} {
         }
     }
     return $sinks
+}
+
+# The net that feeds a buffer
+proc buffer_feed {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
 }
 
 # Take out the leaf buffer in front of a partition clock pin, so that the pin is clocked one buffer earlier
@@ -42,12 +54,7 @@ proc bypass_clock_leaves {pins} {
             error "flow: the clock leaf of $name drives more than its pin, or has no buffer"
         }
         set buffer [$driver getInst]
-        set feed ""
-        foreach other [$buffer getITerms] {
-            if {[$other isInputSignal] && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
-                set feed [$other getNet]
-            }
-        }
+        set feed [buffer_feed $buffer]
         set buffer_name [$buffer getName]
         $iterm disconnect
         odb::dbInst_destroy $buffer
@@ -87,6 +94,8 @@ proc split_clock_leaves {} {
             }
         }
         if {$worst <= $::clock_slew_target} continue
+        set feed [buffer_feed [$driver getInst]]
+        if {$feed eq "NULL"} continue
 
         # Cut at the widest gap along the longer side
         set points [lmap iterm $sinks { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
@@ -132,13 +141,13 @@ proc split_clock_leaves {} {
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
-                $iterm connect $net
+                $iterm connect $feed
             } elseif {[$iterm isOutputSignal]} {
                 $iterm connect $output
             }
         }
-        puts [format "flow: clock net %s, %d sinks, slew %.1f ps: %d sinks moved to clock_leaf_buffer_%d" \
-            [$net getName] [llength $sinks] $worst [llength $far] $count]
+        puts [format "flow: clock net %s, %d sinks, slew %.1f ps: %d sinks moved to clock_leaf_buffer_%d on %s" \
+            [$net getName] [llength $sinks] $worst [llength $far] $count [$feed getName]]
     }
     global_connect
     return $count
