@@ -786,6 +786,31 @@ def case_errors():
     def inject(value):
         case.axi_write(m.REG_INJECT, value)
 
+    # Take each flip in a new line's allocation after ways below it were filled clean, so it lands in the way under
+    # test, and read the line once the pipeline is empty. Bits 7 and 35 are the ends of the tag, 10 and 34 lie
+    # between, and a flip that is not corrected leaves the scrubbed entry with another tag, so the read misses.
+    case.label("single tag errors in each way of bank 0")
+    predictor = m.WayPredictor()
+    flips = 0
+    for way in range(4):
+        for index, bit in enumerate((7, 10, 34, 35)):
+            lines = [address(0, 16 + 4 * way + index, 0x80 + k) for k in range(way + 1)]
+            for pa in lines[:-1]:
+                case.read(0, pa, **exact(predictor, case, 0, pa))
+                case.wait_idle(4)
+            inject(INJECT_TAG | (bit << 8))
+            case.read(0, lines[-1], **exact(predictor, case, 0, lines[-1]))
+            model.inject_used(INJECT_TAG)
+            case.wait_idle(20)
+            case.read(0, lines[-1], line=True, **exact(predictor, case, 0, lines[-1]))
+            case.wait_idle(4)
+            flips += 1
+    case.quiesce()
+    case.axi_read(m.REG_TAG_CE, value=flips)
+    case.axi_read(m.REG_TAG_UE, value=0)
+    case.axi_read(m.REG_DATA_CE, value=0)
+    case.axi_write(m.REG_TAG_CE, 0)
+
     case.label("single tag error")
     line = address(1, 3, 0x10)
     inject(INJECT_TAG | (5 << 8))
