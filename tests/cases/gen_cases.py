@@ -811,6 +811,20 @@ def case_errors():
     case.axi_read(m.REG_DATA_CE, value=0)
     case.axi_write(m.REG_TAG_CE, 0)
 
+    # Flip one bit of codeword 0 in the sector that a fill writes, for every bit of the codeword
+    case.label("single data errors at each bit of codeword 0")
+    for bit in range(72):
+        line = address(0, 32 + bit % 32, 0x90 + bit // 32)
+        inject(INJECT_DATA | (bit << 8))
+        case.read(0, line)
+        model.inject_used(INJECT_DATA)
+        case.wait_idle(4)
+        case.read(0, line)
+        case.wait_idle(4)
+        case.axi_read(m.REG_DATA_CE, compare=COMPARE_GE, value=1)
+        case.axi_write(m.REG_DATA_CE, 0)
+    case.axi_read(m.REG_DATA_UE, value=0)
+
     case.label("single tag error")
     line = address(1, 3, 0x10)
     inject(INJECT_TAG | (5 << 8))
