@@ -825,6 +825,25 @@ def case_errors():
         case.axi_write(m.REG_DATA_CE, 0)
     case.axi_read(m.REG_DATA_UE, value=0)
 
+    # Pair bits whose positions differ in a single bit of the index, for every index bit high and low, so that a
+    # position field with a stuck bit would flip one bit twice and leave the codeword good
+    case.label("double data errors at bit pairs one index bit apart")
+    pairs = [(1 << bit, 0) for bit in range(7)]
+    pairs += [(71 & ~(1 << bit), 71) for bit in (0, 1, 2, 6)]
+    pairs += [(56 & ~(1 << bit), 56) for bit in (3, 4, 5)]
+    pairs += [(second, first) for first, second in pairs]
+    for number, (first, second) in enumerate(pairs):
+        line = address(0, 32 + number % 32, 0x98 + number // 32)
+        inject(INJECT_DATA | INJECT_TWO | (first << 8) | (second << 16))
+        model.poison_codeword(0, m.line_of(line), 0, 0)
+        case.read(0, line)
+        model.inject_used(INJECT_DATA)
+        case.wait_idle(4)
+        case.axi_read(m.REG_DATA_UE, compare=COMPARE_GE, value=1)
+        case.axi_write(m.REG_DATA_UE, 0)
+    case.axi_write(m.REG_DATA_CE, 0)
+    case.quiesce()
+
     case.label("single tag error")
     line = address(1, 3, 0x10)
     inject(INJECT_TAG | (5 << 8))
