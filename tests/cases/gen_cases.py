@@ -981,6 +981,16 @@ def case_errors():
     case.write(1, line, wstrb=strobe(0, 15))
     case.read(1, line)
     case.quiesce()
+
+    # Leave one codeword of the parked write uncovered, in turn for each codeword of both sectors
+    case.label("poisoned fill under a parked write, one codeword uncovered")
+    for sector in (0, 1):
+        for word in range(8):
+            line = address(0, word, 0x60 + sector) | (sector << 6)
+            case.poison(m.line_of(line), sector)
+            case.write(0, line, wstrb=FULL & ~(0xFF << (8 * word)))
+            case.read(0, line)
+    case.quiesce()
     return case
 
 
