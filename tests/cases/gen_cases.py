@@ -1897,16 +1897,20 @@ def case_faults():
     case.quiesce()
 
     # Flip two bits of instance 0's way entry, then let instance 1 find the error
-    for first, second in ((4, 5), (2, 3), (5, 6), (4, 20)):
-        case.item("item 3, tag error in entry bits %d and %d" % (first, second))
+    # The last pair lands in way 3, after clean lines in ways 0 to 2
+    for first, second, way in ((4, 5, 0), (2, 3, 0), (5, 6, 0), (4, 20, 0), (4, 5, 3)):
+        case.item("item 3, tag error in entry bits %d and %d of way %d" % (first, second, way))
         restart()
         case.setup({0: 0x00FF, 1: 0xFF00})
+        for k in range(way):
+            case.read(0, address(0, 5, 0x310 + k), status=m.STS_MISS, way=k)
+            case.wait_idle(4)
         line = address(0, 5, 0x300)
-        case.read(0, line, status=m.STS_MISS, way=0)
+        case.read(0, line, status=m.STS_MISS, way=way)
         case.quiesce()
-        case.axi_read(m.reg_lines(0), value=1)
+        case.axi_read(m.reg_lines(0), value=way + 1)
         case.axi_write(m.REG_INJECT, INJECT_TAG | INJECT_TWO | (first << 8) | (second << 16))
-        case.write(0, line | 64, status=m.STS_HIT, way=0)
+        case.write(0, line | 64, status=m.STS_HIT, way=way)
         model.inject_used(INJECT_TAG)
         case.wait_idle(30)
         case.read(1, address(1, 5, 0x301), status=m.STS_MISS)
@@ -1914,7 +1918,7 @@ def case_faults():
         case.axi_read(m.REG_TAG_UE, value=1)
         model.lose_data(0, m.line_of(line), 0)
         model.lose_data(0, m.line_of(line), 1)
-        case.axi_read(m.reg_lines(0), value=0)
+        case.axi_read(m.reg_lines(0), value=way)
         for inst in range(1, m.INSTANCES):
             case.axi_read(m.reg_lines(inst))
         case.take_ways(0, 0x00FF)
