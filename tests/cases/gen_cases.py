@@ -1845,6 +1845,55 @@ def case_faults():
         case.masks(0)
         case.poll(m.REG_STATUS, 0x3, 0x3)
 
+    # Fill the ways of bank 0 in every set under fill masks that grow, so that the last misses of each set pick
+    # their ways by the ages that the reset left
+    def grow_fill(sets, tag):
+        predictor = m.WayPredictor()
+        for fill, count in ((0x000A, 2), (0x000B, 1), (0x000F, 4)):
+            case.wait_idle(10)
+            case.axi_write(m.reg_fill_mask(0), fill)
+            case.masks(0)
+            for k in range(count):
+                for set_index in sets:
+                    pa = address(0, set_index, tag)
+                    case.read(0, pa, **exact(predictor, case, 0, pa))
+                tag += 1
+                case.wait_idle(10)
+
+    case.item("victim order from the ages after power-up")
+    case.poll(m.REG_STATUS, 0x3, 0x3)
+    grow_fill(range(m.SETS), 0x800)
+
+    # End with an age update in set 57, so that the reset finds a set with ages other than zero last updated
+    case.item("victim order from the ages after a main reset")
+    case.read(0, address(0, 57, 0x810), status=m.STS_MISS)
+    case.quiesce()
+    restart()
+    grow_fill(range(m.SETS), 0x820)
+
+    # Way 8 is the lowest way of bank 2, and it must not look older than way 7 of bank 1
+    case.item("victim order across banks 1 and 2")
+    restart()
+    predictor = m.WayPredictor()
+    case.axi_write(m.reg_fill_mask(0), 0x0180)
+    case.masks(0)
+    for tag in range(3):
+        pa = address(0, 61, 0x800 + tag)
+        case.read(0, pa, **exact(predictor, case, 0, pa))
+        case.wait_idle(4)
+
+    # A hit in a way outside the fill mask must leave every age alone
+    case.item("victim order after a hit outside the fill mask")
+    predictor = m.WayPredictor()
+    first = address(0, 60, 0x800)
+    for fill, pa in ((0x0001, first), (0x0002, address(0, 60, 0x801)), (0x0002, first),
+                     (0x0003, address(0, 60, 0x802))):
+        case.wait_idle(10)
+        case.axi_write(m.reg_fill_mask(0), fill)
+        case.masks(0)
+        case.read(0, pa, **exact(predictor, case, 0, pa))
+    case.wait_idle(10)
+
     # Race 24 full writes against an accepted or refused SET_GROUP_0 change
     for k in range(24):
         case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
