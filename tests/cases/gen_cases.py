@@ -1894,6 +1894,17 @@ def case_faults():
         case.read(0, pa, **exact(predictor, case, 0, pa))
     case.wait_idle(10)
 
+    # Give each instance two ways and i + 1 lines, one to a set
+    case.item("LINES_i of every instance")
+    restart()
+    case.setup({inst: 0x3 << (2 * inst) for inst in range(m.INSTANCES)})
+    for inst in range(m.INSTANCES):
+        for k in range(inst + 1):
+            case.read(inst, address(inst, 20 + k, 0x900), status=m.STS_MISS)
+    case.quiesce()
+    for inst in range(m.INSTANCES):
+        case.axi_read(m.reg_lines(inst), value=inst + 1)
+
     # Race 24 full writes against an accepted or refused SET_GROUP_0 change
     for k in range(24):
         case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
