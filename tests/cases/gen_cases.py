@@ -1905,6 +1905,36 @@ def case_faults():
     for inst in range(m.INSTANCES):
         case.axi_read(m.reg_lines(inst), value=inst + 1)
 
+    # Slow the fills, so that every request of a round meets the fetches of the round in flight. Misses to other
+    # sets fill the lower in-flight entries first, so that the eight fetches under test move up by eight entries a
+    # round. A read that meets a fetch joins it and reports a miss in its way, and a read that would be the third on
+    # one fetch is retried until the fetch has ended and then hits. The tags keep PA[18:13] at zero.
+    case.item("requests that meet a fill in flight")
+    restart()
+    case.channel(CHANNEL_LATENCY, 300)
+    for round_index in range(16):
+        tag = 0xA00 + 0x40 * round_index
+        depth = 8 * (round_index % 8)
+        for set_index in range(depth):
+            case.read(0, address(0, set_index, tag), status=m.STS_MISS)
+        lines = [address(0, depth + k, tag) for k in range(8)]
+        written = lines[4:] if round_index < 8 else lines[:4]
+        for pa in lines:
+            if pa in written:
+                case.write(0, pa, status=m.STS_MISS)
+            else:
+                case.read(0, pa, status=m.STS_MISS)
+        for pa in lines:
+            if pa in written:
+                case.read(0, pa, status=m.STS_MISS, same_way=True)
+            else:
+                case.read(0, pa | 64, status=m.STS_MISS, same_way=True)
+        for pa in lines:
+            if pa not in written:
+                case.read(0, pa, status=m.STS_HIT, same_way=True)
+        case.wait_idle(10)
+    case.channel(CHANNEL_LATENCY, 40)
+
     # Race 24 full writes against an accepted or refused SET_GROUP_0 change
     for k in range(24):
         case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
