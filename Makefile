@@ -185,9 +185,9 @@ ci-flow: equiv-l2s_bank
 # Continuous integration: every level's constraints against the sign-off limits
 ci-early: early-l2s_bank early-l2s_ctrl early-l2s_slice
 
-# Continuous integration: sources, bench, coverage and lock at every level
-# Coverage runs from the RTL freeze on; mutants join once every bench run passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
+# Continuous integration: sources, bench, coverage, mutants and lock at every level
+# Every bench run passes since run B10, so the mutants run in CI beside coverage.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-signoff
 ci-signoff:
 	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) || status=1; done; exit $$status
