@@ -186,11 +186,12 @@ ci-flow: equiv-l2s_bank
 ci-early: early-l2s_bank early-l2s_ctrl early-l2s_slice
 
 # Continuous integration: sources, bench, coverage, mutants and lock at every level
-# Every bench run passes since run B10, so the mutants run in CI beside coverage.
+# The mutants repeat every bench run many times, so each level takes every core.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= $(shell nproc)
 .PHONY: ci ci-signoff
 ci-signoff:
-	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) || status=1; done; exit $$status
+	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) || status=1; done; exit $$status
 
 # The test command of the README
 ci: ci-signoff ci-flow ci-early
