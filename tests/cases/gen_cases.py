@@ -1935,6 +1935,22 @@ def case_faults():
         case.wait_idle(10)
     case.channel(CHANNEL_LATENCY, 40)
 
+    # Fill all eight park slots: write misses allocate while three slots are free, and writes to the other sector
+    # of their lines park in the last two. Slot 0 holds the first write's bytes until its slow fill merges them.
+    case.item("parked bytes while every park slot is full")
+    restart()
+    case.channel(CHANNEL_LATENCY, 300)
+    lines = [address(0, s, 0xB00) for s in range(6)]
+    for pa in lines:
+        case.write(0, pa, wstrb=strobe(0, 31), status=m.STS_MISS)
+    for pa in lines[:3]:
+        case.write(0, pa | 64, wstrb=strobe(8, 15), status=m.STS_MISS)
+    case.quiesce()
+    case.channel(CHANNEL_LATENCY, 40)
+    for pa in lines:
+        case.read(0, pa, line=True, status=m.STS_HIT)
+    case.quiesce()
+
     # Race 24 full writes against an accepted or refused SET_GROUP_0 change
     for k in range(24):
         case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
