@@ -1951,6 +1951,29 @@ def case_faults():
         case.read(0, pa, line=True, status=m.STS_HIT)
     case.quiesce()
 
+    # Keep the first eviction buffer row after a reset under a dirty victim, with writeback credits withheld, while
+    # twenty parked writes take and return rows one after another. The victim's line must come back from memory
+    # with its own write.
+    case.item("victim row held while parked writes come and go")
+    case.channel(CHANNEL_WB_CREDITS, 0)
+    restart()
+    case.axi_write(m.reg_fill_mask(0), 0x0001)
+    case.masks(0)
+    victim = address(0, 40, 0xB10)
+    case.read(0, victim, status=m.STS_MISS)
+    case.wait_idle(20)
+    case.write(0, victim, status=m.STS_HIT)
+    case.wait_idle(20)
+    case.read(0, address(0, 40, 0xB11), status=m.STS_MISS)
+    case.wait_idle(20)
+    for set_index in range(20):
+        case.write(0, address(0, set_index, 0xB12), wstrb=strobe(0, 15), status=m.STS_MISS)
+        case.wait_idle(20)
+    case.channel(CHANNEL_WB_CREDITS, 1)
+    case.quiesce()
+    case.read(0, victim, status=m.STS_MISS)
+    case.quiesce()
+
     # Race 24 full writes against an accepted or refused SET_GROUP_0 change
     for k in range(24):
         case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
