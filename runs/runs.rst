@@ -858,6 +858,9 @@ Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven
    * - B11
      - 71b3bce (directed sequences for the mutant survivors in test=errors and test=faults)
      - every run passes, 15.6 s in all at a load of about 7, also from all four random starts and in the four-state simulator; test=faults' worst untimed status is n+588, the other figures as B8. Coverage and mutants of runs M1 and M2 are in ``mutants-m2.rst``
+   * - B12
+     - 57e6780 (directed items for the controller's mutants 9 and 20 in test=faults)
+     - every run passes, 14.4 s in all, also from all four random starts; the four-state simulator was not run. The controller's mutants of run M3 are in ``mutants-m3.rst``
 
 The slice's layouts R11 and R12 hold 58,902 to 59,573 cells of their own; their
 partitions are counted in their own rows. R11 was routed before the grid and
