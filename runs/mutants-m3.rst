@@ -139,6 +139,7 @@ sequences of writes to lines in flight could not reach it.
 Bench
 -----
 
-``make bench`` passes every run in 14.4 s in all, test=faults in 3.30 s. The
-bench also passes from all four random starts (``make bench-init``). The
-four-state simulator was not run on these cases.
+``make bench`` passes every run in 14.4 s in all, test=faults in 3.30 s and
+103,065 clocks (101,261 in M2). The bench also passes from all four random
+starts (``make bench-init``). The four-state simulator was not run on these
+cases.
