@@ -185,12 +185,13 @@ ci-flow: equiv-l2s_bank
 # Continuous integration: every level's constraints against the sign-off limits
 ci-early: early-l2s_bank early-l2s_ctrl early-l2s_slice
 
-# Continuous integration: sources, bench, coverage and lock at every level
-# Coverage runs from the RTL freeze on; mutants join once every bench run passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
+# Continuous integration: sources, bench, coverage, mutants and lock at every level
+# The mutants repeat every bench run many times, so each level takes every core.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= $(shell nproc)
 .PHONY: ci ci-signoff
 ci-signoff:
-	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) || status=1; done; exit $$status
+	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) || status=1; done; exit $$status
 
 # The test command of the README
 ci: ci-signoff ci-flow ci-early

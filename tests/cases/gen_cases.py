@@ -786,6 +786,64 @@ def case_errors():
     def inject(value):
         case.axi_write(m.REG_INJECT, value)
 
+    # Take each flip in a new line's allocation after ways below it were filled clean, so it lands in the way under
+    # test, and read the line once the pipeline is empty. Bits 7 and 35 are the ends of the tag, 10 and 34 lie
+    # between, and a flip that is not corrected leaves the scrubbed entry with another tag, so the read misses.
+    case.label("single tag errors in each way of bank 0")
+    predictor = m.WayPredictor()
+    flips = 0
+    for way in range(4):
+        for index, bit in enumerate((7, 10, 34, 35)):
+            lines = [address(0, 16 + 4 * way + index, 0x80 + k) for k in range(way + 1)]
+            for pa in lines[:-1]:
+                case.read(0, pa, **exact(predictor, case, 0, pa))
+                case.wait_idle(4)
+            inject(INJECT_TAG | (bit << 8))
+            case.read(0, lines[-1], **exact(predictor, case, 0, lines[-1]))
+            model.inject_used(INJECT_TAG)
+            case.wait_idle(20)
+            case.read(0, lines[-1], line=True, **exact(predictor, case, 0, lines[-1]))
+            case.wait_idle(4)
+            flips += 1
+    case.quiesce()
+    case.axi_read(m.REG_TAG_CE, value=flips)
+    case.axi_read(m.REG_TAG_UE, value=0)
+    case.axi_read(m.REG_DATA_CE, value=0)
+    case.axi_write(m.REG_TAG_CE, 0)
+
+    # Flip one bit of codeword 0 in the sector that a fill writes, for every bit of the codeword
+    case.label("single data errors at each bit of codeword 0")
+    for bit in range(72):
+        line = address(0, 32 + bit % 32, 0x90 + bit // 32)
+        inject(INJECT_DATA | (bit << 8))
+        case.read(0, line)
+        model.inject_used(INJECT_DATA)
+        case.wait_idle(4)
+        case.read(0, line)
+        case.wait_idle(4)
+        case.axi_read(m.REG_DATA_CE, compare=COMPARE_GE, value=1)
+        case.axi_write(m.REG_DATA_CE, 0)
+    case.axi_read(m.REG_DATA_UE, value=0)
+
+    # Pair bits whose positions differ in a single bit of the index, for every index bit high and low, so that a
+    # position field with a stuck bit would flip one bit twice and leave the codeword good
+    case.label("double data errors at bit pairs one index bit apart")
+    pairs = [(1 << bit, 0) for bit in range(7)]
+    pairs += [(71 & ~(1 << bit), 71) for bit in (0, 1, 2, 6)]
+    pairs += [(56 & ~(1 << bit), 56) for bit in (3, 4, 5)]
+    pairs += [(second, first) for first, second in pairs]
+    for number, (first, second) in enumerate(pairs):
+        line = address(0, 32 + number % 32, 0x98 + number // 32)
+        inject(INJECT_DATA | INJECT_TWO | (first << 8) | (second << 16))
+        model.poison_codeword(0, m.line_of(line), 0, 0)
+        case.read(0, line)
+        model.inject_used(INJECT_DATA)
+        case.wait_idle(4)
+        case.axi_read(m.REG_DATA_UE, compare=COMPARE_GE, value=1)
+        case.axi_write(m.REG_DATA_UE, 0)
+    case.axi_write(m.REG_DATA_CE, 0)
+    case.quiesce()
+
     case.label("single tag error")
     line = address(1, 3, 0x10)
     inject(INJECT_TAG | (5 << 8))
@@ -922,6 +980,16 @@ def case_errors():
     case.poison(m.line_of(line), 0)
     case.write(1, line, wstrb=strobe(0, 15))
     case.read(1, line)
+    case.quiesce()
+
+    # Leave one codeword of the parked write uncovered, in turn for each codeword of both sectors
+    case.label("poisoned fill under a parked write, one codeword uncovered")
+    for sector in (0, 1):
+        for word in range(8):
+            line = address(0, word, 0x60 + sector) | (sector << 6)
+            case.poison(m.line_of(line), sector)
+            case.write(0, line, wstrb=FULL & ~(0xFF << (8 * word)))
+            case.read(0, line)
     case.quiesce()
     return case
 
@@ -1777,6 +1845,135 @@ def case_faults():
         case.masks(0)
         case.poll(m.REG_STATUS, 0x3, 0x3)
 
+    # Fill the ways of bank 0 in every set under fill masks that grow, so that the last misses of each set pick
+    # their ways by the ages that the reset left
+    def grow_fill(sets, tag):
+        predictor = m.WayPredictor()
+        for fill, count in ((0x000A, 2), (0x000B, 1), (0x000F, 4)):
+            case.wait_idle(10)
+            case.axi_write(m.reg_fill_mask(0), fill)
+            case.masks(0)
+            for k in range(count):
+                for set_index in sets:
+                    pa = address(0, set_index, tag)
+                    case.read(0, pa, **exact(predictor, case, 0, pa))
+                tag += 1
+                case.wait_idle(10)
+
+    case.item("victim order from the ages after power-up")
+    case.poll(m.REG_STATUS, 0x3, 0x3)
+    grow_fill(range(m.SETS), 0x800)
+
+    # End with an age update in set 57, so that the reset finds a set with ages other than zero last updated
+    case.item("victim order from the ages after a main reset")
+    case.read(0, address(0, 57, 0x810), status=m.STS_MISS)
+    case.quiesce()
+    restart()
+    grow_fill(range(m.SETS), 0x820)
+
+    # Way 8 is the lowest way of bank 2, and it must not look older than way 7 of bank 1
+    case.item("victim order across banks 1 and 2")
+    restart()
+    predictor = m.WayPredictor()
+    case.axi_write(m.reg_fill_mask(0), 0x0180)
+    case.masks(0)
+    for tag in range(3):
+        pa = address(0, 61, 0x800 + tag)
+        case.read(0, pa, **exact(predictor, case, 0, pa))
+        case.wait_idle(4)
+
+    # A hit in a way outside the fill mask must leave every age alone
+    case.item("victim order after a hit outside the fill mask")
+    predictor = m.WayPredictor()
+    first = address(0, 60, 0x800)
+    for fill, pa in ((0x0001, first), (0x0002, address(0, 60, 0x801)), (0x0002, first),
+                     (0x0003, address(0, 60, 0x802))):
+        case.wait_idle(10)
+        case.axi_write(m.reg_fill_mask(0), fill)
+        case.masks(0)
+        case.read(0, pa, **exact(predictor, case, 0, pa))
+    case.wait_idle(10)
+
+    # Give each instance two ways and i + 1 lines, one to a set
+    case.item("LINES_i of every instance")
+    restart()
+    case.setup({inst: 0x3 << (2 * inst) for inst in range(m.INSTANCES)})
+    for inst in range(m.INSTANCES):
+        for k in range(inst + 1):
+            case.read(inst, address(inst, 20 + k, 0x900), status=m.STS_MISS)
+    case.quiesce()
+    for inst in range(m.INSTANCES):
+        case.axi_read(m.reg_lines(inst), value=inst + 1)
+
+    # Slow the fills, so that every request of a round meets the fetches of the round in flight. Misses to other
+    # sets fill the lower in-flight entries first, so that the eight fetches under test move up by eight entries a
+    # round. A read that meets a fetch joins it and reports a miss in its way, and a read that would be the third on
+    # one fetch is retried until the fetch has ended and then hits. The tags keep PA[18:13] at zero.
+    case.item("requests that meet a fill in flight")
+    restart()
+    case.channel(CHANNEL_LATENCY, 300)
+    for round_index in range(16):
+        tag = 0xA00 + 0x40 * round_index
+        depth = 8 * (round_index % 8)
+        for set_index in range(depth):
+            case.read(0, address(0, set_index, tag), status=m.STS_MISS)
+        lines = [address(0, depth + k, tag) for k in range(8)]
+        written = lines[4:] if round_index < 8 else lines[:4]
+        for pa in lines:
+            if pa in written:
+                case.write(0, pa, status=m.STS_MISS)
+            else:
+                case.read(0, pa, status=m.STS_MISS)
+        for pa in lines:
+            if pa in written:
+                case.read(0, pa, status=m.STS_MISS, same_way=True)
+            else:
+                case.read(0, pa | 64, status=m.STS_MISS, same_way=True)
+        for pa in lines:
+            if pa not in written:
+                case.read(0, pa, status=m.STS_HIT, same_way=True)
+        case.wait_idle(10)
+    case.channel(CHANNEL_LATENCY, 40)
+
+    # Fill all eight park slots: write misses allocate while three slots are free, and writes to the other sector
+    # of their lines park in the last two. Slot 0 holds the first write's bytes until its slow fill merges them.
+    case.item("parked bytes while every park slot is full")
+    restart()
+    case.channel(CHANNEL_LATENCY, 300)
+    lines = [address(0, s, 0xB00) for s in range(6)]
+    for pa in lines:
+        case.write(0, pa, wstrb=strobe(0, 31), status=m.STS_MISS)
+    for pa in lines[:3]:
+        case.write(0, pa | 64, wstrb=strobe(8, 15), status=m.STS_MISS)
+    case.quiesce()
+    case.channel(CHANNEL_LATENCY, 40)
+    for pa in lines:
+        case.read(0, pa, line=True, status=m.STS_HIT)
+    case.quiesce()
+
+    # Keep the first eviction buffer row after a reset under a dirty victim, with writeback credits withheld, while
+    # twenty parked writes take and return rows one after another. The victim's line must come back from memory
+    # with its own write.
+    case.item("victim row held while parked writes come and go")
+    case.channel(CHANNEL_WB_CREDITS, 0)
+    restart()
+    case.axi_write(m.reg_fill_mask(0), 0x0001)
+    case.masks(0)
+    victim = address(0, 40, 0xB10)
+    case.read(0, victim, status=m.STS_MISS)
+    case.wait_idle(20)
+    case.write(0, victim, status=m.STS_HIT)
+    case.wait_idle(20)
+    case.read(0, address(0, 40, 0xB11), status=m.STS_MISS)
+    case.wait_idle(20)
+    for set_index in range(20):
+        case.write(0, address(0, set_index, 0xB12), wstrb=strobe(0, 15), status=m.STS_MISS)
+        case.wait_idle(20)
+    case.channel(CHANNEL_WB_CREDITS, 1)
+    case.quiesce()
+    case.read(0, victim, status=m.STS_MISS)
+    case.quiesce()
+
     # Race 24 full writes against an accepted or refused SET_GROUP_0 change
     for k in range(24):
         case.item("item 1, writes racing SET_GROUP_0, k = %d" % k)
@@ -1829,16 +2026,20 @@ def case_faults():
     case.quiesce()
 
     # Flip two bits of instance 0's way entry, then let instance 1 find the error
-    for first, second in ((4, 5), (2, 3), (5, 6), (4, 20)):
-        case.item("item 3, tag error in entry bits %d and %d" % (first, second))
+    # The last pair lands in way 3, after clean lines in ways 0 to 2
+    for first, second, way in ((4, 5, 0), (2, 3, 0), (5, 6, 0), (4, 20, 0), (4, 5, 3)):
+        case.item("item 3, tag error in entry bits %d and %d of way %d" % (first, second, way))
         restart()
         case.setup({0: 0x00FF, 1: 0xFF00})
+        for k in range(way):
+            case.read(0, address(0, 5, 0x310 + k), status=m.STS_MISS, way=k)
+            case.wait_idle(4)
         line = address(0, 5, 0x300)
-        case.read(0, line, status=m.STS_MISS, way=0)
+        case.read(0, line, status=m.STS_MISS, way=way)
         case.quiesce()
-        case.axi_read(m.reg_lines(0), value=1)
+        case.axi_read(m.reg_lines(0), value=way + 1)
         case.axi_write(m.REG_INJECT, INJECT_TAG | INJECT_TWO | (first << 8) | (second << 16))
-        case.write(0, line | 64, status=m.STS_HIT, way=0)
+        case.write(0, line | 64, status=m.STS_HIT, way=way)
         model.inject_used(INJECT_TAG)
         case.wait_idle(30)
         case.read(1, address(1, 5, 0x301), status=m.STS_MISS)
@@ -1846,7 +2047,7 @@ def case_faults():
         case.axi_read(m.REG_TAG_UE, value=1)
         model.lose_data(0, m.line_of(line), 0)
         model.lose_data(0, m.line_of(line), 1)
-        case.axi_read(m.reg_lines(0), value=0)
+        case.axi_read(m.reg_lines(0), value=way)
         for inst in range(1, m.INSTANCES):
             case.axi_read(m.reg_lines(inst))
         case.take_ways(0, 0x00FF)
