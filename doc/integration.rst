@@ -9,9 +9,8 @@ connect the block. The behaviour at its ports is specified in the Dodoma-L2S
 Interface, and the reasons behind the figures below are derived in the Dodoma-L2S
 Specification.
 
-Every level is laid out to GDS. The bank (run R6) and the controller (run R11)
-are routed with no router violation, and the slice (layout R12) is routed with
-none against those views. The block is not signed off, and its timing misses are
+Every level is laid out to GDS in build R20, the bank, the controller and the
+slice each with no router violation. The block is not signed off, and its timing misses are
 listed below. A figure that no run has measured reads "not yet measured". A
 figure that rests on the abstract SRAM views is an estimate, even once it is
 measured, because those views have a single timing corner and no real array
@@ -46,7 +45,7 @@ Every level comes with the views below, built by the Makefile from a clean check
 Outline and pins
 ----------------
 
-The outline is 409.2 x 813.8 um (1.99:1, layout R10), with the partitions in one
+The outline is 409.2 x 819.2 um (2.00:1, layout R20), with the partitions in one
 column between a 102 um west strip and a 55 um east strip, and 11.8 um channels
 between the partitions. It is fixed with the RTL at commit 4da4e47.
 
@@ -93,22 +92,23 @@ the insertion delay inside the block does not enter the port budgets.
 
    * - Figure
      - Limit
-     - Layout R19
+     - Layout R20
    * - Insertion, corner pin to any ``clk`` sink (slow corner)
      - 595 ps
-     - 636.6 ps (flat timing)
+     - 618.3 ps (flat timing)
    * - Insertion, corner pin to any ``clk_axil`` sink (slow corner)
      - 714 ps
-     - 571.4 ps (flat timing)
+     - 588.5 ps (flat timing)
    * - Skew across the hierarchy
      - 100 ps
-     - 169.3 ps (flat timing)
+     - 144.0 ps (flat timing)
    * - Port registers about the mean arrival (slow corner)
      - 30 ps
      - 57.7 ps (sign-off, which allows 41.7 ps)
    * - Mean insertion to the sinks (planned)
      - 540 ps
-     - 537.8 ps at the port registers (sign-off), not recorded by partition
+     - 585.9 ps at the top's registers, 557.0 to 575.3 ps in the banks, 576.6 ps in
+       the controller (flat timing)
 
 Port budgets
 ------------
@@ -136,9 +136,8 @@ Port budgets
 
 The ports below pass gates inside the block. Every other input goes straight into
 a flop, and every other output comes straight from one. The constraints time these
-gates within the budgets above, but the memory-side outputs among them miss in
-layout R19 (see the flat timing under Partition budgets), so for those you cannot
-yet count on the whole budget outside.
+gates within the budgets above, and they meet them in the flat timing of layout
+R20 (see Partition budgets).
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +230,7 @@ partition alone.
      - 0.50%
      - 0.50%
 
-The flat timing of layout R19 (``make check-flat-timing``), with the extracted
+The flat timing of layout R20 (``make check-flat-timing``), with the extracted
 parasitics of every level (the slice's from the open extractor, as sign-off's),
 tests these budgets. It reads each partition's clock port and every sink behind
 it:
@@ -246,21 +245,21 @@ it:
      - Controller
    * - Corner pin to the clock port
      - 300 ps
-     - 365.2 to 400.8 ps
-     - 350.3 ps
+     - 360.0 to 387.8 ps
+     - 363.8 ps
    * - Clock port to the latest sink behind it
      - 240 ps, 200 ps
-     - 213.6 to 233.4 ps (mean 195.9 to 215.6 ps)
-     - 230.2 ps (mean 214.8 ps)
+     - 209.9 to 221.2 ps (mean 185.8 to 197.0 ps)
+     - 221.9 ps (mean 212.8 ps)
 
 The banks keep their insertion budget in the hierarchy, and the controller
-misses its own by 30.2 ps. The top misses its 300 ps to every port, because the
-tree builder's tree reaches the ports through many buffer levels (nine to
-bank 3 and to the controller), so the budgets are not yet proven as a whole. Bank 3's port is reached one buffer
-earlier than the tree built it, since its leaf buffer is taken out in the ECO
-(its crossings into the controller were short).
+misses its own by 21.9 ps. The top misses its 300 ps to every port, because the
+tree builder's tree reaches the ports through many buffer levels, so the budgets
+are not yet proven as a whole. Bank 3's port is reached one buffer earlier than
+the tree built it, since its leaf buffer is taken out in the ECO (its crossings
+into the controller were short).
 
-Inside every partition the paths meet the clock at the slow corner (worst +9.5
+Inside every partition the paths meet the clock at the slow corner (worst +4.2
 ps, in the controller), so the partitions keep their own side of the port
 budgets. Between the partitions the worst path from each owner at the slow
 corner is:
@@ -273,25 +272,23 @@ corner is:
      - Slack
      - Worst path
    * - bank 0
-     - -7.6 ps
-     - tag row 42 into the controller's lookup (371 ps of the period inside the controller)
+     - -2.8 ps
+     - tag row bit 4 into the controller's correction of a tag entry (five endpoints miss, 10.2 ps in all)
    * - bank 3
-     - -1.1 ps
+     - +9.9 ps
      - victim data into the controller's buffer macro
    * - controller
-     - +15.4 ps
+     - +25.7 ps
      - the tag-row flip register to bank 0's pending tag row
    * - top
-     - +30.7 ps
-     - the write-data copy of bank 0 to its write register
+     - +43.2 ps
+     - the write-data copy of bank 3 to its write register
    * - bank 2, bank 1
-     - +61.1 ps, +99.0 ps
+     - +73.1 ps, +97.4 ps
      - victim data and tag rows into the controller
 
-The top itself misses by 14.3 ps on ``mem_rd_valid``, 12.2 ps on
-``mem_wb_valid`` and 9.8 ps on ``mem_fill_credit``, whose gates follow a
-register of the memory-side reset copy, and by 5.7 ps on ``mem_link_up``. Hold
-meets at FF with +10.8 ps in both modes.
+The top's own paths, the memory-side outputs among them, meet. Hold meets with
++24.5 ps at SS and +10.9 ps at FF in both modes, and setup at FF with +150.8 ps.
 
 Resets
 ------
@@ -378,33 +375,35 @@ Estimates and open figures
      - Measured
    * - Cells, slice in all
      - 117,000
-     - 265,520 placed, all copies (layouts R4, R8, R10)
+     - 271,917 routed, all copies (layout R20)
    * - Utilization, bank and controller
      - 52%, 54%
-     - 52.5%, 54.5% (runs R4, R7)
+     - 52.6%, 54.2% (layout R20)
    * - Outline
      - about 2:1
-     - 409.2 x 813.8 um, 1.99:1 (layout R10)
+     - 409.2 x 819.2 um, 2.00:1 (layout R20)
    * - SLVT share of cells
      - at most 35%
-     - 28.7% of all cells (layout R8)
+     - 28.0% of all cells (layout R20)
    * - Hold buffer area (estimate, SRAM hold from abstract views)
      - 5.7 to 6.7% of a bank's cells, limit 10%
-     - bank 4.2%, controller 2.0%, slice 7.5% of its own cells
+     - bank 3.5%, controller 2.1%, slice 7.6% of its own cells (layout R20)
    * - Setup and hold slack, flat, both corners (estimate, SRAM timing)
      - 0 ps or better
-     - setup -337.9 ps at SS, hold +0.3 ps at FF (layout R10)
+     - setup -2.8 ps at SS, +150.8 ps at FF; hold +24.5 ps at SS, +10.9 ps at FF (layout R20)
    * - Status latency, first beat of a hit
      - 6 and 8 clocks (limits 7 and 12)
      - n+6 and n+8 (n+9 for a hit held once). A retried read and the reads
        accepted at the five edges after it report their status at n+11 and
-       return their first beat at n+13, which misses both limits (testbench,
-       test=review3, case 2)
+       return their first beat at n+13, and a miss that waits on a full in-flight
+       table, a full eviction buffer or withheld credits reports as late as n+616,
+       which misses the limits (testbench run B8)
    * - Lookups, and read and write bytes a clock
      - 990 per 1,000 clocks, 63.0
-     - 1,000, 64.00 and 64.00 (testbench run B6)
+     - 1,000, 64.00 and 64.00 (testbench run B8)
    * - Fill and writeback bytes a clock
      - 63.0 each
-     - 54.86 and 55.32 (testbench run B6)
+     - read-sector misses 56.06 and 56.03, misses of sector 0 alone 46.35 and
+       46.15, line-read misses 25.61 and 25.61 (testbench run B8)
 
 The block is not signed off.
