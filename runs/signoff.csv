@@ -1,22 +1,38 @@
 name,figure,value
-l2s_bank,bench_cycles,35547
-l2s_bank,bench_fill_bytes_per_cycle,54.86
+l2s_bank,bench_cycles,82975
+l2s_bank,bench_fill_bytes_per_cycle,56.06
+l2s_bank,bench_line_read_fill_bytes_per_cycle,25.61
+l2s_bank,bench_line_read_writeback_bytes_per_cycle,25.61
 l2s_bank,bench_lookups_per_kcycle,1000
+l2s_bank,bench_mixed_hold_lookups_per_kcycle,750
+l2s_bank,bench_mixed_lookups_per_kcycle,750
+l2s_bank,bench_mixed_lookups_per_kcycle_k16,802.9
+l2s_bank,bench_mixed_lookups_per_kcycle_k4,680.8
+l2s_bank,bench_mixed_lookups_per_kcycle_k8,764.7
+l2s_bank,bench_one_bank_fill_bytes_per_cycle,25.02
+l2s_bank,bench_one_bank_sector0_fill_bytes_per_cycle,24.08
+l2s_bank,bench_one_bank_sector0_writeback_bytes_per_cycle,23.91
+l2s_bank,bench_one_bank_writeback_bytes_per_cycle,24.83
 l2s_bank,bench_read_bytes_per_cycle,64
+l2s_bank,bench_retry_first_beat_latency,13
+l2s_bank,bench_retry_status_latency,11
+l2s_bank,bench_sector0_fill_bytes_per_cycle,46.35
+l2s_bank,bench_sector0_writeback_bytes_per_cycle,46.15
+l2s_bank,bench_status_latency,69
 l2s_bank,bench_write_bytes_per_cycle,64
-l2s_bank,bench_writeback_bytes_per_cycle,55.32
-l2s_bank,cell_area_um2,5093.2
-l2s_bank,core_area_um2,39693.2
-l2s_bank,die_area_um2,40135.8
+l2s_bank,bench_writeback_bytes_per_cycle,56.03
+l2s_bank,cell_area_um2,5240.82
+l2s_bank,core_area_um2,39963.2
+l2s_bank,die_area_um2,40407
 l2s_bank,excepted_endpoints,8
 l2s_bank,exceptions,3
-l2s_bank,hold_slack_ns,0.010806
+l2s_bank,hold_slack_ns,0.010851
 l2s_bank,period_ns,0.8333
-l2s_bank,power_mw,79.7492
-l2s_bank,setup_slack_ns,0.012139
-l2s_bank,synth_cells,25454
-l2s_bank,timed_endpoints,27140
-l2s_bank,wire_length_um,561713
+l2s_bank,power_mw,80.0423
+l2s_bank,setup_slack_ns,0.018046
+l2s_bank,synth_cells,26296
+l2s_bank,timed_endpoints,28088
+l2s_bank,wire_length_um,583149
 l2s_ctrl,bench_cycles,35547
 l2s_ctrl,bench_fill_bytes_per_cycle,54.86
 l2s_ctrl,bench_lookups_per_kcycle,1000
