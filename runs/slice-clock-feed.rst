@@ -147,3 +147,8 @@ Open points
 * E9 and E10 were not run through the sign-off clocks group.
 * Most of E10's 11 slew misses are held nets that drop straight onto their
   loads, where a buffer in the channel would only take over the slow edge.
+
+E8 is in the flow. E9 and E10 are not: build R20, on the mended RTL, had been
+laid out and judged before they were tried, and its ECO found no clock leaf to
+split, so E8 left it unchanged. Their changes are kept in
+``slice-eco-e10.patch``, which applies to commit 4a7442d, for the next layout.
