@@ -816,6 +816,18 @@ the paths, causes and fixes.
      - 0
      - 72,120
      - 12,545
+   * - R20
+     - 12-23 00:33
+     - all
+     - 0bab7b0 (K3's controller settings, leaf buffers upsized in both partitions' ECO); the slice as R19's flow, whose ECO found no clock leaf to split
+     - routed, ECO
+     - bank -2.5, controller -1.5, slice -2.9 (open extractor)
+     - -5.4 / -7.5 / -4.6
+     - 11.0 / 10.9 / 12.3
+     - 0
+     - 0
+     - 34,836 / 72,120 / 60,453
+     - 5,241 / 12,545 / 10,571
 
 Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven in B8 and twelve from B9):
 
@@ -995,3 +1007,35 @@ P3 follows two fixes of placed paths: the bank's partial-write select (-48.5 to
 -1.9 ps once clock gates were in) and the controller's victim window and age
 ranking (-45.4 and -60.9 to +9.2 ps); the commit messages of 07c5b65, 3a38216
 and 3635ca9 give the paths.
+
+Build R20 lays out every level from the mended register block and line counts
+(``ctrl-port-registers.rst`` for the controller's trials K1 to K3). Its whole
+sign-off runs were made on one machine with 47 GB: the bank's passed
+(``l2s_bank-signoff-r20.txt``); the slice's first two runs and the controller's
+two runs beside them were ended by the out-of-memory killer, whose first
+choice the controller's processes were then made, so that the slice's third
+run could go on alone (``l2s_ctrl-signoff-r20.txt``, ``l2s_slice-signoff-r20.txt``).
+The slice's sign-off process alone takes 18 GB.
+
+Known gaps of the bench, found while writing or reading it and not yet closed:
+
+* The figure of the worst untimed status (n+616 in test=stress) mixes every
+  cause of a late status, so a new late status elsewhere stays under its one
+  pending row. Timed and strict sequences still fail their runs.
+* First beats of hits that are not strict (``xbar_rsp_ready`` low, or older
+  beats waiting) are not timed.
+* The outcome of item 2 of test=faults (SLVERR at the hit-mask write) is written
+  into the case, not predicted by the reference model, which stops counting
+  lines once a fill mask changes.
+* The merged test=review run starts its second part after a main reset only;
+  the AXI4-Lite reset is not asserted between the parts.
+* The rate of line-read hits, one every two clocks, is derived in the
+  Specification from the acceptance rule and is not measured by a run.
+* The reasons given for the mutants that survive (``mutants-m2.rst``,
+  ``mutants-m3.rst``) come from reading the RTL and from trial sequences, not
+  from a proof.
+* A walker on its last error pass leaves a way with an uncorrectable tag error
+  among the departing ways, and LINES_i keeps counting it until a later lookup
+  of that set invalidates the way, so SET_GROUP_i stays refused until then.
+  TAG_UE_COUNT does not count a way that a tag write clears on the last error
+  pass. Both were found by reading the RTL, and no run shows them.
