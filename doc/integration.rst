@@ -104,7 +104,7 @@ the insertion delay inside the block does not enter the port budgets.
      - 144.0 ps (flat timing)
    * - Port registers about the mean arrival (slow corner)
      - 30 ps
-     - 57.7 ps (sign-off, which allows 41.7 ps)
+     - within the 41.7 ps that sign-off allows, at every corner (sign-off's clock check)
    * - Mean insertion to the sinks (planned)
      - 540 ps
      - 585.9 ps at the top's registers, 557.0 to 575.3 ps in the banks, 576.6 ps in
@@ -207,28 +207,28 @@ partition alone.
 
    * - Figure
      - Budget
-     - ``l2s_bank``, run R6
-     - ``l2s_ctrl``, run R11
+     - ``l2s_bank``, layout R20
+     - ``l2s_ctrl``, layout R20
    * - Insertion, clock port to sinks (slow corner)
      - 240 ps, 200 ps
-     - 187.6 ps
-     - 203.9 ps
+     - 175.5 ps (mean at the port registers)
+     - not judged on R20 (203.9 ps on R11)
    * - Skew inside the partition
      - 30 ps
-     - 39.5 ps
-     - 22.9 ps
+     - 36.0 ps
+     - not judged on R20 (22.9 ps on R11)
    * - Hold cells
      - under 10% of cell area
-     - 4.0%
+     - 3.5%
      - 2.1%
    * - Sign-off setup and hold slack
      - 0 ps
-     - +12.1 ps, +10.8 ps
-     - +9.9 ps, +10.5 ps
+     - +18.0 ps, +10.9 ps
+     - every slack item met, in a run that did not finish
    * - Static drop, partition pins to cells
      - 0.8% of the supply
-     - 0.50%
-     - 0.50%
+     - 0.49%
+     - not judged on R20 (0.50% on R11)
 
 The flat timing of layout R20 (``make check-flat-timing``), with the extracted
 parasitics of every level (the slice's from the open extractor, as sign-off's),
@@ -337,7 +337,8 @@ over the partitions, and each partition has its supply pins on M6.
      - Measured
    * - Static drop, bumps to partition pins
      - 1.2% (8.4 mV at 0.7 V)
-     - not yet measured
+     - 4.42% on VDD and 3.78% on VSS at the outer banks' east pins, with each bank
+       at its own run's 80.04 mW (layout R20)
    * - Static drop inside a partition
      - 0.8% (5.6 mV at 0.7 V)
      - bank 0.50% (run R6), controller 0.50% (run R11)
@@ -346,7 +347,7 @@ over the partitions, and each partition has its supply pins on M6.
      - given
    * - Power in the workload run, typical corner
      -
-     - bank 79.7 mW (run R6), controller 91.4 mW (run R11); the slice not yet measured
+     - bank 80.04 mW (layout R20), controller 91.6 mW (R11)
 
 The 2% limit a rail holds at the bumps. If your package feeds the bumps with a
 drop of its own, that drop adds to these.
