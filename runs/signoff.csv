@@ -51,23 +51,39 @@ l2s_ctrl,setup_slack_ns,0.009891
 l2s_ctrl,synth_cells,58379
 l2s_ctrl,timed_endpoints,85126
 l2s_ctrl,wire_length_um,755810
-l2s_slice,bench_cycles,35547
-l2s_slice,bench_fill_bytes_per_cycle,54.86
+l2s_slice,bench_cycles,82975
+l2s_slice,bench_fill_bytes_per_cycle,56.06
+l2s_slice,bench_line_read_fill_bytes_per_cycle,25.61
+l2s_slice,bench_line_read_writeback_bytes_per_cycle,25.61
 l2s_slice,bench_lookups_per_kcycle,1000
+l2s_slice,bench_mixed_hold_lookups_per_kcycle,750
+l2s_slice,bench_mixed_lookups_per_kcycle,750
+l2s_slice,bench_mixed_lookups_per_kcycle_k16,802.9
+l2s_slice,bench_mixed_lookups_per_kcycle_k4,680.8
+l2s_slice,bench_mixed_lookups_per_kcycle_k8,764.7
+l2s_slice,bench_one_bank_fill_bytes_per_cycle,25.02
+l2s_slice,bench_one_bank_sector0_fill_bytes_per_cycle,24.08
+l2s_slice,bench_one_bank_sector0_writeback_bytes_per_cycle,23.91
+l2s_slice,bench_one_bank_writeback_bytes_per_cycle,24.83
 l2s_slice,bench_read_bytes_per_cycle,64
+l2s_slice,bench_retry_first_beat_latency,13
+l2s_slice,bench_retry_status_latency,11
+l2s_slice,bench_sector0_fill_bytes_per_cycle,46.35
+l2s_slice,bench_sector0_writeback_bytes_per_cycle,46.15
+l2s_slice,bench_status_latency,69
 l2s_slice,bench_write_bytes_per_cycle,64
-l2s_slice,bench_writeback_bytes_per_cycle,55.32
-l2s_slice,cell_area_um2,10356.4
-l2s_slice,core_area_um2,331689
-l2s_slice,die_area_um2,333009
+l2s_slice,bench_writeback_bytes_per_cycle,56.03
+l2s_slice,cell_area_um2,10570.8
+l2s_slice,core_area_um2,333893
+l2s_slice,die_area_um2,335218
 l2s_slice,excepted_endpoints,281
 l2s_slice,exceptions,7
-l2s_slice,hold_slack_ns,0.012475
+l2s_slice,hold_slack_ns,0.012277
 l2s_slice,max_delays_ns,0.8333
 l2s_slice,multicycles,7
 l2s_slice,period_ns,0.8333
-l2s_slice,power_mw,30.8782
-l2s_slice,setup_slack_ns,-0.00829
+l2s_slice,power_mw,350.037
+l2s_slice,setup_slack_ns,-0.002975
 l2s_slice,synth_cells,27291
 l2s_slice,timed_endpoints,86597
-l2s_slice,wire_length_um,2.56633e+06
+l2s_slice,wire_length_um,2.59251e+06
