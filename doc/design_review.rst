@@ -324,7 +324,7 @@ not held to a goal.
        slice's sign-off holds to 7 clocks
      - e85df9e: L, retried once for a corrected tag error, and the reads accepted
        at the five edges after it each report at n+11, later reads at n+6. Run
-       B8: the figure is 11 and the goal fails. Open
+       B13: the figure is 11 and the goal fails. Open
    * - L3
      - A stream of hits that repeats a full write of sector 0, a read of sector 1
        and a read of sector 0 writes no tag, but every read of sector 0 that
@@ -455,7 +455,7 @@ the same results.
        and the figure retry_first_beat_latency, which a goal of the slice's
        sign-off holds to 12 clocks
      - IDs e6c to e71 report at n+11 and capture their first beat at n+13.
-       Later reads capture theirs at n+8. Run B8: the figure is 13 and the goal
+       Later reads capture theirs at n+8. Run B13: the figure is 13 and the goal
        fails. Open
    * - T2
      - Read hits mixed with read misses to new lines, back to back with
@@ -471,9 +471,8 @@ the same results.
      - bench test=review3, windows with one miss in 4, 8 and 16 requests,
        whose figures ``mixed_lookups_per_kcycle_k4``, ``_k8`` and ``_k16`` goals
        of the slice's sign-off hold to their bounds
-     - 683, 768 and 801 lookups per 1,000 clocks against bounds of 800, 889 and
-       941 (run B6), 680.8, 764.7 and 802.9 in run B8. The three goals fail.
-       Open
+     - 680.8, 764.7 and 802.9 lookups per 1,000 clocks against bounds of 800,
+       888.9 and 941.2 (run B13). The three goals fail. Open
    * - T3
      - The Interface said that the main domain takes the reset at t+2 or t+3
        after ``rst_n`` is first sampled low. While the divider leaves out an

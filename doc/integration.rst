@@ -408,13 +408,13 @@ Estimates and open figures
        accepted at the five edges after it report their status at n+11 and
        return their first beat at n+13, and a miss that waits on a full in-flight
        table, a full eviction buffer or withheld credits reports as late as n+616,
-       which misses the limits (testbench run B8)
+       which misses the limits (testbench run B13)
    * - Lookups, and read and write bytes a clock
      - 990 per 1,000 clocks, 63.0
-     - 1,000, 64.00 and 64.00 (testbench run B8)
+     - 1,000, 64.00 and 64.00 (testbench run B13)
    * - Fill and writeback bytes a clock
      - 63.0 each
      - read-sector misses 56.06 and 56.03, misses of sector 0 alone 46.35 and
-       46.15, line-read misses 25.61 and 25.61 (testbench run B8)
+       46.15, line-read misses 25.61 and 25.61 (testbench run B13)
 
 The block is not signed off.

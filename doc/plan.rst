@@ -333,9 +333,8 @@ closes ready for a read and a write in different banks.
 To close edge n+1, the top decides the first four cases at edge n itself, from the
 pins. The opcode, PA[6] and the byte enables of the request being accepted pass a
 few gates, together with the registered opcodes and sectors of the two requests
-before it, into the flop of ``xbar_req_ready``. These gates are the one exception
-to the rule that a crossbar input goes straight into a flop, and they are timed
-within the 393 ps that the 415 ps input delay leaves (see Timing budgets). A pin
+before it, into the flop of ``xbar_req_ready``. These gates are timed within the
+393 ps that the 415 ps input delay leaves (see Timing budgets). A pin
 register alone would close the edge at n+2 at the earliest, and a request
 accepted at n+1 would then be held twice.
 
@@ -790,7 +789,7 @@ no goal holds:
    * - Stream, requests sent back to back
      - Figure
      - Bound
-     - Commit e85df9e
+     - Run B13
    * - Full write of sector 0, read of sector 1, read of sector 0, all hits
      - Lookups per 1,000 clocks
      - 1,000
@@ -802,17 +801,17 @@ no goal holds:
    * - Read misses of both sectors, fill ways in one bank, dirty victims
      - Fill and writeback bytes a clock
      - 51.2
-     - 24.91 and 24.81
+     - 25.02 and 24.83
    * - Read misses of sector 0, fill ways in one bank, dirty victims
      - Fill and writeback bytes a clock
      - 42.7
-     - 23.80 and 23.80
+     - 24.08 and 23.91
 
 A line read hit closes the next edge for its second beat, so line read hits run
 at one every two clocks, again 64 bytes a clock. A line read miss takes more: a
 lookup slot, the closed edge for its second beat, a gap for its tag write and two
 free slots in a row for the replay of its two beats. Line read misses therefore
-fall well short of one line every two clocks. In run B8 (test=workload) they fill
+fall well short of one line every two clocks. In run B13 (test=workload) they fill
 and write back 25.61 bytes a clock, one line every five clocks, which is an open
 item.
 
@@ -821,63 +820,37 @@ per tag write. The replay grants of the misses take room in the response buffer,
 which then closes acceptance. The rates are given under Buffers, and they are an
 open item.
 
-The workload run of the testbench measured these rates:
+The workload run of the testbench (test=workload, run B13) measured these rates:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Goal
-     - Commit 7196cfb
-     - Run B4
-     - Run B5
-     - Run B8
+     - Run B13
    * - Lookups per 1,000 clocks
      - 990
-     - 1,000
-     - 1,000
-     - 1,000
      - 1,000
    * - Read bytes a clock
      - 63.0
      - 64.00
-     - 64.00
-     - 64.00
-     - 64.00
    * - Write bytes a clock
      - 63.0
      - 64.00
-     - 64.00
-     - 64.00
-     - 64.00
    * - Fill bytes a clock, read sector misses
      - 63.0
-     - 34.92
-     - 54.32
-     - 54.86
      - 56.06
    * - Writeback bytes a clock, read sector misses
      - 63.0
-     - 34.92
-     - 54.55
-     - 55.32
      - 56.03
    * - Fill and writeback bytes a clock, read misses of sector 0
      - 63.0
-     -
-     -
-     -
      - 46.35 and 46.15
    * - Fill and writeback bytes a clock, line read misses
      - 63.0
-     -
-     -
-     -
      - 25.61 and 25.61
 
-Up to run B5 the fill window sent read misses of random sectors, with the memory
-answering after 60 clocks, to sets whose oldest ways the hit windows had left in
-any bank. In run B8 each of the three miss streams follows its own setup: instance
+Each of the three miss streams follows its own setup: instance
 0 holds all 16 ways of every set with lines dirty in both sectors, the oldest way
 of set s lies in bank s mod 4, the misses go to new lines in sets 0, 1, 2 and on,
 back to back, and the memory answers every read after 40 clocks. Read sector
@@ -886,8 +859,6 @@ misses alternate between the sectors. Credits never run short and
 
 Fill and writeback are open for all three streams. Read sector misses come at one
 every 2.28 clocks against two, misses of sector 0 alone at one every 2.76 clocks.
-The gaps for tag writes at the pins had brought the rate to 49.74 before the
-changes of run B5.
 
 A replay needs a cycle in which no lookup is issued, and a stream of misses
 gives exactly one such cycle per miss, the slot of its tag write. Each tag write
@@ -978,25 +949,20 @@ to a new line in its ways 8 to 15 in every k requests, back to back, with
 
    * - Misses
      - Bound, lookups per 1,000 clocks
-     - Run B6
-     - Run B8
+     - Run B13
    * - One in 4
      - 800
-     - 683
      - 680.8
    * - One in 8
      - 888.9
-     - 768
      - 764.7
    * - One in 16
      - 941.2
-     - 801
      - 802.9
 
 The bound is one lookup a clock less one per tag write, counted from the misses
 that the window reports. Each window prints its rate as a figure, and a goal of
-the slice's sign-off holds it to its bound. This shortfall is an open item. The workload run gives 54.86 fill and 55.32
-writeback bytes a clock with 13 beats (54.80 and 55.44 with 12).
+the slice's sign-off holds it to its bound. This shortfall is an open item.
 
 The request queue has eight slots in the top (write data and byte enables) and in
 the controller (headers). A slot is used from acceptance at n until the verdict at
@@ -1410,12 +1376,10 @@ Top ports
 ~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the registers, since the chip
-balances the slice's clock with its neighbours. Every ``xbar_``, ``mem_`` and
-``axil_`` input goes straight into a flop, and every output comes straight from a
-flop (gated only by the reset, as the Interface describes under Resets). The one
-exception is the opcode, PA[6] and the byte enables of the crossbar header, which
-also feed the few gates ahead of the ``xbar_req_ready`` flop (see Acceptance gaps
-and holds). These are timed paths within the 393 ps below.
+balances the slice's clock with its neighbours. The ports that pass gates inside
+the block are listed in the Interface under Ports. Every other input goes
+straight into a flop, and every other output comes straight from one. The gated
+ports are timed within their budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -1628,10 +1592,5 @@ as pending with its figure until it is met.
      - at both corners
      - flat timing with extracted parasitics
 
-The figures measured so far are these. The trial placement gives a utilization of
-51.6% in the bank and 54.4% in the controller. In the routed bank of run R1, hold
-cells take 3.4% of the cell area (an estimate), and no flat timing has been run.
-The testbench on the RTL of commit 7196cfb passes its data, status order, way
-mask and isolation checks in all ten runs, and test=errors passes whole. Eight
-runs fail on the status latency (see Lookup pipeline), and the workload run fails
-on the fill and writeback rates (see Throughput).
+The measured figures are given in the Integration notes, each with the run that
+made it.

@@ -897,6 +897,9 @@ Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven
    * - B12
      - 57e6780 (directed items for the controller's mutants 9 and 20 in test=faults)
      - every run passes, 14.4 s in all, also from all four random starts; the four-state simulator was not run. The controller's mutants of run M3 are in ``mutants-m3.rst``
+   * - B13
+     - 6644e30 (RTL and bench as B12)
+     - every run passes, 30.5 s in all. Figures: workload 1,000 lookups, read and write 64.00, fill and writeback 56.06 and 56.03 for read sector misses, 46.35 and 46.15 for misses of sector 0, 25.61 and 25.61 for line read misses; test=review3 mixed hit streams 750 and 750, one-bank fills 25.02 and 24.83 (sector 0 alone 24.08 and 23.91), status after a retry n+11 and first beat n+13, mixed windows 680.8, 764.7 and 802.9; worst untimed status n+616 (test=stress, n+69 to n+588 in the others). The four-state simulator was not run
 
 The slice's layouts R11 and R12 hold 58,902 to 59,573 cells of their own; their
 partitions are counted in their own rows. R11 was routed before the grid and
