@@ -15,7 +15,7 @@ cts_script = $(or $(CTS_SCRIPT_$(1)),flow/cts.tcl)
 # the scripts that it uses change. The slice extracts with the open extractor, sizes and widens its crossings and
 # splits slow clock leaves.
 EXTRACTION_SCRIPTS_l2s_slice := flow/open_extract.tcl flow/open_extraction.tcl
-ECO_SCRIPTS_l2s_slice := $(EXTRACTION_SCRIPTS_l2s_slice) flow/crossing_sizes.tcl flow/clock_leaves.tcl
+ECO_SCRIPTS_l2s_slice := $(EXTRACTION_SCRIPTS_l2s_slice) flow/crossing_sizes.tcl flow/clock_leaves.tcl flow/crossing_relays.tcl
 
 # Stream out with the kit's cell layouts
 # The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty in the GDS.

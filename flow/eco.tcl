@@ -56,6 +56,10 @@ foreach net [$block getNets] {
 # The earlier repairs saw estimated wires, and the port budgets have moved with the mean arrival of the routed
 # tree, so both are repaired once more here. Hold reaches its margin only in this stage.
 global_route -start_incremental
+if {[info exists crossing_relay_run]} {
+    source flow/crossing_relays.tcl
+    straighten_crossings
+}
 if {[info exists clock_slew_target]} {
     source flow/clock_leaves.tcl
     split_clock_leaves

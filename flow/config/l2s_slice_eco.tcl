@@ -23,3 +23,10 @@ set clock_leaf_bypass {u_bank3/clk}
 
 # Keep 5% of each slew limit in hand when repairing slew on the nets that repair may touch.
 set eco_slew_margin 5
+
+# Straighten the held crossings over a partition whose far loads see more than 300 ps: an end whose sideways run
+# from the M7 wire passes 10 um gets its driver moved onto the wire, or a relay there in the loads' channel
+# (crossing_relays.tcl).
+set crossing_relay_run 10
+set crossing_relay_span 100
+set crossing_relay_slew 300
