@@ -9,8 +9,8 @@ connect the block. The behaviour at its ports is specified in the Dodoma-L2S
 Interface, and the reasons behind the figures below are derived in the Dodoma-L2S
 Specification.
 
-Every level is laid out to GDS in build R20, the bank, the controller and the
-slice each with no router violation. The block is not signed off, and its timing misses are
+Every level is laid out to GDS in build R21, whose partitions are those of
+build R20, the bank, the controller and the slice each with no router violation. The block is not signed off, and its timing misses are
 listed below. A figure that no run has measured reads "not yet measured". A
 figure that rests on the abstract SRAM views is an estimate, even once it is
 measured, because those views have a single timing corner and no real array
@@ -45,7 +45,7 @@ Every level comes with the views below, built by the Makefile from a clean check
 Outline and pins
 ----------------
 
-The outline is 409.2 x 819.2 um (2.00:1, layout R20), with the partitions in one
+The outline is 409.2 x 819.2 um (2.00:1, layout R21), with the partitions in one
 column between a 102 um west strip and a 55 um east strip, and 11.8 um channels
 between the partitions. It is fixed with the RTL at commit 4da4e47.
 
@@ -92,22 +92,22 @@ the insertion delay inside the block does not enter the port budgets.
 
    * - Figure
      - Limit
-     - Layout R20
+     - Layout R21
    * - Insertion, corner pin to any ``clk`` sink (slow corner)
      - 595 ps
-     - 618.3 ps (flat timing)
+     - 620.4 ps (flat timing)
    * - Insertion, corner pin to any ``clk_axil`` sink (slow corner)
      - 714 ps
-     - 588.5 ps (flat timing)
+     - 591.1 ps (flat timing)
    * - Skew across the hierarchy
      - 100 ps
-     - 144.0 ps (flat timing)
+     - 144.3 ps (flat timing)
    * - Port registers about the mean arrival (slow corner)
      - 30 ps
      - within the 41.7 ps that sign-off allows, at every corner (sign-off's clock check)
    * - Mean insertion to the sinks (planned)
      - 540 ps
-     - 585.9 ps at the top's registers, 557.0 to 575.3 ps in the banks, 576.6 ps in
+     - 587.2 ps at the top's registers, 558.9 to 577.9 ps in the banks, 577.9 ps in
        the controller (flat timing)
 
 Port budgets
@@ -137,7 +137,7 @@ Port budgets
 The ports below pass gates inside the block. Every other input goes straight into
 a flop, and every other output comes straight from one. The constraints time these
 gates within the budgets above, and they meet them in the flat timing of layout
-R20 (see Partition budgets).
+R21 (see Partition budgets).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ Both partitions give SIGNOFF PASS in their own whole runs on R20. The
 controller's budget of 200 ps is not part of its sign-off limits, and its port
 registers are clocked 17.4 ps later than that on average.
 
-The flat timing of layout R20 (``make check-flat-timing``), with the extracted
+The flat timing of layout R21 (``make check-flat-timing``), with the extracted
 parasitics of every level (the slice's from the open extractor, as sign-off's),
 tests these budgets. It reads each partition's clock port and every sink behind
 it:
@@ -249,8 +249,8 @@ it:
      - Controller
    * - Corner pin to the clock port
      - 300 ps
-     - 360.0 to 387.8 ps
-     - 363.8 ps
+     - 361.9 to 390.2 ps
+     - 365.1 ps
    * - Clock port to the latest sink behind it
      - 240 ps, 200 ps
      - 209.9 to 221.2 ps (mean 185.8 to 197.0 ps)
@@ -276,23 +276,23 @@ corner is:
      - Slack
      - Worst path
    * - bank 0
-     - -2.8 ps
-     - tag row bit 4 into the controller's correction of a tag entry (five endpoints miss, 10.2 ps in all)
+     - +3.2 ps
+     - tag row bit 4 into the controller's correction of a tag entry
    * - bank 3
-     - +9.9 ps
+     - +10.2 ps
      - victim data into the controller's buffer macro
    * - controller
-     - +25.7 ps
+     - +30.3 ps
      - the tag-row flip register to bank 0's pending tag row
    * - top
-     - +43.2 ps
+     - +42.8 ps
      - the write-data copy of bank 3 to its write register
    * - bank 2, bank 1
-     - +73.1 ps, +97.4 ps
+     - +72.2 ps, +91.1 ps
      - victim data and tag rows into the controller
 
 The top's own paths, the memory-side outputs among them, meet. Hold meets with
-+24.5 ps at SS and +10.9 ps at FF in both modes, and setup at FF with +150.8 ps.
++24.5 ps at SS and +10.9 ps at FF in both modes, and setup at FF with +149.2 ps.
 
 Resets
 ------
@@ -343,7 +343,7 @@ over the partitions, and each partition has its supply pins on M6.
      - 1.2% (8.4 mV at 0.7 V)
      - 1.13% on VDD and 1.18% on VSS, worst at the controller, with each partition
        at its own run's power and its current entering along its supply pins
-       (``make check-top-ir``, layout R20)
+       (``make check-top-ir``, layout R21)
    * - Static drop inside a partition
      - 0.8% (5.6 mV at 0.7 V)
      - bank 0.49%, controller 0.50% (layout R20)
@@ -386,22 +386,22 @@ Estimates and open figures
      - Measured
    * - Cells, slice in all
      - 117,000
-     - 271,917 routed, all copies (layout R20)
+     - 271,897 routed, all copies (layout R21)
    * - Utilization, bank and controller
      - 52%, 54%
      - 52.6%, 54.2% (layout R20)
    * - Outline
      - about 2:1
-     - 409.2 x 819.2 um, 2.00:1 (layout R20)
+     - 409.2 x 819.2 um, 2.00:1 (layout R21)
    * - SLVT share of cells
      - at most 35%
-     - 28.0% of all cells (layout R20)
+     - 28.0% of all cells (layout R21)
    * - Hold buffer area (estimate, SRAM hold from abstract views)
      - 5.7 to 6.7% of a bank's cells, limit 10%
-     - bank 3.5%, controller 2.1%, slice 7.6% of its own cells (layout R20)
+     - bank 3.5%, controller 2.1%, slice 7.6% of its own cells (layout R21)
    * - Setup and hold slack, flat, both corners (estimate, SRAM timing)
      - 0 ps or better
-     - setup -2.8 ps at SS, +150.8 ps at FF; hold +24.5 ps at SS, +10.9 ps at FF (layout R20)
+     - setup +2.3 ps at SS, +149.2 ps at FF; hold +24.5 ps at SS, +10.9 ps at FF (layout R21)
    * - Status latency, first beat of a hit
      - 6 and 8 clocks (limits 7 and 12)
      - n+6 and n+8 (n+9 for a hit held once). A retried read and the reads

@@ -852,6 +852,54 @@ the paths, causes and fixes.
      - 0
      - 
      - 
+   * - E14
+     - 12-23 17:40
+     - slice
+     - R20's route, ECO with every held crossing over a partition straightened (``crossing_relays.tcl`` of e8d7396 with ``crossing_relay_slew`` 0): 4,685 nets, 874 drivers moved, 1,095 relays
+     - ECO, stopped in its first route
+     - -92.5 (estimated, before the route)
+     - 
+     - 
+     - 
+     - 46
+     - 
+     - 
+   * - E15
+     - 12-23 18:08
+     - slice
+     - R20's route, ECO with the held crossings whose far loads see more than 300 ps straightened (e8d7396): 280 nets, 79 drivers moved, 96 relays
+     - ECO
+     - -1.8 (open extractor)
+     - -2.4
+     - 12.8
+     - 
+     - 0
+     - 
+     - 
+   * - E16
+     - 12-23 18:27
+     - slice
+     - E15, straightened again in each repair round after the ECO's route (``crossing-relays-rounds.patch``): 49 more nets, 8 drivers moved, 10 relays in the first round
+     - ECO, stopped in its second route
+     - -34.3 (open extractor, after the first route)
+     - 
+     - 12.8
+     - 
+     - 379
+     - 
+     - 
+   * - R21
+     - 12-23 19:05
+     - slice
+     - e8d7396 (E15's ECO in the flow) on R20's route, rebuilt from a clean build folder; the partitions came out byte for byte as R20
+     - routed, ECO
+     - -1.8 (open extractor)
+     - -2.4
+     - 12.8
+     - 
+     - 0
+     - 60,433
+     - 10,557
 
 Bench runs (Verilator, the runs of ``design.json``, twelve from B5 to B7, eleven in B8 and twelve from B9):
 
@@ -1072,6 +1120,26 @@ tag row 239 to bank 1 with a wire of 377 ps behind a repair inverter, and the
 stage ended at -136.6 ps. It was not kept either, so R20 stays the layout, with
 its 23 pins over the limit after four attempts (sizing in E5, widening in E7,
 buffers in the ECO in E10 and E13, relays at placement in T10).
+
+Build R21 rebuilt every level from commit 6644e30 in a clean build folder on a
+new machine (12-23 16:53 to 17:34, four threads): the bank, the controller and
+the slice came out exactly as R20, with the slice's ECO at -2.9 ps and 23 slew
+misses. The pins over the limit were read on that route
+(``slice-crossing-relays.rst``): 19 of them hang at the far end of a held crossing
+whose M7 wire the router put on a track up to 80 um from its driver and its
+loads, so that the net carries a sideways run at both ends. E14 straightened
+every such crossing in the ECO, moving its driver onto the x of its M7 wire and
+relaying its far loads from that x, and its route of 9,256 nets did not close.
+E15 straightened only the 280 crossings whose far loads saw more than 300 ps
+after the route, and ended at -1.8 ps with 6 pins over the limit. E16 repeated
+that in the rounds after the ECO's route and stopped at 379 M7 shorts. E15's
+change is the flow of commit e8d7396, and R21 is the build of that commit: the
+partitions came out byte for byte as R20 (netlists, DEF and GDS), and the slice's
+ECO gave E15's figures exactly. The project's own checks on R21: flat setup
++2.3 ps at SS in ``func`` (R20 -2.8 ps), hold +24.5 ps at SS and +10.9 ps at FF;
+insertion 620.4 ps, skew 144.3 ps, partition ports 361.9 to 390.2 ps, the
+controller 221.9 ps behind its port; floorplan, cells, reset-x and scan shift
+pass.
 
 Known gaps of the bench, found while writing or reading it and not yet closed:
 
