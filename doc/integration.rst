@@ -10,7 +10,7 @@ Interface, and the reasons behind the figures below are derived in the Dodoma-L2
 Specification.
 
 Every level is laid out to GDS in build R21, whose partitions are those of
-build R20, the bank, the controller and the slice each with no router violation. The block is not signed off, and its timing misses are
+build R20, the bank, the controller and the slice each with no router violation. The block is not signed off, and its misses are
 listed below. A figure that no run has measured reads "not yet measured". A
 figure that rests on the abstract SRAM views is an estimate, even once it is
 measured, because those views have a single timing corner and no real array
@@ -104,11 +104,19 @@ the insertion delay inside the block does not enter the port budgets.
      - 144.3 ps (flat timing)
    * - Port registers about the mean arrival (slow corner)
      - 30 ps
-     - within the 41.7 ps that sign-off allows, at every corner (sign-off's clock check)
+     - 31.9 ps, 1.9 ps over (``u_memory.mem_wb_data[139]``, early); the latest,
+       ``u_request.slot[5].data[276]``, is 31.1 ps late. Sign-off's clock check allows
+       41.7 ps
    * - Mean insertion to the sinks (planned)
      - 540 ps
      - 587.2 ps at the top's registers, 558.9 to 577.9 ps in the banks, 577.9 ps in
        the controller (flat timing)
+
+The port register figure comes from the clock arrivals of the slice's sign-off
+timing session at SS in ``func`` on layout R21. The port registers are the
+16,797 ``clk`` registers that a port reaches with no other register between,
+and their mean arrival is 549.5 ps, from which the port budgets count. The 166
+``clk_axil`` port registers lie within 1.4 ps of their own mean.
 
 Port budgets
 ------------
@@ -230,7 +238,10 @@ partition alone.
      - 0.49%
      - 0.50%
 
-Both partitions give SIGNOFF PASS in their own whole runs on R20. The
+Both partitions give SIGNOFF PASS in their own whole runs on R20. In build R21,
+whose partitions are R20's byte for byte, the bank's whole run passes again, and
+the controller's passed 23 checks before the machine ended it for lack of
+memory. The
 controller's budget of 200 ps is not part of its sign-off limits, and its port
 registers are clocked 17.4 ps later than that on average.
 
@@ -343,7 +354,7 @@ over the partitions, and each partition has its supply pins on M6.
      - 1.2% (8.4 mV at 0.7 V)
      - 1.13% on VDD and 1.18% on VSS, worst at the controller, with each partition
        at its own run's power and its current entering along its supply pins
-       (``make check-top-ir``, layout R21)
+       (``make check-top-ir``, layout R20; not run on R21)
    * - Static drop inside a partition
      - 0.8% (5.6 mV at 0.7 V)
      - bank 0.49%, controller 0.50% (layout R20)
@@ -402,6 +413,10 @@ Estimates and open figures
    * - Setup and hold slack, flat, both corners (estimate, SRAM timing)
      - 0 ps or better
      - setup +2.3 ps at SS, +149.2 ps at FF; hold +24.5 ps at SS, +10.9 ps at FF (layout R21)
+   * - Pins over the 320 ps slew limit, slice
+     - none
+     - 6 at SS, worst 352.0 ps at the controller's ``scan_out[9]``; 3 at TT and FF
+       (sign-off's timing sessions, layout R21)
    * - Status latency, first beat of a hit
      - 6 and 8 clocks (limits 7 and 12)
      - n+6 and n+8 (n+9 for a hit held once). A retried read and the reads

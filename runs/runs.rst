@@ -1069,7 +1069,9 @@ writeback 55.32 bytes a clock); and both netlists of layout R17b passed 22 of
 Records: ``slice-route.rst`` also holds the rebuild of R12 and layouts R13 to
 R17, ``slice-crossings.rst`` also runs C5 to C7 and F1 to F3 (with
 ``facing-pins.patch``), ``partition-ir.rst`` (bank R4 to R6, controller R9 to R11),
-``slice-ir.rst`` (the top's drop on R20), ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
+``slice-ir.rst`` (the top's drop on R20), ``slice-crossing-relays.rst`` (E14 to E16 and R21, with
+``crossing-relays-rounds.patch`` and the excerpts ``l2s_bank-signoff-r21.txt``, ``l2s_ctrl-signoff-r21.txt`` and
+``l2s_slice-signoff-r21.txt``), ``first-synthesis.rst`` (S1, S2, S3), ``bank-placement.rst`` (P0, P1),
 ``slice-placement.rst`` (P1 of the slice), ``bank-route.rst`` (R1 and R2, with
 ``l2s_bank-signoff.txt`` from R2), ``ctrl-route.rst`` (R2 of the controller),
 ``fill-rate.rst`` (B4), ``slice-route.rst`` (P4 and R1 to R10 of the slice, with
@@ -1140,6 +1142,25 @@ ECO gave E15's figures exactly. The project's own checks on R21: flat setup
 insertion 620.4 ps, skew 144.3 ps, partition ports 361.9 to 390.2 ps, the
 controller 221.9 ps behind its port; floorplan, cells, reset-x and scan shift
 pass.
+
+The whole sign-off runs in build R21 were made on a machine with 47 GB, the
+bank's and the controller's side by side from 18:51 and the slice's from 19:39.
+The bank's passed with 28 checks (``l2s_bank-signoff-r21.txt``). The
+controller's had been made the out-of-memory killer's first choice, and it was
+ended at about 21:21, while a clean-clone run of the test command also ran,
+after 23 checks had passed and before its exceptions, clocks, constrained, sdc
+and record checks reported (``l2s_ctrl-signoff-r21.txt``). The slice's run
+(``l2s_slice-signoff-r21.txt``) read 6 pins over the slew limit at SS and 3 at
+TT and FF, setup met at every corner (+0.2 ps at SS), and failed its slack check
+only on R20's pending row of setup, which it had read at its start and which is
+removed since. It had passed 17 checks, DRC and LVS among them, when the
+session ended it at 22:29, before its routing, drop, clock, exceptions and levels
+checks reported. On this machine the sign-off runs took about
+three times as long as on the earlier one, and the controller's exceptions
+audit alone ran from 19:15 to 21:28. check-top-ir reads each partition's power
+from its own whole run, so with the controller's run unfinished it was not run
+on R21. Run alone and one level at a time, the three whole runs are the next
+step.
 
 Known gaps of the bench, found while writing or reading it and not yet closed:
 
