@@ -215,8 +215,8 @@ partition alone.
 
    * - Figure
      - Budget
-     - ``l2s_bank``, layout R20
-     - ``l2s_ctrl``, layout R20
+     - ``l2s_bank``, layout R21
+     - ``l2s_ctrl``, layout R21
    * - Insertion, clock port to sinks (slow corner)
      - 240 ps, 200 ps
      - 175.5 ps (mean at the port registers)
@@ -238,10 +238,8 @@ partition alone.
      - 0.49%
      - 0.50%
 
-Both partitions give SIGNOFF PASS in their own whole runs on R20. In build R21,
-whose partitions are R20's byte for byte, the bank's whole run passes again, and
-the controller's passed 23 checks before the machine ended it for lack of
-memory. The
+Both partitions give SIGNOFF PASS in their own whole runs in build R21, the
+bank with 28 checks and the controller with 28. The
 controller's budget of 200 ps is not part of its sign-off limits, and its port
 registers are clocked 17.4 ps later than that on average.
 
@@ -354,16 +352,16 @@ over the partitions, and each partition has its supply pins on M6.
      - 1.2% (8.4 mV at 0.7 V)
      - 1.13% on VDD and 1.18% on VSS, worst at the controller, with each partition
        at its own run's power and its current entering along its supply pins
-       (``make check-top-ir``, layout R20; not run on R21)
+       (``make check-top-ir``, layout R21)
    * - Static drop inside a partition
      - 0.8% (5.6 mV at 0.7 V)
-     - bank 0.49%, controller 0.50% (layout R20)
+     - bank 0.49%, controller 0.50% (layout R21)
    * - Macro power assumed for the drop (estimate)
      - 144 mW (132 mW in the banks, 12 mW in the controller)
      - given
    * - Power in the workload run, typical corner
      -
-     - bank 80.04 mW, controller 94.52 mW (layout R20)
+     - bank 80.04 mW, controller 94.52 mW (layout R21)
 
 The sign-off command's drop check of the slice gives each partition's whole
 current to the middle of each of its supply pins, which are full-width straps,

@@ -1143,24 +1143,27 @@ insertion 620.4 ps, skew 144.3 ps, partition ports 361.9 to 390.2 ps, the
 controller 221.9 ps behind its port; floorplan, cells, reset-x and scan shift
 pass.
 
-The whole sign-off runs in build R21 were made on a machine with 47 GB, the
-bank's and the controller's side by side from 18:51 and the slice's from 19:39.
-The bank's passed with 28 checks (``l2s_bank-signoff-r21.txt``). The
-controller's had been made the out-of-memory killer's first choice, and it was
-ended at about 21:21, while a clean-clone run of the test command also ran,
-after 23 checks had passed and before its exceptions, clocks, constrained, sdc
-and record checks reported (``l2s_ctrl-signoff-r21.txt``). The slice's run
-(``l2s_slice-signoff-r21.txt``) read 6 pins over the slew limit at SS and 3 at
-TT and FF, setup met at every corner (+0.2 ps at SS), and failed its slack check
-only on R20's pending row of setup, which it had read at its start and which is
-removed since. It had passed 17 checks, DRC and LVS among them, when the
-session ended it at 22:29, before its routing, drop, clock, exceptions and levels
-checks reported. On this machine the sign-off runs took about
-three times as long as on the earlier one, and the controller's exceptions
-audit alone ran from 19:15 to 21:28. check-top-ir reads each partition's power
-from its own whole run, so with the controller's run unfinished it was not run
-on R21. Run alone and one level at a time, the three whole runs are the next
-step.
+The whole sign-off runs in build R21 were made on a machine with 15 cores and
+47 GB. The first runs, of all three levels side by side from 12-23 18:51, ran
+short of memory: the bank's passed with 28 checks (``l2s_bank-signoff-r21.txt``),
+the out-of-memory killer ended the controller's after 23 checks, and the end of
+the session ended the slice's after 17. Run again alone, the controller's run
+(12-23 23:05 to 12-24 01:25, ``l2s_ctrl-signoff-r21.txt``) passed with 28 checks,
+every recorded figure equal to R20's, and the exceptions audits of its two modes
+took two hours of it. ``make check-top-ir`` on R21, with both partitions' runs,
+read 1.13% on VDD and 1.18% on VSS at the controller, as on R20, and its
+self-test at four times the partitions' power failed as required (4.51% and
+4.65%). The slice's run, alone from 12-24 01:25 (``l2s_slice-signoff-r21.txt``),
+had passed 19 checks by 05:05, slack (setup met at every corner, +0.2 ps at SS),
+power (each partition at its own run's power), grid, DRC and LVS among them, and
+read 6 pins over the slew limit at SS and 3 at TT and FF under the pending row.
+Its six timing sessions ran one after another from 02:02 to 03:26, the audit of
+``shift`` took from 03:31 to 04:04 and that of ``func`` started at 04:32; its
+exceptions, clocks, constrained, sdc, ir, macros, routing, levels, goals and
+record checks had not reported. A run of the power, grid, ir, macros, routing,
+levels and goals checks alone (``--only``, in a folder of its own), started
+beside it at 03:43, lost its routing check to the out-of-memory killer and was
+stopped at 04:25.
 
 Known gaps of the bench, found while writing or reading it and not yet closed:
 

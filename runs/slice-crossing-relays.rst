@@ -100,22 +100,21 @@ Build R21
 R21 is the build of commit e8d7396 from a clean build folder, four threads. The
 partitions came out byte for byte as R20, and the slice's ECO repeated E15's
 figures exactly. The slice's whole sign-off run on R21 (``signoff run
-signoff/l2s_slice.toml -j 8 --record``, 12-23 19:39 to 22:29,
+signoff/l2s_slice.toml -j 14 --record``, alone on the machine from 12-24 01:25,
 ``l2s_slice-signoff-r21.txt``) reads:
 
 .. code-block:: text
 
-   OPEN  electrical   7 of 13 items passed, 7959 s
+   OPEN  electrical   7 of 13 items passed, 7224 s
            fail slew/func/SS: 6 pins over; worst u_ctrl/scan_out[9] 0.352 ns (at most 0.32), wire39933/A 0.352 ns (at most 0.32)
            fail slew/func/TT: 3 pins over; worst channel_buffer_3712/A 0.3363 ns (at most 0.32), u_bank0/ctrl_fd_data[17] 0.3354 ns (at most 0.3199)
            fail slew/func/FF: 3 pins over; worst channel_buffer_3712/A 0.3359 ns (at most 0.32), u_bank0/ctrl_fd_data[17] 0.3335 ns (at most 0.3199)
-   FAIL  slack        36 of 37 items passed, 7977 s
-           fail pending/setup/func/SS: nothing fails under the pending row l2s_slice:slack:setup/func/SS: remove the row
+   PASS  slack        36 of 36 items passed, 7233 s
 
-Setup now meets at SS (+0.2 ps, ``xbar_req_wstrb[0]`` into
-``u_request.gaps_owed[1]``; bank 0's tag row 4 into the controller +3.1 ps), so
-the only failing slack item is the pending row of R20's -3.0 ps, which the run
-had read at its start and which is removed since.
+Setup meets at every corner, +0.2 ps at SS (``xbar_req_wstrb[0]`` into
+``u_request.gaps_owed[1]``; bank 0's tag row 4 into the controller +3.1 ps),
++97.0 ps at TT and +147.7 ps at FF, and hold meets with +29.9, +19.2 and
++12.8 ps. The shift mode reads the same slew pins.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +158,7 @@ had read at its start and which is removed since.
 
 The flat clock figures moved by up to 2.4 ps from R20, since the ECO's route
 of the straightened crossings also rerouted clock wires, and every one stays
-below its R19 figure. The run had passed 17 checks, DRC and LVS among them,
-when the session ended it, before its exceptions, clocks, constrained, sdc,
-grid, ir, macros, routing, levels, goals and record checks reported; these are
-not judged on R21. The remaining slew misses are the controller's own output
+below its R19 figure. The remaining slew misses are the controller's own output
 transition at ``scan_out[9]``, two crossings that reach the slew target only
 after the ECO's route, and two held nets through the west strip, none of which
 the straightening covers.
