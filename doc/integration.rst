@@ -365,7 +365,7 @@ over the partitions, and each partition has its supply pins on M6.
 
 The sign-off command's drop check of the slice gives each partition's whole
 current to the middle of each of its supply pins, which are full-width straps,
-and so reads 7.38% on VDD and 6.66% on VSS on R20, worst at the controller. That item stays open as a fault of the check, and the project's
+and so reads 7.38% on VDD and 6.66% on VSS on R21, worst at the controller. That item stays open as a fault of the check, and the project's
 own check stands in for it.
 
 The 2% limit a rail holds at the bumps. If your package feeds the bumps with a

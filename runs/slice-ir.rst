@@ -44,6 +44,14 @@ slice's 1,000 bump points.
      - 1.13%
      - 1.18%
      - ``u_ctrl``, 7.9 and 8.2 mV
+   * - At the middle of each pin (whole run on R21, 12-24 01:25, each partition at its own run's power)
+     - 7.38%
+     - 6.66%
+     - ``u_ctrl``, 51.7 and 46.6 mV
+   * - Along each pin, every 10.8 um (``make check-top-ir`` on R21, 12-24 01:50)
+     - 1.13%
+     - 1.18%
+     - ``u_ctrl``, 7.9 and 8.2 mV
 
 The grid is left as it is, because the current that the command's check puts on
 that middle line does not flow there, and the sign-off item stays open with a
