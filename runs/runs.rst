@@ -1154,13 +1154,16 @@ took two hours of it. ``make check-top-ir`` on R21, with both partitions' runs,
 read 1.13% on VDD and 1.18% on VSS at the controller, as on R20, and its
 self-test at four times the partitions' power failed as required (4.51% and
 4.65%). The slice's run, alone from 12-24 01:25 (``l2s_slice-signoff-r21.txt``),
-had passed 19 checks by 05:05, slack (setup met at every corner, +0.2 ps at SS),
-power (each partition at its own run's power), grid, DRC and LVS among them, and
-read 6 pins over the slew limit at SS and 3 at TT and FF under the pending row.
-Its six timing sessions ran one after another from 02:02 to 03:26, the audit of
-``shift`` took from 03:31 to 04:04 and that of ``func`` started at 04:32; its
-exceptions, clocks, constrained, sdc, ir, macros, routing, levels, goals and
-record checks had not reported. A run of the power, grid, ir, macros, routing,
+had passed 24 checks by 06:40, slack (setup met at every corner, +0.2 ps at SS),
+power (each partition at its own run's power), grid, exceptions, clocks,
+constrained, sdc, macros, DRC and LVS among them. It read 6 pins over the slew
+limit at SS and 3 at TT and FF, and the drop check 7.38% on VDD and 6.66% on VSS
+at the controller, both under their pending rows. Its six timing sessions ran
+one after another from 02:02 to 03:26, the audits of ``shift`` (03:31 to 04:04)
+and ``func`` (04:32 to 05:11) followed, and each rail's drop took about 25
+minutes. The end of the session ended it at 06:40 in its routing check, which
+had cut one window into 15 smaller ones, before its routing, levels, goals and
+record checks reported. A run of the power, grid, ir, macros, routing,
 levels and goals checks alone (``--only``, in a folder of its own), started
 beside it at 03:43, lost its routing check to the out-of-memory killer and was
 stopped at 04:25.
