@@ -1168,6 +1168,26 @@ levels and goals checks alone (``--only``, in a folder of its own), started
 beside it at 03:43, lost its routing check to the out-of-memory killer and was
 stopped at 04:25.
 
+On the next machine (15 cores, 47 GB) build R21 was made again from commit
+e8d7396 in a clean build folder (12-24 10:35 to 11:08, four threads), with the
+flow figures of R21 at every level (slice final -1.8 ps, hold +12.8 ps, 60,433
+cells). The partitions' whole runs, side by side at ``-j 8`` and ``-j 4``
+(12-24 12:21 to 13:28), passed with 28 checks each, every recorded figure equal
+to R20's (``l2s_bank-signoff-r21.txt``, ``l2s_ctrl-signoff-r21.txt``). The
+slice's whole run, alone at ``-j 8`` from 14:00 (``l2s_slice-signoff-r21.txt``),
+ran about twice as fast as the run at ``-j 14`` above and gave the same figures:
+by 16:12 it had passed 24 checks (setup +0.2 ps at SS, hold +29.9, +19.2 and
++12.8 ps at SS, TT and FF; each partition at its own run's power; the audits by
+7,373 s) with slew open under its row. Its routing check runs the router's
+checker on strips of the die, one after another, and the first five strips
+(x up to 89.5 um) held 14, 24, 17, 89 and 64 markers: end-of-line keep-out,
+metal spacing, corner spacing and minimum width on M1 to M6, none over 44 nm
+across, for example minimum width on M5 at y 290.93 um over
+x 65 to 75 um. The flow's router ended its last pass on this layout at no
+violation. Which of these markers the check leaves out as edges of its own
+tiles, and so whether routing passes, was not known when these records were
+written.
+
 Known gaps of the bench, found while writing or reading it and not yet closed:
 
 * The figure of the worst untimed status (n+616 in test=stress) mixes every
