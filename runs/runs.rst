@@ -1175,18 +1175,18 @@ cells). The partitions' whole runs, side by side at ``-j 8`` and ``-j 4``
 (12-24 12:21 to 13:28), passed with 28 checks each, every recorded figure equal
 to R20's (``l2s_bank-signoff-r21.txt``, ``l2s_ctrl-signoff-r21.txt``). The
 slice's whole run, alone at ``-j 8`` from 14:00 (``l2s_slice-signoff-r21.txt``),
-ran about twice as fast as the run at ``-j 14`` above and gave the same figures:
-by 16:12 it had passed 24 checks (setup +0.2 ps at SS, hold +29.9, +19.2 and
-+12.8 ps at SS, TT and FF; each partition at its own run's power; the audits by
-7,373 s) with slew open under its row. Its routing check runs the router's
-checker on strips of the die, one after another, and the first five strips
-(x up to 89.5 um) held 14, 24, 17, 89 and 64 markers: end-of-line keep-out,
-metal spacing, corner spacing and minimum width on M1 to M6, none over 44 nm
-across, for example minimum width on M5 at y 290.93 um over
-x 65 to 75 um. The flow's router ended its last pass on this layout at no
-violation. Which of these markers the check leaves out as edges of its own
-tiles, and so whether routing passes, was not known when these records were
-written.
+ran about twice as fast as the run at ``-j 14`` above and gave the same figures
+where both reported. It ended at 16:49 with SIGNOFF OPEN: 26 checks pass and
+slew (6 pins at SS), the drop check (7.38% and 6.66%, under its ``tool:`` row)
+and the goals stay open. Setup is +0.2 ps at SS and hold +29.9, +19.2 and
++12.8 ps at SS, TT and FF; power counts each partition at its own run's power;
+levels passes with both partitions' runs. The routing check ran the router's
+checker on strips of the die, and two of its tiles were cut into nine strips
+each (the first five strips of one held 14, 24, 17, 89 and 64 markers, none
+over 44 nm across). It left every one of these markers out as an edge of its
+own tiles, wrote no violation and passed, as the flow's router, which ended at
+no violation, had read it. That check took 10,156 s from the run's start,
+its strips running one after another beside the audits and the drop.
 
 Known gaps of the bench, found while writing or reading it and not yet closed:
 

@@ -89,17 +89,17 @@ l2s_slice,bench_sector0_writeback_bytes_per_cycle,46.15
 l2s_slice,bench_status_latency,69
 l2s_slice,bench_write_bytes_per_cycle,64
 l2s_slice,bench_writeback_bytes_per_cycle,56.03
-l2s_slice,cell_area_um2,10570.8
+l2s_slice,cell_area_um2,10557.3
 l2s_slice,core_area_um2,333893
 l2s_slice,die_area_um2,335218
 l2s_slice,excepted_endpoints,281
 l2s_slice,exceptions,7
-l2s_slice,hold_slack_ns,0.012277
+l2s_slice,hold_slack_ns,0.012816
 l2s_slice,max_delays_ns,0.8333
 l2s_slice,multicycles,7
 l2s_slice,period_ns,0.8333
-l2s_slice,power_mw,444.56
-l2s_slice,setup_slack_ns,-0.002975
+l2s_slice,power_mw,444.426
+l2s_slice,setup_slack_ns,0.00024
 l2s_slice,synth_cells,27291
 l2s_slice,timed_endpoints,86597
-l2s_slice,wire_length_um,2.59251e+06
+l2s_slice,wire_length_um,2.59325e+06
